@@ -1,0 +1,189 @@
+===========================
+Bilberry-MSR: interface
+===========================
+
+This document gives every port and register of ``msr_top`` and ``msr_slice``, and the outcome
+wherever two requests can meet on one address or resource. Formats of commands, samples, patterns
+and schedule entries are in *Bilberry-MSR: the plan*, section *Data formats*.
+
+All valid/ready ports transfer in a cycle in which both valid and ready are high. Every input port
+goes straight into a flop and every output port comes straight from a flop, with the exceptions
+named below (clocks, resets and scan).
+
+Top level (msr_top)
+===================
+
+Ports
+-----
+
+=====================  =====  =======  ==========================================================
+port                   dir    width    meaning
+=====================  =====  =======  ==========================================================
+``clk``                in     1        core clock, 893 ps
+``rst_n``              in     1        core reset, active low, asynchronous assertion
+``pclk``               in     1        APB clock, 10 ns, asynchronous to ``clk``
+``presetn``            in     1        APB reset, active low, asynchronous assertion
+``scan_en``            in     1        scan shift enable (0 in functional mode)
+``scan_in``            in     20       scan chain inputs: [4j+i] slice j chain i, [18:16] top
+                                       ``clk`` chains, [19] top ``pclk`` chain
+``scan_out``           out    20       scan chain outputs, same order
+``cmd_valid``          in     1        command word valid
+``cmd_ready``          out    1        command accepted
+``cmd_data``           in     64       command word
+``smp_valid``          in     1        sample beat valid
+``smp_ready``          out    1        sample beat accepted
+``smp_data``           in     256      four 64-bit samples
+``wr_valid``           out    1        output beat valid
+``wr_ready``           in     1        output beat accepted
+``wr_data``            out    128      [63:0] pixel in column 2i, [127:64] pixel in column 2i+1
+``wr_last``            out    1        last beat of a tile
+``apb_paddr``          in     12       byte address
+``apb_psel``           in     1
+``apb_penable``        in     1
+``apb_pwrite``         in     1
+``apb_pwdata``         in     32
+``apb_prdata``         out    32
+``apb_pready``         out    1
+``apb_pslverr``        out    1
+=====================  =====  =======  ==========================================================
+
+Ports are grouped on the die edges by interface: ``cmd_*`` and ``smp_*`` on the west, ``wr_*`` on
+the east, and ``apb_*``, clocks, resets and scan on the south.
+
+Output stream
+-------------
+
+For each tile the write path receives H rows in raster order. A row is 32 beats; beat i of row y
+holds pixels (2i, y) and (2i + 1, y) of the tile. ``wr_last`` is high on beat 31 of row H - 1 and
+low otherwise. Tiles leave in command order. ``wr_valid`` stays high until the beat is taken, and
+the beat does not change while ``wr_valid`` is high and ``wr_ready`` low.
+
+Register map
+------------
+
+Registers are 32 bits wide and live in the core domain. Unused bits read 0 and ignore writes.
+
+=========  ===========  ======  ============================================================
+address    name         access  fields
+=========  ===========  ======  ============================================================
+0x000      ID           RO      0x4D535201
+0x004      STATUS       RO/W1C  [0] busy: a SELECT is being processed (RO)
+                                [1] rejected: a SELECT was rejected (sticky, write 1 to clear)
+                                [2] badcmd: an unknown opcode was consumed (sticky, W1C)
+                                [3] mode of the current pattern, 0 = 4x, 1 = 8x (RO)
+                                [7:4] current pattern (RO)
+0x008      SAT          RO      reserved for the saturation flags; reads 0 in revision ``a``
+0x010      PATD0        RW      pattern staging word, bits [31:0]
+...        ...          ...     ...
+0x02C      PATD7        RW      pattern staging word, bits [255:224]
+0x030      PATW         WO      [5:0] pattern-memory word address: writes PATD0..7 into that
+                                word; reads 0
+=========  ===========  ======  ============================================================
+
+An access to any other address ends with PSLVERR, has no effect and reads 0. Every access goes
+through the crossing to the core domain, so it takes several ``pclk`` cycles
+(``apb_pready`` low in the meantime).
+
+Meeting requests
+----------------
+
+=========================================  ====================================================
+case                                       outcome
+=========================================  ====================================================
+PATW while a SELECT is processed           the write waits until the weight generator is idle;
+                                           ``apb_pready`` rises after the write is made, so
+                                           a SELECT never sees a half-written pattern
+PATW to the pattern in use                 takes effect at the next SELECT of that pattern;
+                                           the schedules in the slices are not changed
+SELECT or 4x/8x switch with tiles in       the SELECT waits until every earlier tile's beats
+flight                                     are forwarded, then until every slice has made its
+                                           last tap read; only then are the schedules written,
+                                           so no tile sees a mix of patterns; the next command
+                                           waits for the SELECT to finish
+TILE right after a SELECT, with no gap     held by the distributor until the SELECT finishes;
+                                           it uses the new pattern
+rejected SELECT                            STATUS.rejected; the old pattern and mode stay in
+                                           use for the following tiles
+W1C of STATUS in the cycle a bit sets      the bit stays set (set wins)
+APB access during a core reset             ends with PSLVERR and has no effect
+core reset during an APB access            the access ends with PSLVERR, or completes if the
+                                           core had already performed it; it is never
+                                           performed twice and never at another address
+PATW overlapping a core reset              the pattern word may or may not be written;
+                                           software rewrites patterns after a core reset
+APB reset during an access                 the access is dropped on the APB side; if its
+                                           request had reached the core, the core completes
+                                           it and the response is discarded
+``wr_ready`` low                           the reorder buffer holds its beat; when its buffers
+                                           fill, the slices hold their pixels (``px_ready``),
+                                           their line buffers fill, and ``smp_ready`` falls;
+                                           no data is lost or repeated
+=========================================  ====================================================
+
+Slice partition (msr_slice)
+===========================
+
+Every slice input is registered in the slice before use, except the clock and the scan ports,
+and every output comes from a flop.
+
+Ports
+-----
+
+=================  =====  =======  ==============================================================
+port               dir    width    meaning
+=================  =====  =======  ==============================================================
+``clk``            in     1        core clock (unregistered)
+``rst``            in     1        synchronous reset, active high, from the top's reset flops
+``scan_en``        in     1        scan shift enable (unregistered; ICG test enables)
+``scan_in``        in     4        scan chain inputs (unregistered)
+``scan_out``       out    4        scan chain outputs (unregistered)
+``cmd_valid``      in     1        tile command valid
+``cmd_ready``      out    1        tile command accepted (queue of two)
+``cmd_rows``       in     5        R = H/2 - 1
+``cmd_mode``       in     1        0 = 4x, 1 = 8x
+``lb_valid``       in     1        sample beat for this slice
+``lb_ready``       out    1        beat accepted
+``lb_data``        in     256      beat of the slice's columns 16j-1 .. 16j+16, in stream order
+``ts_we``          in     1        schedule write
+``ts_addr``        in     7        schedule entry (step)
+``ts_data``        in     64       schedule entry
+``px_valid``       out    1        pixel beat valid
+``px_ready``       in     1        pixel beat accepted
+``px_keep``        out    2        [0] ``px_data[63:0]`` valid (even column), [1]
+                                   ``px_data[127:64]`` valid (odd column)
+``px_data``        out    128      one or two pixels of one row of one quad
+``sts_drained``    out    1        no tile queued or in progress; every tap read made
+``sts_sat``        out    1        reserved for the saturation flag; 0 in revision ``a``
+``cfg_sat_clr``    in     1        reserved for the saturation flag; unread in revision ``a``
+=================  =====  =======  ==============================================================
+
+Pixel beats
+-----------
+
+A slice emits the pixels of its band in band order (see *Bilberry-MSR: the plan*, section
+*Band order and lane mapping*). Each beat holds the pixels of one row of one quad that are
+resolved by one group: both (keep 11) or one (keep 01 for a left pixel, 10 for a right one).
+With four lanes every beat has keep 11, and a quad gives the beats (TL, TR) and (BL, BR).
+
+Meeting requests
+----------------
+
+=========================================  ====================================================
+case                                       outcome
+=========================================  ====================================================
+refill write and lane read on one bank     the read goes first; the write waits in the
+                                           bank's staging queue for a cycle with no read;
+                                           ``lb_ready`` falls when a queue is nearly full
+refill of a row slot still being read      the row waits until every read of the slot's old
+                                           row has been made
+lane reads on one bank, different          bank conflict: the step takes extra cycles, the
+addresses                                  lowest lane first (revision ``a``); values are
+                                           unchanged
+schedule write and schedule read           the write is made and the read waits one cycle;
+                                           the top writes schedules only while
+                                           ``sts_drained`` is high, so this does not occur in
+                                           normal operation
+``px_ready`` low                           the slice holds its pixels; the lanes finish the
+                                           group in progress and the next group's last step
+                                           waits until the held group has left
+=========================================  ====================================================

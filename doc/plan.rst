@@ -1,0 +1,439 @@
+=====================
+Bilberry-MSR: the plan
+=====================
+
+Bilberry-MSR resolves 4x and 8x multisample FP16 RGBA surfaces with a 3x3-pixel reconstruction
+filter whose weights follow programmable sample positions. One engine sits in each render backend.
+It takes tiles of samples from the color cache, filters them, and writes resolved pixels to the
+memory write path. This document is the specification: what the engine computes, how it is split
+into units and partitions, and how it is clocked, reset, tested and laid out. The ports and
+registers are specified in *Bilberry-MSR: interface*.
+
+Overview
+========
+
+The engine is one top level, ``msr_top``, with four identical slice partitions (``msr_slice``,
+instances ``u_slice0`` .. ``u_slice3``) around a spine of top logic.
+
+.. code-block:: text
+
+            cmd_* smp_*                                         wr_*
+                |                                                 ^
+          +-----v-----+      +-----------+               +-------+-----+
+          |  msr_dist |----->|  msr_wgen |--- ts_* ----> |   msr_rob   |
+          +-----+-----+      +-----^-----+   (to every   +-------^-----+
+                | lb_* (256-bit broadcast)   slice)              | px_*
+        +-------+-------+-------+------------------+------+------+
+        v               v               v               v
+   u_slice0        u_slice1        u_slice2        u_slice3
+   (columns 0-15)  (16-31)         (32-47)         (48-63)
+
+                      msr_apb (pclk domain) -- configuration, pattern memory, status
+
+A tile is 64 pixels wide and H rows high (H even, 2 to 64). The distributor cuts it into four
+bands of 16 columns, one for each slice. Each slice keeps the sample rows of its band in eight
+line-buffer banks and resolves the pixels of its band with ``LANES`` multiply-accumulate lanes.
+The reorder buffer merges the four bands back into tile rows.
+
+Throughput
+----------
+
+A pixel takes 9 neighbours x S samples taps (S = 4 or 8): 36 taps at 4x and 72 at 8x. Each lane
+takes one tap a cycle, so a slice resolves one pixel every 36 / ``LANES`` cycles at 4x and
+72 / ``LANES`` at 8x. With four lanes and four slices the engine delivers four pixels every nine
+cycles at 4x and every 18 at 8x, as long as no bank conflict occurs. The standard visit orders
+below are free of conflicts.
+
+The color-cache stream carries 66 x (H + 2) pixels per tile (the tile with its apron), one 256-bit
+beat per pixel at 4x and two at 8x. At the engine's rate this uses 46% to 57% of the sample
+port, so the port is not the limit.
+
+Levels and revisions
+--------------------
+
+===========  ===========================  ===========  ============
+level        module                       instances    cell ceiling
+===========  ===========================  ===========  ============
+partition    ``msr_slice``                 4           52,000
+top          ``msr_top`` (slices as macros) 1           24,000
+===========  ===========================  ===========  ============
+
+Revision ``a`` is the netlist freeze. Revision ``b1`` adds conflict replay in the slice, and
+revision ``b`` adds the saturation flag in the slice and top. All three build from one checkout;
+the later revisions are ECOs on the frozen database (see `Provisions for the ECOs`_).
+
+Data formats
+============
+
+Samples and pixels
+------------------
+
+A sample and a pixel are 64 bits: four FP16 channels, R in bits [15:0], G in [31:16], B in [47:32]
+and A in [63:48].
+
+Sample stream
+-------------
+
+The stream of a tile holds rows -1 to H in order, and in each row columns -1 to 64, so the apron
+of one pixel on every side is included. At a surface edge the color cache replicates the edge
+samples into the apron; the engine does not treat edges specially. Sample i of a pixel sits in
+beat i / 4 of that pixel, bits [64 (i mod 4) + 63 : 64 (i mod 4)]. A tile therefore takes
+66 (H + 2) S / 4 beats.
+
+Commands
+--------
+
+Commands are 64-bit words that execute in order.
+
+=======  ===========  ========================================================
+opcode   name         fields
+=======  ===========  ========================================================
+4'h1     TILE         [4:0] R = H/2 - 1
+4'h2     SELECT       [3:0] pattern P, [4] mode (0 = 4x, 1 = 8x)
+other    (none)       consumed with no effect; sets STATUS.badcmd
+=======  ===========  ========================================================
+
+The opcode is in bits [63:60]. A TILE uses the pattern and mode of the last accepted SELECT. The
+mode after reset is 4x; the schedules after reset are undefined, so software must issue a SELECT
+before the first TILE.
+
+Pattern format
+--------------
+
+The pattern memory (one 64 x 256 SRAM) holds sixteen patterns. Pattern P occupies words 4P + q,
+one for each quad position q = qx + 2 qy (0 top left, 1 top right, 2 bottom left, 3 bottom
+right).
+
+==========  ==================================================================================
+bits        field
+==========  ==================================================================================
+[63:0]      sample positions of the pixels at position q: sample i has x in [8i+3:8i] and y in
+            [8i+7:8i+4]; its offset from the pixel centre is (2x - 15)/32 pixel, likewise in y
+[87:64]     visit order of the output pixels at position q: entry j in [64+3j+2 : 64+3j]
+[255:88]    1-D kernel of the output pixels at position q: entry i in [88+7i+6 : 88+7i], a
+            signed 7-bit value at a distance of i/16 pixel (i = 0 .. 23)
+==========  ==================================================================================
+
+Positions belong to the pixel that holds the samples, while the visit order and kernel belong to
+the pixel that is being resolved. A neighbour of a pixel can sit at another quad position, so
+each weight reads the positions of its neighbour's word.
+
+Weight generation
+-----------------
+
+For a SELECT the weight generator computes one weight for every step k of every quad position q.
+With T = 9 S steps, neighbour n = k / S with offset (nx, ny) = (n mod 3 - 1, n / 3 - 1), and
+sample slot j = k mod S:
+
+.. code-block:: text
+
+    s        = order_q[j] & (S - 1)
+    q'       = ((qx + nx) & 1) + 2 ((qy + ny) & 1)
+    (px, py) = position of sample s in word q'
+    dx       = 32 nx + 2 px - 15          dy = 32 ny + 2 py - 15    (1/32 pixel)
+    raw(q,k) = kernel_q[|dx| >> 1] * kernel_q[|dy| >> 1]
+    S_q      = sum over k of raw(q,k)
+
+A raw weight lies between -4032 and 4096, so it needs 14 bits.
+
+The pattern is rejected if, for any q, S_q <= 0, or any step has 2048 raw > 2047 S_q or
+raw < -S_q. These bounds are exactly the ones that keep every rounded weight inside the 12-bit
+weight format. A rejected SELECT sets STATUS.rejected and changes nothing else: the schedules, the
+current pattern and the mode stay as they were, and the following tiles use them.
+
+An accepted pattern is normalized with cumulative rounding:
+
+.. code-block:: text
+
+    P(q,k) = raw(q,0) + ... + raw(q,k)
+    F(q,k) = floor((2048 P(q,k) + floor(S_q / 2)) / S_q)      F(q,-1) = 0
+    w(q,k) = F(q,k) - F(q,k-1)
+
+F(q, T-1) is exactly 2048, so the weights of each output pixel sum to exactly one in the weight
+format, and each weight lies within one LSB of the exact 2048 raw / S_q. We use cumulative
+rounding in place of largest-remainder rounding because it needs no sort and gives the same two
+guarantees. A flat tile therefore comes out unchanged (see `Arithmetic`_).
+
+The generator computes S_q and the rejection test in a first pass, which may run while the
+slices finish earlier tiles. It writes the schedules in a second pass, one entry per step, and
+only once every slice reports that its last tap read has been made (``sts_drained``). The
+distributor holds the next command until the SELECT has finished, so a pattern change drains the
+slices. Its cost is measured by the ``select`` run of the top bench.
+
+Schedule entry
+--------------
+
+Each slice holds the schedule in a 128 x 64 SRAM, one entry per step.
+
+============================  ===================================================
+bits                          field
+============================  ===================================================
+[3:0]                         neighbour n (0 .. 8)
+[4+15q+11 : 4+15q]            weight of position q, two's complement, value w/2048
+[4+15q+14 : 4+15q+12]         sample index of position q
+============================  ===================================================
+
+Standard patterns
+-----------------
+
+The standard patterns visit samples 0, 1, 2, ... at the upper quad row (q = 0, 1) and rotate the
+order by two at the lower quad row (2, 3, 0, 1 at 4x; 2, 3, 4, 5, 6, 7, 0, 1 at 8x). With the bank
+map below this keeps every standard schedule free of bank conflicts. The model provides standard
+patterns with tent, box and Gaussian kernels (``standard_pattern`` in ``model/msr_model.py``).
+
+Slice operation
+===============
+
+Band order and lane mapping
+---------------------------
+
+A slice resolves the 16 H pixels of its band in band order. Pixel index p runs from 0 to
+16 H - 1, with quad row r = p / 32, quad u = (p mod 32) / 4 and position pos = p mod 4; its local
+column is x = 2u + (pos & 1) and its row y = 2r + (pos >> 1). A group is ``LANES`` consecutive
+pixels of band order, and lane l takes pixel ``LANES`` g + l of group g.
+
+With four lanes a group is exactly one quad and lane l always takes position l. With three lanes
+the groups run through the quads in turn, for example (TL, TR, BL), (BR, TL, TR) and so on; each
+lane then selects the schedule fields of its pixel's position, and a group can span two quad rows.
+The last group of a tile is partial when 16 H is not a multiple of three, and its missing lanes
+stay idle. The slice rate is then 36 cycles per three pixels at 4x, except for that one group.
+
+Line buffer
+-----------
+
+A slice stores local columns cl = 0 .. 17 (tile columns 16j - 1 .. 16j + 16 for slice j) of
+every stream row. Sample s of local column c is kept in bank 4 c[0] + s[1:0], so banks 0 to 3
+hold even columns and banks 4 to 7 odd columns. Rows go to row slots in arrival order, eight slots
+at 4x and seven at 8x:
+
+=====  ======  =================================
+mode   slots   address within a bank
+=====  ======  =================================
+4x     8       slot x 16 + (c >> 1)
+8x     7       slot x 18 + (c >> 1) x 2 + s[2]
+=====  ======  =================================
+
+A row counts as present only once all its writes are in the banks. A slot becomes free again once
+every read of its row has been made. A quad row needs four rows (y - 1 to y + 2); the spare slots
+hold the rows that arrive meanwhile, including the first rows of the next tile during the last
+quad row of a tile.
+
+Lane reads have priority over refill writes. The line-buffer writer keeps a small staging queue
+for each bank and writes a bank in a cycle in which no lane reads it. In the standard orders every
+bank is idle on every other step, so refill never slows the lanes. ``lb_ready`` falls when a
+staging queue is close to full or no slot is free for the arriving row.
+
+Bank conflicts
+--------------
+
+A bank conflict is two lanes that read one bank at different addresses in the same step. With
+four lanes, lanes 0 and 1 (and 2 and 3) read different column parities and never meet. Lanes 0
+and 2 (and 1 and 3) read the same column on different rows, and they meet when their sample
+indices agree in bits [1:0]. The rotation of the lower row's visit order prevents that.
+
+In revision ``a`` a step with a conflict takes as many cycles as it needs: in each cycle every
+bank serves the lowest-numbered lane that still waits for it, a lane accumulates its tap in the
+cycle in which it reads, and the next step starts once every lane has read. Pixel values do not
+depend on conflicts, only the cycle count does.
+
+Sequencer pipeline
+------------------
+
+The sequencer starts a group once the rows it needs are present. It reads the schedule ahead of
+use into a two-entry queue for each lane. An entry holds that lane's weight and sample index, the
+step's neighbour and the first and last flags. Each queue has its own enables. In revision ``a``
+the queue absorbs the schedule read that is in flight during a stall; revision ``b1`` uses it
+when a lane lags one step behind the others.
+
+Lane arithmetic
+---------------
+
+Each lane multiplies the four FP16 channels of its sample by the step's weight and accumulates
+them. All arithmetic is exact.
+
+For a channel with sign sg, exponent e and mantissa m: if e = 31 the sample is an infinity
+(m = 0) or a NaN. Otherwise the significand is M = m for e = 0 and 1024 + m for e > 0, and the
+scale is E' = max(e, 1). The product in units of 2^-35 is
+
+.. code-block:: text
+
+    P = (-1)^sg * M * w * 2^(E' - 1)
+
+which is an exact 53-bit two's-complement value. The accumulator of a channel is a 53-bit total
+with an LSB of 2^-35 and a range of +/-2^17. It is kept as a 44-bit part (bits [52:9]) and a 9-bit
+residue (bits [8:0]). The residue's carry enters the 44-bit part one cycle later, so the 44-bit add
+remains a single adder in a one-cycle loop, and no product bit is ever dropped. An add that leaves
+the range sets a sticky overflow flag. The first overflow also fixes the flag's sign, and the
+flag stays set even if later taps bring the total back into range. Special samples add nothing to
+the total; their flags decide the result.
+
+The 9-bit residue matters for dark surfaces. A 44-bit accumulator alone holds 26 fraction bits
+here, so the product of a denormal and a weight of about 1/36 loses its low bits: a flat tile of
+0x0010 would come out as 0x000E or 0x0012, and a flat tile of 0x0001 as zero. With the residue,
+the sum of a flat tile is exactly value x 2048, and it rounds back to the input.
+
+Special values are tracked per channel: a NaN sample, or an infinity with a weight of zero, sets
+the NaN flag; an infinity with a positive weight sets the flag of its own sign, and with a
+negative weight the flag of the opposite sign.
+
+Packing to FP16
+---------------
+
+``msr_pack`` turns each channel into FP16:
+
+===============================================  ==========================================
+condition                                         result
+===============================================  ==========================================
+NaN flag, or both infinity flags                  0x7E00
++infinity flag only                               0x7C00
+-infinity flag only                               0xFC00
+overflow flag                                     0x7BFF or 0xFBFF by the overflow's sign
+total of zero                                     0x0000
+otherwise                                         total x 2^-35, rounded to nearest even;
+                                                  a magnitude above 65504 gives 0x7BFF or
+                                                  0xFBFF (saturation)
+===============================================  ==========================================
+
+Negative results are kept as negative FP16 values, so a small negative total that rounds to
+zero gives 0x8000. Denormal results are exact where
+representable: a total below 2^21 gives a denormal whose mantissa is the total / 2^11, rounded to
+nearest even.
+
+Pixel latency
+-------------
+
+A pixel reaches ``px_data`` at most nine core cycles after its last tap read, counted from the
+clock edge at which the bank captures the read address (E0):
+
+====  ====================================================
+edge  stage
+====  ====================================================
+E0    bank captures the address; read-stage registers load
+E1    lane input register (bank data through the crossbar)
+E2    multiply
+E3    align
+E4    accumulate
+E5    result register (deferred carry merged)
+E6    pack: normalize
+E7    pack: round, first beat on ``px_data``
+E8    second beat of the group
+====  ====================================================
+
+A slice emits one or two pixels of one row of one quad per beat. With four lanes a group gives
+two beats, (TL, TR) and (BL, BR); with three lanes it also gives two, one of them with a single
+pixel. The sequencer issues a group's last step only while ``msr_pack`` holds no earlier group,
+so results are never overwritten while back-pressure holds them.
+
+Top operation
+=============
+
+Distributor
+-----------
+
+``msr_dist`` takes commands and samples from the color cache. For a TILE it sends the tile
+command to all four slices and to the reorder buffer in the same cycle, then forwards exactly
+66 (H + 2) S / 4 beats on one registered 256-bit bus. Each beat carries a write enable for each
+slice: slice j takes tile columns 16j - 1 to 16j + 16, so columns 15/16, 31/32 and 47/48 go to two
+slices, column -1 only to slice 0 and column 64 only to slice 3. A beat moves only when every
+slice that it enables is ready, which is what drives ``smp_ready`` low. A SELECT goes to the weight
+generator once the previous tile's beats are all forwarded, and the distributor then holds the
+next command until the SELECT has finished.
+
+Reorder buffer
+--------------
+
+``msr_rob`` stores pixels in two 256 x 64 SRAMs, one for even and one for odd tile columns, so one
+128-bit output beat reads both at one address. The SRAMs hold four quad-row buffers of two rows of
+32 words. Each slice writes its pixels in band order; the buffer computes their places from a
+per-slice pixel count. Rows leave in raster order, 32 beats a row, with ``wr_last`` on the last
+beat of a tile. A buffer is reused only after it has been read out. At the engine rate the SRAMs
+see 16 pixel writes and 8 beat reads per 36 cycles, 44% of one access a cycle.
+
+Register block
+--------------
+
+``msr_apb`` holds the APB slave in the ``pclk`` domain and passes every access to the core domain
+through a four-phase request and acknowledge crossing. All registers live in the core domain. The
+register map and the outcome of every access are in *Bilberry-MSR: interface*.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+=========  =========  ============================================================
+clock      period     use
+=========  =========  ============================================================
+``clk``    893 ps     core: slices, distributor, weight generator, reorder buffer
+``pclk``   10 ns      APB slave, asynchronous to ``clk``
+=========  =========  ============================================================
+
+In the scan shift mode both clocks run at 10 ns with ``scan_en`` high. The slice receives ``clk``
+only.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the ``pclk`` domain. Both are active low and
+asserted asynchronously. Each passes through a reset synchronizer (``msr_rst_sync``) in its own
+domain and then through two ordinary flops, and only the output of those flops resets the
+domain's logic, synchronously. The two extra flops make the reset assert on a clock edge, so every
+flop of a domain enters reset in the same cycle. Without them the synchronizer's asynchronous
+assertion could reach the request, address and data flops of the APB crossing at different times
+and turn a write into a write to another register. For the same reason the crossing's address and
+data hold registers have no reset at all.
+
+The core's reset state reaches the ``pclk`` side only through ``msr_sync2``, in both directions of
+change. While the synchronized value is high, an open APB access, or one that starts, ends at once
+with PSLVERR. Because the core-side response register has no reset, a response that has already
+been acknowledged stays stable while the APB side captures it.
+
+================  ======================================================================
+reset             effect
+================  ======================================================================
+``rst_n`` alone   the core domain and the slices return to idle; tiles, samples and
+                  commands in flight are lost; pattern memory contents are kept, but a
+                  pattern write that overlaps the reset may or may not take effect; an
+                  open APB access ends with PSLVERR; after the reset the core acts on a
+                  request only after it has seen the request low, so no access runs twice
+``presetn`` alone the APB slave returns to idle; an access whose request had reached the
+                  core is completed by the core, and its response is dropped
+both              both domains return to idle; the pattern memory keeps its contents
+================  ======================================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``cmd_ready``, ``smp_ready``
+and ``wr_valid`` are low, and APB accesses end with PSLVERR during a core reset.
+
+The minimum lengths cover the synchronizer, the two reset flops and every handshake that the
+reset must clear: ``rst_n`` must stay low for at least 3 ``pclk`` periods plus 6 ``clk`` cycles
+(the ``pclk`` side must see the core reset state through ``msr_sync2``), and ``presetn`` for at
+least 6 ``pclk`` cycles. The reset runs of both benches apply exactly these lengths.
+
+Scan and clock gating
+=====================
+
+The design is fully scanned. Flops are mapped to plain flops by synthesis and swapped to scan
+flops (``SDFH*``) by the flow's own database script, then stitched into chains by location.
+Chains are per clock domain: four in each slice, three on ``clk`` and one on ``pclk`` at the top.
+No chain ends on a synchronizer's first stage. The slice's ``scan_en``, ``scan_in`` and
+``scan_out`` are not registered. The reset synchronizers' flops have an asynchronous clear and no
+scan twin, so they stay off the chains.
+
+Clock gating is explicit: every register group with a common enable is clocked through
+``msr_icg`` (an ICG cell) whose test enable is ``scan_en``. Every gate's enable includes the
+domain's synchronous reset, so gated registers are reset too.
+
+Provisions for the ECOs
+=======================
+
+The two ECOs arrive after the netlist freeze. Revision ``a`` leaves room for them:
+
+- Each lane holds its schedule fields in its own two-entry queue with its own enables, including
+  the neighbour offset. Conflict replay (revision ``b1``) lets a lane lag one step; the queue
+  holds the fields of both steps, so no new storage is needed.
+- ``sts_sat`` (an output, 0 in revision ``a``) and ``cfg_sat_clr`` (an input, unread in revision
+  ``a``) are reserved on every slice, and the SAT register is reserved in the address map.
+- The sticky saturation flop will sit on an ungated clock leaf beside ``msr_pack``, so that it
+  captures both a saturation and a clear.
+- Free sites are left beside the sequencer and each lane's address stage.

@@ -1,0 +1,73 @@
+# msr_slice partition: implementation settings beside the locked limits
+include = "signoff/msr_slice.limits.toml"
+name = "msr_slice-$rev"
+design = "designs/msr_slice.json"
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/msr_slice/results/asap7/msr_slice/base/1_2_yosys.v"
+odb = "build/msr_slice/results/asap7/msr_slice/base/6_final.odb"
+gds = "build/msr_slice/results/asap7/msr_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/msr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/msr_slice_shift.sdc"]
+
+# Port budgets of the partition, from the top floorplan (doc/plan.rst, Slice port budgets).
+# The ready/valid pair that the top gates across slices gets the larger outside share.
+[[timing.port]]
+name = ["lb_valid", "cmd_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["lb_ready", "cmd_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["lb_data*", "cmd_rows*", "cmd_mode", "ts_*", "px_ready", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["px_valid", "px_keep*", "px_data*", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the flow's own scripts"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_sat_clr"]
+reason = "reserved for the saturation flag of revision b; unread in revision a"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_sat"]
+reason = "reserved for the saturation flag of revision b; 0 in revision a"
