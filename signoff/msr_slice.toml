@@ -19,27 +19,28 @@ sdc = ["flow/sdc/msr_slice_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/msr_slice_shift.sdc"]
 
-# Port budgets of the partition, from the top floorplan (doc/plan.rst, Slice port budgets).
-# The ready/valid pair that the top gates across slices gets the larger outside share.
+# Port budgets of the partition, from the top floorplan: each port path has a register on both
+# sides of the pin. Plain ports leave half of the 868 ps register path outside the slice; the
+# handshake that the spine gates across slices leaves 150 ps inside (derivation in the SDC).
 [[timing.port]]
 name = ["lb_valid", "cmd_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.718]
 
 [[timing.port]]
 name = ["lb_ready", "cmd_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.718]
 
 [[timing.port]]
-name = ["lb_data*", "cmd_rows*", "cmd_mode", "ts_*", "px_ready", "cfg_*"]
+name = ["lb_data*", "cmd_rows*", "cmd_mode", "ts_*", "px_ready", "cfg_*", "rst"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.434]
 
 [[timing.port]]
 name = ["px_valid", "px_keep*", "px_data*", "sts_*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.434]
 
 [[timing.port]]
 name = "*"
