@@ -1,12 +1,12 @@
 // Resolve lane
 //
 // The lane sums one pixel's weighted taps per FP16 channel. Each channel's
-// significand is multiplied by the signed weight into a carry-save pair, the
-// product is resolved and aligned by the exponent to a 53-bit value with LSB
-// 2^-35, and the accumulator adds it with bits [52:9] and [8:0] kept apart: the
-// carry out of the low part enters the upper add one cycle later, so the 44-bit
-// add is the only logic in its loop. The result registers take the merged total
-// and the sticky Inf, NaN and overflow flags one cycle after the last tap.
+// significand is multiplied by the signed weight into a carry-save pair, which
+// is then added and aligned by the exponent to a 53-bit value with LSB 2^-35.
+// The accumulator keeps bits [52:9] and [8:0] apart: the carry out of the low
+// part enters the upper add one cycle later, so the 44-bit add is the only
+// logic in its loop. The result registers take the merged total and the
+// sticky Inf, NaN and overflow flags one cycle after the last tap.
 module msr_lane (
   input  logic clk,
   input  logic rst,
@@ -365,7 +365,7 @@ module msr_lane (
       mul_ninf <= ninf_flag;
     end
 
-    // Resolve and align
+    // Carry-propagate add and align
     logic [22:0] product;
     logic [52:0] aligned;
 

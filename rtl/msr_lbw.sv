@@ -1,9 +1,8 @@
 // Line-buffer write
-// Takes the band's sample beats, counts columns and sample halves per row, and stages each sample in a FIFO of
-// the bank it belongs to; a staged write goes to its bank in a cycle in which no lane reads that bank. Rows get
-// row slots in arrival order, allocated ahead of their beats while a slot is free; a row is present once all
-// its writes are in the banks and its slot is free again when the sequencer releases it. The slice's queue of
-// tile commands sits here and is read by this unit and by the sequencer, each at its own pace.
+// Counts the band's sample beats into rows, columns and sample halves, and stages each sample in a FIFO of its
+// bank; a staged write goes to the bank in a cycle in which no lane reads it. Rows take row slots in arrival
+// order, a row is present once all its writes are in the banks, and its slot is free again when the sequencer
+// releases it. The slice's tile command queue sits here and is read by this unit and by the sequencer.
 module msr_lbw (
   input  logic clk,
   input  logic rst,
@@ -66,7 +65,8 @@ module msr_lbw (
   assign beat = lb_valid_q & lb_ready_q;
   assign tile_incoming = cmd_in;
 
-  // Tile command queue: an entry is free once both readers have taken it
+  // Tile command queue
+  // An entry is free once both readers have taken it.
   logic [4:0] queue_rows [2];
   logic queue_mode [2];
   logic [1:0] queue_write_pending;
@@ -311,7 +311,7 @@ module msr_lbw (
     assign fifo_slot[b] = head[73:71];
   end
 
-  // Row presence: one bit per slot and bank, set by the bank's last write of the row
+  // Row presence per slot and bank
   logic [7:0] bank_done [8];
 
   always_ff @(posedge clk) begin
@@ -348,7 +348,7 @@ module msr_lbw (
   assign rows_ok = row_valid[1] | (row_valid[0] & alloc_row) | (alloc_row & ~beat & ~lb_ready) |
                    (row_valid[0] & ({4'd0, beats_due} <= row_beats - row_index));
 
-  // sample half (column parity) of the next three beats
+  // column parity of the next three beats
   assign next_half[0] = column[0];
   assign next_half[1] = (head_mode & ~half) ? column[0] : ~column[0];
   assign next_half[2] = head_mode ? ~column[0] : column[0];

@@ -33,7 +33,6 @@ module msr_pack #(
     logic [7:0][1:0] index4;
     logic [3:0] any8;
     logic [3:0][2:0] index8;
-    logic [1:0] any16;
     logic [1:0][3:0] index16;
 
     for (int j = 0; j < 16; j++) begin
@@ -52,11 +51,10 @@ module msr_pack #(
     end
 
     for (int j = 0; j < 2; j++) begin
-      any16[j] = any8[2*j+1] | any8[2*j];
       index16[j] = any8[2*j+1] ? {1'b1, index8[2*j+1]} : {1'b0, index8[2*j]};
     end
 
-    return any16[1] ? {1'b1, index16[1]} : {1'b0, index16[0]};
+    return (any8[3] | any8[2]) ? {1'b1, index16[1]} : {1'b0, index16[0]};
   endfunction
 
   // Twelve bits of a field from a bit offset of 0 to 31, in steps of 16, 8,
@@ -266,7 +264,8 @@ module msr_pack #(
 
       // The leading one of the magnitude is the highest bit that differs
       // from the sign; positions below bit 21 give a denormal. The lowest set
-      // bit of the total is also the lowest set bit of its magnitude.
+      // bit of the total is also the lowest set bit of its magnitude, so trail
+      // (its position above bit 10, 31 when none) needs no negation.
       logic [31:0] change;
       logic [31:0] reversed;
       logic [4:0] lead;

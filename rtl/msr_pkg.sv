@@ -2,7 +2,7 @@
 package msr_pkg;
 
   // lanes per slice, set from the trial synthesis counts
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // scan chains
   localparam int SLICE_CHAINS = 4;

@@ -1,10 +1,9 @@
 // Sequencer
-// Sets up groups of LANES consecutive pixels of band order, reads the tap schedule ahead into a two-entry queue
-// per lane, and issues one step at a time: bank and address per lane, bank conflicts over every lane pair, the
-// bank address and enable multiplexers shared with the staged writes, and the read-stage registers beside the
-// banks' outputs. A step with a conflict is served over several cycles, each bank serving its lowest unserved
-// lane (revision a). A group starts once its rows are present, its last step starts only while msr_pack holds
-// no group, and a row slot is released after the step that makes the last read of its row.
+// Sets up groups of LANES consecutive band-order pixels, reads the tap schedule ahead into a two-entry queue per
+// lane, and issues one step a cycle: bank and address per lane, conflicts over every lane pair, the bank ports
+// shared with the staged writes, and the read-stage registers beside the banks' outputs. A step with a conflict is
+// served over several cycles, each bank taking its lowest unserved lane (revision a). A group starts once its rows
+// are present, its last step only while msr_pack is empty, and a row slot is released after the last read of its row.
 module msr_seq #(
   parameter int LANES = msr_pkg::LANES
 ) (
@@ -42,7 +41,7 @@ module msr_seq #(
   // with four lanes, lane l always takes quad position l
   localparam bit FIXED_POS = LANES == 4;
 
-  // Group context: lanes' pixels, the four rows of the group's window and the slots they release
+  // Group context: lane pixels, window rows, slot masks
   typedef struct packed {
     logic mode;
     logic [LANES-1:0] active;
@@ -56,7 +55,7 @@ module msr_seq #(
     logic [7:0] release_bottom;
   } group_t;
 
-  // One lane's schedule fields for one step
+  // Schedule fields of one lane and step
   typedef struct packed {
     logic [11:0] weight;
     logic [2:0] sample;
@@ -80,7 +79,7 @@ module msr_seq #(
   logic cursor_mode;
   logic [4:0] cursor_rows;
   logic [10:0] cursor_first;
-  logic [5:0] cursor_top;
+  logic [2:0] cursor_top;
   logic [2:0] cursor_slot;
 
   logic setup_start;
@@ -275,7 +274,8 @@ module msr_seq #(
     assign lane_lower[l] = s3_row[l] != s3_top;
   end
 
-  assign slot_step = s3_new ? ({cursor_rows[1:0], 1'b0} + 3'd4 - cursor_top[2:0]) : (s3_top[2:0] - cursor_top[2:0]);
+  // the step is below 8, so three bits of the rows suffice
+  assign slot_step = s3_new ? ({cursor_rows[1:0], 1'b0} + 3'd4 - cursor_top) : (s3_top[2:0] - cursor_top);
   assign slot_sum = {1'b0, cursor_slot} + {1'b0, slot_step};
 
   always_comb begin
@@ -323,7 +323,7 @@ module msr_seq #(
       cursor_mode <= s3_mode;
       cursor_rows <= s3_rows;
       cursor_first <= s3_first;
-      cursor_top <= s3_top;
+      cursor_top <= s3_top[2:0];
       cursor_slot <= top_slot;
     end
   end
@@ -358,7 +358,7 @@ module msr_seq #(
     setup_group.release_bottom = s4_last ? (window_mask[2] | (s4_span ? window_mask[3] : 8'd0)) : 8'd0;
   end
 
-  // Next group and current group (the group of the step in stage B)
+  // Next group and current group (that of stage B)
   logic next_gclk;
   logic group_gclk;
   logic group_rows_ok;
@@ -478,7 +478,7 @@ module msr_seq #(
     endcase
   end
 
-  // Step flags that belong to the step, not to a lane (release points), in a queue beside the lanes' queues
+  // Release points of the step, queued beside the lanes' queues
   logic [1:0] step_count;
   logic [1:0] step_head;
   logic [1:0] step_second;
@@ -502,9 +502,8 @@ module msr_seq #(
     end
   end
 
-  // Lane schedule queues and stage B: bank and address of the head step
+  // Lane queues and stage B: bank and address
   logic [LANES-1:0] head_valid;
-  tap_t [LANES-1:0] head;
   logic [LANES-1:0][2:0] stage_bank;
   logic [LANES-1:0][7:0] stage_onehot;
   logic [LANES-1:0][6:0] stage_addr;
@@ -528,7 +527,7 @@ module msr_seq #(
     tap_t head_entry;
     logic [4:0] column;
     logic [1:0] window;
-    logic [6:0] window_base;
+    logic [6:0] row_base;
     logic [4:0] offset;
 
     assign push = read_inflight;
@@ -568,8 +567,6 @@ module msr_seq #(
       head_entry <= (count == 2'd2) ? second : arrive;
     end
 
-    assign head[l] = head_entry;
-
     msr_icg u_second_icg (
       .clk     (clk),
       .en      (second_load | rst),
@@ -589,23 +586,23 @@ module msr_seq #(
     assign offset = group.mode ? {column[4:1], head_entry.sample[2]} : {1'b0, column[4:1]};
     assign stage_bank[l] = {column[0], head_entry.sample[1:0]};
     assign stage_onehot[l] = 8'd1 << stage_bank[l];
-    assign stage_addr[l] = window_base + {2'd0, offset};
+    assign stage_addr[l] = row_base + {2'd0, offset};
     assign stage_weight[l] = head_entry.weight;
     assign stage_first[l] = head_entry.first;
     assign stage_last[l] = head_entry.last;
 
     always_comb begin
       case (window)
-        2'd0: window_base = group.base[0];
-        2'd1: window_base = group.base[1];
-        2'd2: window_base = group.base[2];
-        default: window_base = group.base[3];
+        2'd0: row_base = group.base[0];
+        2'd1: row_base = group.base[1];
+        2'd2: row_base = group.base[2];
+        default: row_base = group.base[3];
       endcase
     end
   end
 
-  // Conflicts: two active lanes on one bank (lanes of one step read different pixels, so a shared bank always
-  // means different addresses)
+  // Conflicts over every lane pair
+  // Lanes of one step read different pixels, so two lanes on one bank always ask for different addresses.
   logic [LANES-1:0][LANES-1:0] stage_same;
   logic stage_final;
 
@@ -621,7 +618,7 @@ module msr_seq #(
 
   assign stage_final = stage_same == '0;
 
-  // Address stage: the step whose reads are made this cycle
+  // Address stage
   logic issue_gclk;
   logic issue_valid;
   logic [LANES-1:0][2:0] issue_bank;
@@ -646,11 +643,11 @@ module msr_seq #(
 
   logic [7:0] stage_release;
 
-  assign group_last = head[0].last;
+  assign group_last = stage_last[0];
   assign stage_release = (step_head[0] ? group.release_top : 8'd0) | (step_head[1] ? group.release_middle : 8'd0) |
                          (group_last ? group.release_bottom : 8'd0);
   assign load = (~issue_valid | step_done) & (&head_valid) & (step_count != 2'd0) & group_valid &
-                (~head[0].first | group_rows_ok);
+                (~stage_first[0] | group_rows_ok);
   assign group_switch = load & group_last;
 
   msr_icg u_issue_icg (
@@ -673,7 +670,8 @@ module msr_seq #(
     issue_last <= stage_last;
   end
 
-  // Serving: each bank takes its lowest unserved lane; a group's last step begins only while msr_pack is empty
+  // Serving
+  // Each bank takes its lowest unserved lane; a group's last step begins only while msr_pack is empty.
   assign go = issue_valid & (~issue_last[0] | started | pack_empty);
 
   logic [LANES-1:0] remaining_pairs;
@@ -723,7 +721,7 @@ module msr_seq #(
   // the reads of the step are made at the coming edge, so the slots may be written from the next cycle on
   assign row_release = step_done ? issue_release : 8'd0;
 
-  // Bank ports: lane reads first, staged writes in the other banks
+  // Bank ports: reads first, then staged writes
   logic [7:0][LANES-1:0] bank_request;
   logic [7:0][LANES-1:0][6:0] request_addr;
 
@@ -750,7 +748,7 @@ module msr_seq #(
     assign bank_addr[7*b +: 7] = read ? read_addr : stg_addr[7*b +: 7];
   end
 
-  // Read-stage registers, loaded at the edge at which the banks take the read addresses
+  // Read-stage registers, loaded at E0
   logic [LANES-1:0] idle_now;
 
   assign idle_now = {LANES{go & ~started}} & issue_last & ~issue_active;
@@ -781,7 +779,7 @@ module msr_seq #(
     bank_sel <= issue_bank;
   end
 
-  // Drained: no tile queued or in progress, every read made
+  // Drained status
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_drained <= 1'b1;

@@ -472,11 +472,21 @@ module msr_wgen (
     .gclk    (ts_gclk)
   );
 
+  logic [14:0] ts_field;
+
+  assign ts_field = {divide_s, ~divide_bits[11], divide_bits[10:0]};
+
+  // One write per field at a constant position. A part-select with a variable base on the left-hand side
+  // becomes a shift by a negative amount in the flattened netlist, which Verilator evaluates wrongly.
   always_ff @(posedge ts_gclk) begin
     if (divide_q == 2'd0) begin
       ts_data[3:0] <= mode ? schedule_k[6:3] : schedule_k[5:2];
     end
-    ts_data[4 + 15*divide_q +: 15] <= {divide_s, ~divide_bits[11], divide_bits[10:0]};
+    for (int q = 0; q < 4; q++) begin
+      if (divide_q == 2'(q)) begin
+        ts_data[4 + 15*q +: 15] <= ts_field;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -218,13 +218,18 @@ SLICE_RESET = 1 << 0
 SLICE_AFTER_RESET = 1 << 1
 
 
+# Workload tiles are six rows high: 96 pixels a band, a whole number of groups at three and at
+# four lanes, so the measured rate holds no partial group.
+WORKLOAD_H = 6
+
+
 def slice_workload():
     run = SliceRun("workload")
     rng = random.Random(101)
     for mode in (0, 1):
         words = model.standard_pattern(mode, "gauss")
         for t in range(5):
-            run.tile(random_tile(rng, 4, mode), 4, mode, t % 4, words)
+            run.tile(random_tile(rng, WORKLOAD_H, mode), WORKLOAD_H, mode, t % 4, words)
     return run
 
 
@@ -554,10 +559,10 @@ def top_workload():
     rng = random.Random(201)
     load_standard(run, (P_STD4, P_STD8))
     for mode, index in ((0, P_STD4), (1, P_STD8)):
-        data = [random_tile(rng, 4, mode) for _ in range(3)]
+        data = [random_tile(rng, WORKLOAD_H, mode) for _ in range(3)]
         run.select(index, mode)
         for t in range(5):
-            run.tile("w%d%d" % (mode, t % 3), data[t % 3], 4)
+            run.tile("w%d%d" % (mode, t % 3), data[t % 3], WORKLOAD_H)
     return run
 
 
