@@ -80,9 +80,15 @@ address    name         access  fields
                                 word; reads 0
 =========  ===========  ======  ============================================================
 
-An access to any other address ends with PSLVERR, has no effect and reads 0. Every access goes
-through the crossing to the core domain, so it takes several ``pclk`` cycles
-(``apb_pready`` low in the meantime).
+An access to any other address, including a misaligned one, ends with PSLVERR, has no effect and
+reads 0. The decode uses all twelve address bits. Writes to ID, SAT and the read-only STATUS bits
+are ignored without an error. PATD0..7 are cleared by a core reset.
+
+Every access goes through the crossing to the core domain: a single access takes five ``pclk``
+cycles from its setup phase to its completion (three wait states), and back-to-back accesses take
+six. A PATW also waits until the weight generator is idle. ``apb_prdata`` is 0 for writes and on
+every PSLVERR, and ``apb_pslverr`` is only high together with ``apb_pready``. The slave starts an
+access when ``apb_psel`` is high and it is idle, so ``apb_penable`` is not used.
 
 Meeting requests
 ----------------
@@ -163,7 +169,15 @@ Pixel beats
 A slice emits the pixels of its band in band order (see *Bilberry-MSR: the plan*, section
 *Band order and lane mapping*). Each beat holds the pixels of one row of one quad that are
 resolved by one group: both (keep 11) or one (keep 01 for a left pixel, 10 for a right one).
-With four lanes every beat has keep 11, and a quad gives the beats (TL, TR) and (BL, BR).
+With four lanes every beat has keep 11, and a quad gives the beats (TL, TR) and (BL, BR). With
+three lanes each group gives two beats, one of them with a single pixel; the unused half of such
+a beat carries a copy of the pixel.
+
+``px_ready`` goes into a register in the slice, so the slice learns a cycle late whether a beat
+was taken. A beat is shown for one cycle (``px_valid`` high), then ``px_valid`` is low for one
+cycle, and the same beat is shown again if it was not taken. ``px_valid`` can therefore fall
+without a transfer, and the receiver must take a beat in the cycle it is shown. The reorder
+buffer does.
 
 Meeting requests
 ----------------

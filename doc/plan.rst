@@ -58,6 +58,12 @@ partition    ``msr_slice``                 4           52,000
 top          ``msr_top`` (slices as macros) 1           24,000
 ===========  ===========================  ===========  ============
 
+``LANES`` is 3. The trial synthesis of the slice (production settings, SS corner) gave 49,539
+cells at four lanes and 41,420 at three, so three lanes lie nearer the planned 26,000. Both counts
+are well above that estimate: a lane alone is about 7,700 cells, a thousand of them flops, because
+every channel carries an exact 53-bit accumulator and four pipeline stages. The counts are
+recorded in ``runs/``.
+
 Revision ``a`` is the netlist freeze. Revision ``b1`` adds conflict replay in the slice, and
 revision ``b`` adds the saturation flag in the slice and top. All three build from one checkout;
 the later revisions are ECOs on the frozen database (see `Provisions for the ECOs`_).
@@ -158,7 +164,10 @@ The generator computes S_q and the rejection test in a first pass, which may run
 slices finish earlier tiles. It writes the schedules in a second pass, one entry per step, and
 only once every slice reports that its last tap read has been made (``sts_drained``). The
 distributor holds the next command until the SELECT has finished, so a pattern change drains the
-slices. Its cost is measured by the ``select`` run of the top bench.
+slices. The divider works on the remainder of the cumulative rounding and takes 16 cycles a
+weight, so a SELECT of a standard pattern takes 2,514 cycles at 4x and 4,962 at 8x once the
+slices are drained (199 and 343 when rejected). In the ``select`` run of the top bench a 4x
+SELECT costs 2,752 cycles between the last write beat before it and the first after it.
 
 Schedule entry
 --------------
@@ -196,7 +205,10 @@ With four lanes a group is exactly one quad and lane l always takes position l. 
 the groups run through the quads in turn, for example (TL, TR, BL), (BR, TL, TR) and so on; each
 lane then selects the schedule fields of its pixel's position, and a group can span two quad rows.
 The last group of a tile is partial when 16 H is not a multiple of three, and its missing lanes
-stay idle. The slice rate is then 36 cycles per three pixels at 4x, except for that one group.
+stay idle. The slice rate is then 36 cycles per three pixels at 4x, except for that one group, which
+costs a full group time: a tile takes ceil(16 H / 3) groups. For H a multiple of three
+(H = 6, 12, ...) the rate is exactly 12 cycles per pixel at 4x and 24 at 8x; for H = 4 it is
+12.375 and 24.75. The workload runs of both benches use tiles of six rows.
 
 Line buffer
 -----------
@@ -218,10 +230,18 @@ every read of its row has been made. A quad row needs four rows (y - 1 to y + 2)
 hold the rows that arrive meanwhile, including the first rows of the next tile during the last
 quad row of a tile.
 
+Row slots are allocated ahead of the beats, in stream order across tiles. A tile whose mode
+differs from the previous tile's waits until the line buffer is empty and starts again at slot 0.
+Within a group, the lowest row it reads is released after step 3S - 1 and the next after step
+6S - 1, and the other two after the last step, unless a later group of the tile still needs
+them. With this early release the seven slots at 8x are enough: the next tile's fourth row is
+written before the first group of that tile needs it.
+
 Lane reads have priority over refill writes. The line-buffer writer keeps a small staging queue
 for each bank and writes a bank in a cycle in which no lane reads it. In the standard orders every
 bank is idle on every other step, so refill never slows the lanes. ``lb_ready`` falls when a
-staging queue is close to full or no slot is free for the arriving row.
+staging queue is close to full or no slot is free for the arriving row. The queues are three
+entries deep; four measured the same, and two lose cycles at 8x tile boundaries.
 
 Bank conflicts
 --------------
@@ -244,6 +264,12 @@ use into a two-entry queue for each lane. An entry holds that lane's weight and 
 step's neighbour and the first and last flags. Each queue has its own enables. In revision ``a``
 the queue absorbs the schedule read that is in flight during a stall; revision ``b1`` uses it
 when a lane lags one step behind the others.
+
+The schedule read, the queue, the address stage (bank, address and the pairwise conflict matrix)
+and the serve stage (the eight banks' address and enable multiplexers) are separate pipeline
+stages, so a group's set-up (five cycles) overlaps the previous group's reads. The slice's two
+tile-command entries are shared by the line-buffer writer and the sequencer; an entry is freed
+once both have taken it.
 
 Lane arithmetic
 ---------------
@@ -302,8 +328,10 @@ nearest even.
 Pixel latency
 -------------
 
-A pixel reaches ``px_data`` at most nine core cycles after its last tap read, counted from the
-clock edge at which the bank captures the read address (E0):
+Without bank conflicts, a pixel reaches ``px_data`` at most nine core cycles after its last tap
+read, counted from the clock edge at which the bank captures the read address (E0). With a
+conflict in a group's last step, the bound holds from the group's last read instead: a lane that
+read early waits for the others.
 
 ====  ====================================================
 edge  stage
@@ -316,10 +344,13 @@ E4    accumulate
 E5    result register (deferred carry merged)
 E6    pack: normalize
 E7    pack: round, first beat on ``px_data``
-E8    second beat of the group
+E9    second beat of the group
 ====  ====================================================
 
-A slice emits one or two pixels of one row of one quad per beat. With four lanes a group gives
+``px_ready`` is registered in the slice, so ``msr_pack`` learns one cycle late whether a beat was
+taken. It therefore shows each beat for one cycle, drops ``px_valid`` for a cycle, and shows the
+same beat again if it was not taken. A slice emits at most one beat every two cycles, far above
+the two beats a group needs. A slice emits one or two pixels of one row of one quad per beat. With four lanes a group gives
 two beats, (TL, TR) and (BL, BR); with three lanes it also gives two, one of them with a single
 pixel. The sequencer issues a group's last step only while ``msr_pack`` holds no earlier group,
 so results are never overwritten while back-pressure holds them.
