@@ -42,6 +42,13 @@ name = ["px_valid", "px_keep*", "px_data*", "sts_*"]
 modes = ["func"]
 output_ns = [0.0, 0.434]
 
+# Scan ports in functional mode: plain ports (scan_en is held at 0 there)
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.434]
+output_ns = [0.0, 0.434]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,0 +1,88 @@
+# Bilberry-MSR: build, check and hand-off targets
+#
+#   make test      the landing checks (CI): model, benches, mutants, coverage, both levels'
+#                  constraints, the slice through placement and its floorplan and scan targets
+#   make slice     the slice to GDS;  make top   the top to GDS (after the slice's views)
+#   make views     the slice's hand-off views used by the top
+#   make signoff   every level from a clean build, then the sign-off runs
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME)
+
+SLICE_CONFIG := $(ROOT)/flow/msr_slice/config.mk
+SLICE_WORK := $(BUILD)/msr_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/msr_slice/base
+SLICE_FLOW := $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
+
+TOP_CONFIG := $(ROOT)/flow/msr_top/config.mk
+TOP_WORK := $(BUILD)/msr_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
+SLICE_VIEWS := $(BUILD)/views/msr_slice
+TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: test model-test cases bench bench-slice bench-top slice-place slice-check top-synth \
+        top-early slice top views signoff clean
+
+# Landing checks
+test: model-test bench slice-check top-early
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Reference vectors (generated files, committed)
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/msr_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_slice-bench
+
+bench-top:
+	$(SIGNOFF) run signoff/msr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_top-bench
+
+# Slice through placement, its constraints, floorplan and scan targets
+slice-place:
+	$(SLICE_FLOW) place
+
+slice-check: slice-place
+	$(SIGNOFF) run signoff/msr_slice.toml --early $(SLICE_RESULTS)/3_place.odb \
+	  --out $(BUILD)/signoff/msr_slice-early
+	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_LIMITS=signoff/msr_slice.limits.toml \
+	  SCAN_CHAINS="clk 0 4" CHECK_CENTRE_DENSITY=55 \
+	  openroad -exit -no_init -threads $(THREADS) flow/scripts/check_layout.tcl
+	VT_ODB=$(SLICE_RESULTS)/3_place.odb VT_SLVT_MAX=32 \
+	  openroad -exit -no_init -threads $(THREADS) flow/scripts/vt_count.tcl
+
+# Top constraints on its synthesized netlist
+top-synth:
+	$(TOP_FLOW) synth
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/msr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(BUILD)/signoff/msr_top-early
+
+# Full flows
+slice:
+	$(SLICE_FLOW) finish
+
+views: slice
+	$(SLICE_FLOW) generate_abstract
+
+top: views
+	$(TOP_FLOW) finish
+
+signoff: clean slice views top
+	$(SIGNOFF) run signoff/msr_slice.toml
+	$(SIGNOFF) run signoff/msr_top.toml
+
+clean:
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SLICE_VIEWS) $(BUILD)/signoff

@@ -1,0 +1,7 @@
+# Setup repair on the legalized placement, clocks still ideal; hold repair
+# waits for the clock tree
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
