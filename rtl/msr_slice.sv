@@ -283,4 +283,20 @@ module msr_slice
     .px_data    (px_data)
   );
 
+  // Pixel latency check (plan, Pixel latency)
+  // A group's last read is seen in the cycle after E0, the edge at which the banks capture the address of
+  // its last tap: tap_last then holds the read-stage flags of the group's last step. Lanes that meet a bank
+  // conflict read in different cycles, so the last read is the cycle that completes the group's lanes. If
+  // every beat shown while the group's beats are due (E7 to E9) is taken and no reset comes meanwhile, every
+  // pixel of the group is on px_data by E9: a beat is shown after E7, E8 or E9, none after E10, and the pack
+  // is empty after E11. The check is made at E12, as a boolean implication so that every simulator of the
+  // project parses it.
+  assert property (@(posedge clk) disable iff (rst_q)
+    !($past(|tap_last, 11) && (&($past(tap_last, 11) | $past(tap_last, 12) | $past(tap_last, 13) | $past(tap_last, 14))) &&
+      ($past(px_ready, 2) || !$past(px_valid, 2)) && ($past(px_ready, 3) || !$past(px_valid, 3)) &&
+      ($past(px_ready, 4) || !$past(px_valid, 4)) &&
+      !($past(rst_q, 1) || $past(rst_q, 2) || $past(rst_q, 3) || $past(rst_q, 4) || $past(rst_q, 5) || $past(rst_q, 6) ||
+        $past(rst_q, 7) || $past(rst_q, 8) || $past(rst_q, 9) || $past(rst_q, 10) || $past(rst_q, 11)))
+    || (pack_empty && !$past(px_valid) && ($past(px_valid, 2) || $past(px_valid, 3) || $past(px_valid, 4))));
+
 endmodule

@@ -282,8 +282,12 @@ module msr_slice_tb;
       index = 0;
       while (index < tile_beat_count(t)) begin
         if (random_beats && burst == 0) begin
+          int gap;
           lb_valid = 1'b0;
-          repeat ($urandom_range(0, 6)) begin
+
+          // now and then a long gap, so that the sequencer waits for rows
+          gap = ($urandom_range(0, 99) < 3) ? $urandom_range(100, 400) : $urandom_range(0, 6);
+          repeat (gap) begin
             @(negedge clk);
             if (abort) return;
           end
@@ -405,6 +409,11 @@ module msr_slice_tb;
     end
     rate = real'(tile_first_cycle[tiles[tiles.size()-1]] - tile_first_cycle[tiles[1]]) / real'(pixels);
     $display("FIGURE %s %0.3f", name, rate);
+
+    // the plan's rate for conflict-free schedules: 9 S taps a pixel, one tap a lane and cycle
+    if (rate > (mode ? 72.0 : 36.0) / real'(LANES) + 0.0005) begin
+      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, (mode ? 72.0 : 36.0) / real'(LANES)));
+    end
   endtask
 
   // Watchdog

@@ -413,18 +413,75 @@ module msr_top_tb;
     end
   endtask
 
-  // Checker: every write beat and wr_last against the model; no port takes a transfer during a core reset
+  // Reset windows. A reset input that falls reaches the flops of its domain at the third rising edge (the
+  // synchronizer clears at once, then two flops), and one that rises leaves them at the fifth. The first
+  // reset is left out: its synchronizer starts from an unknown state.
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_started = 1'b0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      core_high_edges++;
+      core_started = 1'b1;
+    end else begin
+      if (core_high_edges > 0) core_low_edges = 0;
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn) begin
+      apb_high_edges++;
+      apb_started = 1'b1;
+    end else begin
+      if (apb_high_edges > 0) apb_low_edges = 0;
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end
+  end
+
+  // no APB transfer completes while the pclk logic is in reset
+  always @(negedge pclk) begin
+    if (((!presetn && apb_started && apb_high_edges == 0 && apb_low_edges >= 3) || (presetn && apb_high_edges <= 4)) &&
+        apb_pready !== 1'b0) begin
+      fail($sformatf("APB reset: apb_pready %b, %0d pclk edges after presetn %s", apb_pready,
+                     presetn ? apb_high_edges : apb_low_edges, presetn ? "rose" : "fell"));
+    end
+  end
+
+  // Checker: every write beat and wr_last against the model; no port takes a transfer while the core
+  // logic is in reset; a write beat stays unchanged on the port until it is taken
   int ready_run = 0;
-  int reset_cycles = 0;
+  bit wr_held = 1'b0;
+  logic [127:0] wr_held_data;
+  logic wr_held_last;
+  bit wr_reset_seen = 1'b0;
 
   int smp_waits = 0;
 
   always @(negedge clk) begin
     if (smp_valid && !smp_ready && rst_n) smp_waits++;
-    reset_cycles = rst_n ? 0 : reset_cycles + 1;
-    if (reset_cycles > 4 && (cmd_ready !== 1'b0 || smp_ready !== 1'b0 || wr_valid !== 1'b0)) begin
-      fail($sformatf("core reset: cmd_ready %b smp_ready %b wr_valid %b", cmd_ready, smp_ready, wr_valid));
+    if (((!rst_n && core_started && core_high_edges == 0 && core_low_edges >= 3) || (rst_n && core_high_edges <= 4)) &&
+        (cmd_ready !== 1'b0 || smp_ready !== 1'b0 || wr_valid !== 1'b0)) begin
+      fail($sformatf("core reset: cmd_ready %b smp_ready %b wr_valid %b, %0d clk edges after rst_n %s", cmd_ready,
+                     smp_ready, wr_valid, rst_n ? core_high_edges : core_low_edges, rst_n ? "rose" : "fell"));
     end
+
+    // a core reset drops the beat
+    if (wr_held && rst_n && !wr_reset_seen) begin
+      if (wr_valid !== 1'b1) begin
+        fail("wr_valid fell without a transfer");
+      end else if (wr_data !== wr_held_data || wr_last !== wr_held_last) begin
+        fail($sformatf("write beat changed while wr_ready was low: %h last %b, then %h last %b", wr_held_data,
+                       wr_held_last, wr_data, wr_last));
+      end
+    end
+    wr_reset_seen = !rst_n;
     if (!random_ready) begin
       wr_ready = 1'b1;
     end else if (ready_run > 0) begin
@@ -435,6 +492,9 @@ module msr_top_tb;
       ready_run = wr_ready ? $urandom_range(0, 40) : $urandom_range(0, 30);
       if (!wr_ready && $urandom_range(0, 99) < 3) ready_run = $urandom_range(400, 3000);
     end
+    wr_held = wr_valid && !wr_ready;
+    wr_held_data = wr_data;
+    wr_held_last = wr_last;
     if (wr_valid && wr_ready) begin
       last_beat_cycle = cycle;
       progress_cycle = cycle;
@@ -612,7 +672,10 @@ module msr_top_tb;
       repeat ($urandom_range(5, 25)) @(negedge pclk);
       k = $urandom_range(0, 7);
       new_value = $urandom;
-      delay = $urandom_range(0, int'(access_ns * 1000.0)) / 1000.0;
+
+      // presetn falls in the event_index-th pclk cycle of the access, a quarter period before its rising
+      // edge, so that over the events the reset meets every stage of the access
+      delay = 10.0 * event_index + 2.5;
       if (!traffic_done) mid_traffic++;
       fork
         apb_access(1'b1, ADDR_PATD + 12'(4 * k), new_value, data, error, aborted);
@@ -696,6 +759,11 @@ module msr_top_tb;
     end
     rate = real'(entry_first_cycle[tiles[tiles.size()-1]] - entry_first_cycle[tiles[1]]) / (real'(pixels) / 4.0);
     $display("FIGURE %s %0.3f", name, rate);
+
+    // the plan's rate for conflict-free schedules: each slice takes 9 S taps a pixel, one tap a lane and cycle
+    if (rate > (mode ? 72.0 : 36.0) / real'(LANES) + 0.0005) begin
+      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, (mode ? 72.0 : 36.0) / real'(LANES)));
+    end
   endtask
 
   // Cost of a SELECT between two tiles: the write gap it leaves

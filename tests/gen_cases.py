@@ -3,6 +3,7 @@
 
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -90,19 +91,21 @@ def replicate_edges(tile, edges):
     return tile
 
 
-def saturation_tile(rng, H, mode, entries):
+def saturation_tile(rng, H, mode, entries, offset=0):
     """Samples that take the sign of their weights in some pixels, plus infinities and NaNs."""
     samples = model.samples_per_pixel(mode)
     tile = random_tile(rng, H, mode, largest_exponent=30)
     steps = [model.decode_entry(entry) for entry in entries]
 
-    # pixel (x, 0): samples at +-65504 by the sign of their weight, so the sum exceeds 65504
-    for x in range(0, 64, 3):
+    # pixel (x, 0): samples at +-65504 by the sign of their weight, so the sum exceeds 65504; every other
+    # such pixel takes the opposite signs, so each channel overflows both ways
+    for x in range(offset, 64, 3):
         pos = x & 1
+        flip = 0x8000 if (x // 3) % 2 else 0
         for n, weights, sample_indices in steps:
             if weights[pos] == 0:
                 continue
-            sign = 0 if weights[pos] > 0 else 0x8000
+            sign = (0 if weights[pos] > 0 else 0x8000) ^ flip
             big = 0x7BFF | sign
             codes = [big, big ^ 0x8000, big, 0x7800 | sign]
             tile[n // 3][x + n % 3][sample_indices[pos]] = channels_word(codes)
@@ -173,6 +176,55 @@ def bank_conflicts_at_step(entries, mode, k):
     return lower[0] == lower[2] or lower[1] == lower[3]
 
 
+def bank_hog_entries(rng, bank):
+    """4x schedule that reads one line-buffer bank in every cycle when groups have three lanes.
+
+    Lanes 0 and 2 of a group read one column parity and lane 1 the other, and the parities swap between
+    neighbour columns. Per step, either positions 0 and 2 read the bank's sample index and positions 1 and
+    3 two different ones, or the other way round; which way depends on the neighbour column and the bank's
+    parity. The bank's staging queue then drains only while the sequencer waits for rows."""
+    target = bank & 3
+    entries = []
+    for k in range(36):
+        n = k // 4
+        others = rng.sample([s for s in range(4)], 2)
+        if (n % 3 == 1) == (bank >= 4):
+            sample_indices = [target, others[0], target, others[1]]
+        else:
+            sample_indices = [others[0], target, others[1], target]
+        weights = [rng.choice((-1, 1)) * rng.randint(20, 300) for _ in range(4)]
+        entries.append(model.make_entry(n, weights, sample_indices))
+    return entries
+
+
+def package_lanes():
+    """LANES of the RTL package: lane and beat coverage of the vectors follows it."""
+    with open(os.path.join(ROOT, "rtl", "msr_pkg.sv")) as handle:
+        return int(re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", handle.read()).group(1))
+
+
+LANES = package_lanes()
+
+
+def beat_slot(p):
+    """Converter of msr_pack that takes band pixel p: 1 for the second pixel of a pair, else 0."""
+    return 1 if p % 4 in (1, 3) and p % LANES != 0 else 0
+
+
+def band_order_index(x, y):
+    """Band and band-order pixel index of tile pixel (x, y)."""
+    j, local = divmod(x, 16)
+    return j, 32 * (y // 2) + 4 * (local // 2) + 2 * (y & 1) + (local & 1)
+
+
+def channel_taps(steps, mode, band, x, y, pos, channel):
+    """Products of one pixel channel in step order, with their special flags."""
+    samples = model.samples_per_pixel(mode)
+    for n, weights, sample_indices in steps:
+        word = band[y + n // 3][x + n % 3][sample_indices[pos] & (samples - 1)]
+        yield model.lane_product((word >> (16 * channel)) & 0xFFFF, weights[pos])
+
+
 # Slice runs
 
 class SliceRun:
@@ -187,8 +239,10 @@ class SliceRun:
         self.current = None
 
     def tile(self, tile, H, mode, j, words, flags=0, rewrite=False):
-        entries = schedule(words, mode)
-        key = (tuple(words), mode)
+        return self.tile_entries(tile, H, mode, j, schedule(words, mode), (tuple(words), mode), flags, rewrite)
+
+    def tile_entries(self, tile, H, mode, j, entries, key, flags=0, rewrite=False):
+        """A tile with the schedule entries given; key tells whether the slice already holds them."""
         block = 0
         if key != self.current or rewrite:
             self.schedules.append(entries + [0] * (128 - len(entries)))
@@ -257,14 +311,19 @@ def slice_conflicts():
                        for k in range(steps - 1))
         for H in (2, 4):
             run.tile(random_tile(rng, H, mode), H, mode, rng.randrange(4), words)
+
+    # an odd and an even bank kept busy in every cycle, over tiles that use all eight row slots
+    for bank in (5, 2):
+        run.tile_entries(random_tile(rng, 6, 0), 6, 0, rng.randrange(4), bank_hog_entries(rng, bank), ("hog", bank))
     return run
 
 
 def slice_backpressure():
     run = SliceRun("backpressure")
     rng = random.Random(103)
+    # a tile of 34 rows reaches band-order pixels above 511 and rows above 31
     plan = [(0, "std", 2), (0, "std", 8), (0, "random", 4), (1, "random", 6), (1, "std", 2),
-            (1, "std", 4), (0, "lanczos", 6), (0, "lanczos", 2)]
+            (1, "std", 4), (0, "lanczos", 6), (0, "lanczos", 2), (0, "lanczos", 34)]
     patterns = {}
     for mode, kind, H in plan:
         if (mode, kind) not in patterns:
@@ -371,18 +430,100 @@ def channel_flags(entries, mode, band, H):
     return seen
 
 
+def early_overflows(entries, mode, band, H):
+    """(lane, channel, negative) of the channel totals whose first overflow comes before the last tap, so
+    that its sign is held through the following adds."""
+    steps = [model.decode_entry(entry) for entry in entries]
+    seen = set()
+    for p in range(16 * H):
+        x, y, pos = model.band_pixel(p)
+        for channel in range(4):
+            total = 0
+            flags = 0
+            for k, (product, product_flags) in enumerate(channel_taps(steps, mode, band, x, y, pos, channel)):
+                total, flags = model.accumulate_channel(total, flags, product, product_flags)
+                if flags & model.FLAG_OVF:
+                    if k < len(steps) - 1:
+                        seen.add((p % LANES, channel, bool(flags & model.FLAG_OVF_NEG)))
+                    break
+    return seen
+
+
+SWEEP_EXPONENTS = 30
+SWEEP_H = 12
+
+
+def rounding_sweep_tile(rng, H):
+    """4x tile for the box pattern, which resolves each pixel to the average of its own four samples.
+
+    The samples of a pixel channel share one exponent and sign, and the last mantissa puts the sum of the
+    four on a rounding tie that goes down to even (sum = 2 mod 8) or one bit above it (3 mod 8). Exponent,
+    case and sign step through their values separately for each band, converter slot and channel, so the
+    sticky decision of msr_pack meets every position of the lowest set bit of a total."""
+    tile = random_tile(rng, H, 0)
+    counters = {}
+    for y in range(H):
+        for x in range(64):
+            j, p = band_order_index(x, y)
+            codes = [[0] * 4 for _ in range(4)]
+            for channel in range(4):
+                key = (j, beat_slot(p), channel)
+                index = counters.get(key, 0)
+                counters[key] = index + 1
+                exponent = 1 + index % SWEEP_EXPONENTS
+                target = 2 + (index // SWEEP_EXPONENTS) % 2
+                sign = 0x8000 if (index // (2 * SWEEP_EXPONENTS)) % 2 else 0
+                mantissas = [rng.getrandbits(10) for _ in range(3)]
+                mantissas.append((target - sum(mantissas)) % 8 + 8 * rng.randrange(128))
+                for s, mantissa in enumerate(mantissas):
+                    codes[s][channel] = sign | (exponent << 10) | mantissa
+            tile[y + 1][x + 1] = [channels_word(sample) for sample in codes]
+    return tile
+
+
+def rounding_cases(entries, mode, band, H):
+    """(slot, channel, negative, biased exponent, case) of the channel totals on a tie rounded down to even
+    ("tie") or one bit above such a tie ("above")."""
+    steps = [model.decode_entry(entry) for entry in entries]
+    seen = set()
+    for p in range(16 * H):
+        x, y, pos = model.band_pixel(p)
+        for channel in range(4):
+            total = 0
+            flags = 0
+            for product, product_flags in channel_taps(steps, mode, band, x, y, pos, channel):
+                total, flags = model.accumulate_channel(total, flags, product, product_flags)
+            magnitude = abs(total)
+            if flags or magnitude == 0:
+                continue
+            biased = max(magnitude.bit_length() - 1 - 35 + 15, 1)
+            shift = 35 + biased - 25
+            half = 1 << (shift - 1)
+            remainder = magnitude & ((1 << shift) - 1)
+            if (magnitude >> shift) & 1:
+                continue
+            if remainder == half:
+                seen.add((beat_slot(p), channel, total < 0, biased, "tie"))
+            elif remainder == half + (half >> 1):
+                seen.add((beat_slot(p), channel, total < 0, biased, "above"))
+    return seen
+
+
 def slice_saturation():
     run = SliceRun("saturation")
     rng = random.Random(106)
     coverage = set()
+    overflows = set()
     for mode in (0, 1):
-        for words in (model.standard_pattern(mode, "lanczos"), sharpen_pattern(mode)):
+        for words, offsets in ((model.standard_pattern(mode, "lanczos"), (0,)), (sharpen_pattern(mode), (0, 1, 2))):
             entries = schedule(words, mode)
             assert model.conflict_cycles(entries, mode, 4) == 0
-            tile = saturation_tile(rng, 2, mode, entries)
-            j = rng.randrange(4)
-            run.tile(tile, 2, mode, j, words)
-            coverage |= channel_flags(entries, mode, model.band_columns(tile, j), 2)
+            for offset in offsets:
+                tile = saturation_tile(rng, 2, mode, entries, offset)
+                j = rng.randrange(4)
+                run.tile(tile, 2, mode, j, words)
+                coverage |= channel_flags(entries, mode, model.band_columns(tile, j), 2)
+                overflows |= early_overflows(entries, mode, model.band_columns(tile, j), 2)
 
     # ties of the FP16 rounding, both directions, normal and denormal results
     for mode in (0, 1):
@@ -392,6 +533,24 @@ def slice_saturation():
         run.tile(tile, 2, mode, 2, words)
         down, up = rounding_ties(entries, mode, model.band_columns(tile, 2), 2)
         assert down > 4 and up > 4, (down, up)
+
+    # ties and near ties at every exponent, in both converter slots and every channel
+    words = model.standard_pattern(0, "box")
+    tile = rounding_sweep_tile(rng, SWEEP_H)
+    run.tile(tile, SWEEP_H, 0, 1, words)
+    cases = rounding_cases(schedule(words, 0), 0, model.band_columns(tile, 1), SWEEP_H)
+    for slot in (0, 1):
+        for channel in range(4):
+            for biased in range(2, SWEEP_EXPONENTS + 1):
+                for case in ("tie", "above"):
+                    assert (slot, channel, False, biased, case) in cases, (slot, channel, biased, case)
+            assert any(key[:3] == (slot, channel, True) for key in cases), (slot, channel)
+
+    # a first overflow before the last tap, of each sign, in every lane and channel
+    for lane in range(LANES):
+        for channel in range(4):
+            for negative in (False, True):
+                assert (lane, channel, negative) in overflows, (lane, channel, negative)
 
     codes = {code for code, _ in coverage}
     for code in (0x7BFF, 0xFBFF, 0x7C00, 0xFC00, 0x7E00):
@@ -528,6 +687,9 @@ P_ZERO = 8
 P_SINGLE = 9
 P_NEGATIVE = 10
 P_ONE_BAD = 11
+P_FIRST_BAD = 12
+P_THIRD_BAD = 13
+P_BOX4 = 6
 
 
 def rejected_patterns():
@@ -541,10 +703,16 @@ def rejected_patterns():
     negative = single_position_pattern([negative_kernel] * 4, (15, 8))
     good = model.standard_kernel("tent")
     one_bad = model.make_pattern([standard_positions(1)] * 4, [list(range(8))] * 4, [good, good, good, [0] * 24])
-    for words in (zero, single, negative, one_bad):
+
+    # rejected by an early output position alone
+    first_bad = model.make_pattern([standard_positions(1)] * 4, [list(range(8))] * 4, [[0] * 24, good, good, good])
+    third_bad = model.make_pattern([standard_positions(1)] * 4, [list(range(8))] * 4, [good, good, [0] * 24, good])
+    patterns = {P_ZERO: zero, P_SINGLE: single, P_NEGATIVE: negative, P_ONE_BAD: one_bad, P_FIRST_BAD: first_bad,
+                P_THIRD_BAD: third_bad}
+    for words in patterns.values():
         for mode in (0, 1):
             assert not model.generate_schedule(words, mode)[0]
-    return {P_ZERO: zero, P_SINGLE: single, P_NEGATIVE: negative, P_ONE_BAD: one_bad}
+    return patterns
 
 
 def load_standard(run, indices):
@@ -629,6 +797,10 @@ def top_reject():
     run.select(P_ONE_BAD, 1, check=True, rejected=True)
     run.tile("b", data[(0, "b")], 2)
     run.tile("a", data[(0, "a")], 2)
+    run.select(P_FIRST_BAD, 1, check=True, rejected=True)
+    run.tile("b", data[(0, "b")], 2)
+    run.select(P_THIRD_BAD, 0, check=True, rejected=True)
+    run.tile("a", data[(0, "a")], 2)
     run.select(P_STD8, 1, check=True)
     run.tile("a", data[(1, "a")], 2)
     run.tile("b", data[(1, "b")], 2)
@@ -654,12 +826,18 @@ def top_backpressure():
         run.bad_command(0x5 << 60 | n)
     run.select(P_STD4, 0)
     run.tile("s8", random_tile(rng, 8, 0), 8)
+
+    # 34 rows: band-order pixels above 511 and rows above 31
+    run.tile("s34", random_tile(rng, 34, 0), 34)
     return run
 
 
 def top_flat():
     run = TopRun("flat")
+    rng = random.Random(205)
     load_standard(run, (P_LANCZOS4, P_LANCZOS8, P_STD8))
+    box = model.standard_pattern(0, "box")
+    run.pattern(P_BOX4, box)
     for index, mode in ((P_LANCZOS4, 0), (P_LANCZOS8, 1), (P_STD8, 1)):
         run.select(index, mode)
         for n, codes in enumerate(FLAT_VALUES[:2] if index == P_STD8 else FLAT_VALUES):
@@ -667,6 +845,17 @@ def top_flat():
             run.tile("flat%d" % FLAT_VALUES.index(codes), flat_tile(2, mode, codes), 2)
             word = channels_word(codes)
             assert all(data == word | (word << 64) for data in run.written[before:])
+
+    # rounding ties at every exponent in both converter slots of every slice
+    run.select(P_BOX4, 0)
+    tile = rounding_sweep_tile(rng, 8)
+    run.tile("sweep", tile, 8)
+    for j in range(4):
+        cases = rounding_cases(schedule(box, 0), 0, model.band_columns(tile, j), 8)
+        for slot in (0, 1):
+            for channel in range(4):
+                for biased in range(2, SWEEP_EXPONENTS + 1):
+                    assert (slot, channel, False, biased, "tie") in cases, (j, slot, channel, biased)
     return run
 
 
