@@ -26,8 +26,8 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test cases bench bench-slice bench-top slice-place slice-check top-synth \
-        top-early slice top views signoff clean
+.PHONY: test model-test cases bench bench-slice bench-top slice-place slice-check slice-views \
+        top-synth top-place top-early slice top views signoff clean
 
 # Landing checks
 test: model-test bench slice-check top-early
@@ -62,9 +62,23 @@ slice-check: slice-place
 	VT_ODB=$(SLICE_RESULTS)/3_place.odb VT_SLVT_MAX=32 \
 	  openroad -exit -no_init -threads $(THREADS) flow/scripts/vt_count.tcl
 
-# Top constraints on its synthesized netlist
-top-synth:
+# Slice views for the top, one corner a session, from the placed database for the landing checks
+# and from the final one for hand-off (VIEW_STAGE)
+VIEW_STAGE ?= 6_final
+slice-views:
+	for corner in SS FF TT; do \
+	  VIEW_ODB=$(SLICE_RESULTS)/$(VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_OUT=$(SLICE_VIEWS) \
+	  VIEW_LEF=$$([ $$corner = SS ] && echo 1) \
+	  openroad -exit -no_init -threads $(THREADS) flow/scripts/slice_views.tcl || exit 1; \
+	done
+
+# Top constraints on its synthesized netlist, with the placed slice's views
+top-synth: slice-place
+	$(MAKE) slice-views VIEW_STAGE=3_place
 	$(TOP_FLOW) synth
+
+top-place: top-synth
+	$(TOP_FLOW) place
 
 top-early: top-synth
 	$(SIGNOFF) run signoff/msr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
@@ -75,7 +89,7 @@ slice:
 	$(SLICE_FLOW) finish
 
 views: slice
-	$(SLICE_FLOW) generate_abstract
+	$(MAKE) slice-views VIEW_STAGE=6_final
 
 top: views
 	$(TOP_FLOW) finish

@@ -20,7 +20,11 @@ if {![info exists ::env(MSR_SCAN_EN_FREE)]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The slice's timing views are written without the driver: the top times its own drivers, and a
+# driver in the view would be counted a second time on every arc (MSR_VIEW_SDC set by slice_views.tcl)
+if {![info exists ::env(MSR_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

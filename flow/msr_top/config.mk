@@ -1,0 +1,96 @@
+# msr_top on ASAP7, read by OpenROAD-flow-scripts as DESIGN_CONFIG; the four
+# msr_slice partitions are hardened macros
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = msr_top
+export DESIGN_NICKNAME = msr_top
+export WORK_HOME ?= $(PROJECT_ROOT)/build/msr_top
+export NUM_CORES ?= 8
+
+# Sources: signoff's file list without the slice's own RTL; msr_slice is a
+# black box behind its Liberty view
+export VERILOG_FILES ?= $(shell python3 $(TOP_FLOW_DIR)/synth_files.py $(PROJECT_ROOT) \
+  designs/msr_top.json designs/msr_slice.json)
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints
+# The flow reads the functional SDC with scan_en left free, so that shift
+# paths between scan flops get hold repair too.
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/msr_top_func.sdc
+export MSR_SCAN_EN_FREE = 1
+
+# Hardened slice views, one Liberty file a corner
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views/msr_slice
+SLICE_LEF ?= $(SLICE_VIEWS)/msr_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/msr_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/msr_slice_fast.lib
+
+# Platform SRAMs (typical view only)
+SRAMS = fakeram7_64x256 fakeram_256x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_SLOW_LIB)
+
+# Synthesis
+# Slow corner; no adder map and no generic ABC pass, so that ABC maps the
+# arithmetic for delay. LVT gives the flops and clock buffers. Modules above
+# 1,000 NAND2 equivalents (the spine units) keep their hierarchy, so that
+# their cells can be found by name.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# The platform assigns DONT_USE_CELLS after this file, so it is overridden
+# here. DFFHQx4 has no scan twin, so flops map to DFFHQN* (swapped to SDFH*).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Place and route repair both corners (the SRAMs have one view, used at both)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_FAST_LIB)
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# Floorplan
+# Die and spine are sized from the slice and SRAM views in PRE_FLOORPLAN_TCL;
+# the halos are the rows kept clear around every macro.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_sources.tcl
+
+# Placement and scan
+# Pin layers and regions are set in PRE_IO_PLACEMENT_TCL.
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+PACKAGE_INT = $(shell sed -nE 's/.*localparam +int +$(1) *= *([0-9]+).*/\1/p' $(PROJECT_ROOT)/rtl/msr_pkg.sv)
+TOP_CHAIN_FIRST := $(shell echo $$((4 * $(call PACKAGE_INT,SLICE_CHAINS))))
+TOP_PCLK_FIRST := $(shell echo $$(($(TOP_CHAIN_FIRST) + $(call PACKAGE_INT,TOP_CLK_CHAINS))))
+export SCAN_CHAINS = clk $(TOP_CHAIN_FIRST) $(call PACKAGE_INT,TOP_CLK_CHAINS) \
+  pclk $(TOP_PCLK_FIRST) $(call PACKAGE_INT,TOP_PCLK_CHAINS)
+export SCAN_ENABLE = scan_en
+export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_INVERTER = INVx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Clock tree and repair
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree is built, ahead of the repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
