@@ -455,6 +455,57 @@ Clock gating is explicit: every register group with a common enable is clocked t
 ``msr_icg`` (an ICG cell) whose test enable is ``scan_en``. Every gate's enable includes the
 domain's synchronous reset, so gated registers are reset too.
 
+Floorplan
+=========
+
+Both levels are sized by the flow's own scripts from the synthesized netlist, so the figures below
+follow the RTL. They come from the placement run of commit 57c717d (``runs/``).
+
+Slice
+-----
+
+The slice is square. Its core side is sqrt((cell area + macro area) / 0.48): 5,530 um2 of cells
+and 3,250 um2 of SRAMs (nine 16.72 x 21.60 um macros) give a core of 135.27 um and, with a
+1.08 um margin for the rails, a die of 137.43 x 137.43 um. The eight line-buffer banks stand in
+two columns on the west and east edges, banks 0 to 3 (even columns) west and mirrored, so that
+both columns turn their pins towards the centre. The tap schedule sits at the north end of the
+centre. Lanes, crossbar, sequencer and pack take the centre and the south part of the slice, and
+the 384 read bits of the three lanes fan in from both columns. Every pin is on the south edge, on
+M3 and M5, grouped from west to east as ``cmd``, ``lb``, ``ts``, ``clk``, ``rst``, ``sts``,
+``cfg``, scan and ``px``. The handshake registers (``lb_ready``, ``cmd_ready`` and their valid
+inputs) are placed beside their pins, since their port budget leaves 150 ps inside the slice.
+Soft blockages keep logic out of the macro channels, and the density between the bank columns
+stays below 55% (35% placed). Placement brings the utilization to 51%.
+
+The grid uses M1/M2 rails and M5 and M6 straps; its supply pins are on M6, and the slice routes
+on M2 to M6.
+
+Slice port budgets
+------------------
+
+Every slice port has a register on both sides of the pin, so a port path has the 868 ps of a
+register path (893 ps less 25 ps uncertainty). Plain ports leave half of it, 434 ps, outside the
+slice. The ready/valid handshake of ``lb_*`` and ``cmd_*`` is gated in the spine across all four
+slices, so its path runs from one slice's ready register through the spine into another slice's
+valid register: each slice keeps 150 ps (clock to output, pin buffer and wire, spread of the
+register clock), and 718 ps are outside.
+
+Top
+---
+
+The four slices stand at the corners of a rectangle, the upper two in R0 with their pins facing
+south onto the spine and the lower two in MX facing north. The gap between the two slices of a
+row is 9.0 um, set by the 126 south ports that run up the lower channel (8.64 um needed). The
+spine is 59.7 um high: the 46.8 um pattern SRAM with its halos and a 4.42 um channel above and
+below it, through which the slice pins over the SRAM escape sideways. The die is
+284.7 x 335.1 um. The distributor sits at the west end beside the ``cmd_*`` and ``smp_*`` pins,
+the weight generator and its SRAM in the middle, and the reorder buffer with its two SRAMs at the
+east end beside the ``wr_*`` pins; APB, clocks, resets and scan enter on the south edge through
+the lower channel.
+
+The top's grid ends on M7, whose straps join the slices' M6 straps, and the chip grid feeds it at
+landing points on the M7 straps.
+
 Provisions for the ECOs
 =======================
 

@@ -4,8 +4,7 @@ Review coverage
 
 Each finding of *Design review findings* is covered by a bench run, a sign-off check or one of
 the project's own scripts. Bench runs are named ``bench:run`` (``slice`` is ``tb/msr_slice_tb.sv``,
-``top`` is ``tb/msr_top_tb.sv``). The result column gives the last result and the commit it was
-taken at; "not run" means that the covering test does not exist or has not been run yet.
+``top`` is ``tb/msr_top_tb.sv``). The results follow the table.
 
 =====  ======================================================  =======================================================
 ID     what the design does                                    covered by
@@ -36,3 +35,12 @@ SR-2   two-entry per-lane schedule queue                       ``slice:conflicts
 SR-3   synchronous reset from two flops, unreset hold regs     ``top:reset_xfer`` (reset in each cycle of a transfer)
 SR-4   core reset state through ``msr_sync2``                  ``top:reset_xfer``, ``top:reset_core``
 =====  ======================================================  =======================================================
+
+Results
+=======
+
+At commit d8547fa every bench run named above passes on the RTL at ``LANES`` = 3, and the model's
+unit tests pass. The two synthesis counts of DR-08 are in ``runs/trial_synthesis.rst``. Not run
+yet: gatesim (DR-09), the scan chain flush (DR-10), the revision ``b1`` and ``b`` benches (DR-06,
+DR-11), and the routed sign-off checks of DR-12 and DR-13; those findings stay open until their
+runs exist.

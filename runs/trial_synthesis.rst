@@ -9,7 +9,7 @@ LVT and SLVT), from the RTL of commit 38930a3. Cells are standard-cell instances
 ``1_synth.odb``, macros excluded, tie cells and synthesis buffers included.
 
 =======  ===========  ======  ====  ==============  ==========================
-LANES    logic cells  flops   ICGs  cell area um2   make target
+LANES    logic cells  flops   ICGs  Yosys area um2  make target
 =======  ===========  ======  ====  ==============  ==========================
 4        49,721       7,770   61    9,746           ``LANES=4 synth`` (lanes4)
 3        40,996       6,646   54    8,626           ``synth`` (base)

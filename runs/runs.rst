@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+One row for each run that decided something. Stage is the last step the run reached; timing is
+at SS in the functional mode with 5% OCV (10% on the SRAMs), uncertainty and ideal clocks before
+the clock tree. Area is the die. A dash means the run did not reach the step that gives the
+figure.
+
+====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
+run                   commit   stage       WNS (ps)    TNS (ps)    hold (ps)   overflow  DRC  area (um x um)
+====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
+slice trial synthesis 38930a3  synthesis   -           -           -           -         -    -
+slice placement       57c717d  placement   -0.6        -0.6        -1.3        0 [1]_    -    137.43 x 137.43
+top placement         57c717d  placement   0 (+147.1)  0           -           -         -    284.74 x 335.07
+====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
+
+.. [1] From a probe global route of the same placement (flow development run, before the clock
+   tree): 0 overflow, 23% total track usage. The landing flow stops at placement.
+
+Records
+=======
+
+- ``trial_synthesis.rst``: cell counts at three and four lanes, and the choice of three.
+- ``slice_placement.rst``: the slice's placement at 893 ps, the port-register fix.
+- ``top_placement.rst``: the top's placement with the placed slice's views.
+
+Excerpts: ``msr_slice/place_timing.txt``, ``msr_slice/place_checks.txt`` (Vt mix, floorplan and
+scan checks), ``msr_top/place_timing.txt``, ``msr_top/place_vt.txt``, ``msr_top/scan_chains.txt``,
+and the pictures ``msr_slice/place.png`` and ``msr_top/place.png`` (cells coloured by unit,
+macros grey; made by ``flow/scripts/instance_boxes.tcl`` and ``flow/scripts/layout_image.py``).
