@@ -12,11 +12,12 @@ run                   commit   stage       WNS (ps)    TNS (ps)    hold (ps)   o
 ====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
 slice trial synthesis 38930a3  synthesis   -           -           -           -         -    -
 slice placement       57c717d  placement   -0.6        -0.6        -1.3        0 [1]_    -    137.43 x 137.43
-top placement         57c717d  placement   0 (+147.1)  0           -           -         -    284.74 x 335.07
+top placement         57c717d  placement   0 (+147.1)  0           -           0 [1]_    -    284.74 x 335.07
 ====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
 
-.. [1] From a probe global route of the same placement (flow development run, before the clock
-   tree): 0 overflow, 23% total track usage. The landing flow stops at placement.
+.. [1] From a probe global route of the same placement before the clock tree
+   (``flow/scripts/grt_probe.tcl``): 0 overflow, 23% total track usage in the slice (M2 and M3
+   at 37%) and 4.4% in the top. The landing flow stops at placement.
 
 Records
 =======
@@ -25,7 +26,7 @@ Records
 - ``slice_placement.rst``: the slice's placement at 893 ps, the port-register fix.
 - ``top_placement.rst``: the top's placement with the placed slice's views.
 
-Excerpts: ``msr_slice/place_timing.txt``, ``msr_slice/place_checks.txt`` (Vt mix, floorplan and
+Excerpts: ``msr_slice/place_timing.txt``, ``msr_slice/congestion.txt``, ``msr_top/congestion.txt``, ``msr_slice/place_checks.txt`` (Vt mix, floorplan and
 scan checks), ``msr_top/place_timing.txt``, ``msr_top/place_vt.txt``, ``msr_top/scan_chains.txt``,
 and the pictures ``msr_slice/place.png`` and ``msr_top/place.png`` (cells coloured by unit,
 macros grey; made by ``flow/scripts/instance_boxes.tcl`` and ``flow/scripts/layout_image.py``).
