@@ -40,7 +40,9 @@ Results
 =======
 
 At commit d8547fa every bench run named above passes on the RTL at ``LANES`` = 3, and the model's
-unit tests pass. The two synthesis counts of DR-08 are in ``runs/trial_synthesis.rst``. Not run
+unit tests pass. The crossings check of the sign-off command, run as a trial on the placed
+top (``runs/top_placement.rst``), passes for SR-3 and SR-4: request, acknowledge and core reset
+state each cross through ``msr_sync2``, and the held registers are qualified by them. The two synthesis counts of DR-08 are in ``runs/trial_synthesis.rst``. Not run
 yet: gatesim (DR-09), the scan chain flush (DR-10), the revision ``b1`` and ``b`` benches (DR-06,
 DR-11), and the routed sign-off checks of DR-12 and DR-13; those findings stay open until their
 runs exist.

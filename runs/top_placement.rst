@@ -30,3 +30,10 @@ whose clock-to-output was 269 ps, the worst path ran from a slice's ``cmd_ready`
 distributor's issue logic into the reorder buffer's command queue (+1.0 ps); with the placed
 views (120 ps) it is no longer near the top of the list. It will return once the slices' clock
 insertion is in their views.
+
+The sign-off command's crossings check, run on this placed database through a copy of
+``signoff/msr_top.toml`` that points ``files.odb`` at ``3_place.odb`` (a trial, since the check
+is meant for the final netlist), passes with the entries now in the configuration: the request,
+acknowledge and core reset state each pass through a two-flop synchronizer, and the held address,
+data and response registers are qualified by them. The scan inputs are listed as static and not
+verified.

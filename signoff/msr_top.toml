@@ -49,3 +49,35 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets of the two clock domains, released through msr_rst_sync"
+
+# APB crossing: four-phase request and acknowledge, each through msr_sync2
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.req"]
+reason = "four-phase handshake between pclk and clk"
+
+# The core reset state reaches the pclk side through msr_sync2, both edges synchronized
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst"]
+to = ["u_apb.u_core_rst_sync*"]
+reason = "core reset state, ends an open APB access with PSLVERR"
+
+# Held access and response: stable from before the request (acknowledge) is raised until it falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "APB address, data and direction held without reset while the request is high; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.resp_data", "u_apb.resp_err"]
+reason = "core response held without reset while the acknowledge is high; captured on the synchronized acknowledge"
+
+# Scan data in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data is used only in shift mode; in functional mode the slices' scan inputs load nothing"
