@@ -46,3 +46,29 @@ state each cross through ``msr_sync2``, and the held registers are qualified by 
 yet: gatesim (DR-09), the scan chain flush (DR-10), the revision ``b1`` and ``b`` benches (DR-06,
 DR-11), and the routed sign-off checks of DR-12 and DR-13; those findings stay open until their
 runs exist.
+
+Mutant survivors
+================
+
+Both levels pass the mutant bars (commit d8547fa: slice 30 of 30 and 17 of 20, top 29 of 30 and
+17 of 20). The survivors of the current draw, and why no test catches them yet:
+
+- ``msr_lbw`` ``row_beats - row_index`` (top, slice 0) and ``alloc_slot[0]`` in the release
+  select (slice): both only delay a beat or a slot allocation by a cycle, which changes no data
+  and no measured rate. A cycle-exact reference of ``smp_ready`` would catch the first; the bench
+  has none.
+- ``msr_lbw`` ``bank_done`` term (slice bank 7, top bank 4): a row can look present while its
+  last entries in one bank are still queued. At the top no weight-generator schedule keeps a
+  bank busy long enough for the stale entries to be read. In the slice bench a schedule can, but
+  the stream would also have to stop at columns 12 to 13 of that row under a ``px_ready`` stall;
+  no run builds that case. This is a weakness of the slice bench.
+- ``msr_pack`` ``|lane_done_next`` dropped from ``pack_empty``: only the sequencer's last-step
+  gate reads ``pack_empty``, and the term is nonzero for at most two cycles after a group's first
+  result, while the next last step comes at least 35 steps later. It cannot change an output.
+- ``msr_wgen`` ``ST_P1_CHECK`` condition inverted and ``item_q`` bit 1 in the idle state: the
+  first loads an unchanged value one edge earlier, the second holds a value that is always 0 in
+  that state. Neither can change an output.
+
+The core side of ``msr_apb`` waits to see the request low after a core reset. With resets of the
+minimum length the APB side has always dropped its request before the core leaves reset, so no
+bench run can show that safeguard working; removing it was not caught.
