@@ -27,10 +27,11 @@ SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
 .PHONY: test model-test cases bench bench-slice bench-top slice-place slice-check slice-views \
-        top-synth top-place top-early slice top views signoff clean
+        top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
+        signoff clean
 
 # Landing checks
-test: model-test bench slice-check top-early
+test: model-test xprop bench slice-check scan-flush-slice top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -83,6 +84,24 @@ top-place: top-synth
 top-early: top-synth
 	$(SIGNOFF) run signoff/msr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff/msr_top-early
+
+# Scan flush in shift mode on a level's netlist (3_place in the landing checks, 6_final for
+# hand-off) and the four-state reset simulation
+SCAN_STAGE ?= 3_place
+
+scan-flush: scan-flush-slice scan-flush-top
+
+scan-flush-slice: slice-place
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py \
+	  $(SLICE_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_slice
+
+scan-flush-top: top-place
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py \
+	  $(TOP_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_top
+
+xprop:
+	$(PYTHON) tests/xprop/xprop.py msr_slice $(BUILD)/xprop/msr_slice
+	$(PYTHON) tests/xprop/xprop.py msr_top $(BUILD)/xprop/msr_top
 
 # Full flows
 slice:
