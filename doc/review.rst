@@ -23,8 +23,9 @@ DR-07  cumulative rounding, rejection rule                     ``top:flat``, ``s
 DR-08  LANES = 3 mapping by band order                         synthesis counts at both values (runs/); the slice
                                                                bench at the chosen value
 DR-09  every gate enable includes the reset                    ``gatesim`` (random and all-ones starts),
-                                                               ``top:reset_core`` from a random start
-DR-10  scan ports unregistered in the slice                    scan chain flush in shift mode (not built yet)
+                                                               ``top:reset_core`` from a random start,
+                                                               ``tests/xprop`` (all-X start, both levels)
+DR-10  scan ports unregistered in the slice                    scan chain flush in shift mode (``tests/scan``)
 DR-11  ungated clock leaf beside ``msr_pack``                  revision ``b`` bench (not built yet)
 DR-12  budgets from the mean arrival, port registers           ``signoff`` clocks and sdc checks at the top
 DR-13  top grid ends on M7                                     ``signoff`` ir at the top with stated sources
@@ -42,8 +43,9 @@ Results
 At commit d8547fa every bench run named above passes on the RTL at ``LANES`` = 3, and the model's
 unit tests pass. The crossings check of the sign-off command, run as a trial on the placed
 top (``runs/top_placement.rst``), passes for SR-3 and SR-4: request, acknowledge and core reset
-state each cross through ``msr_sync2``, and the held registers are qualified by them. The two synthesis counts of DR-08 are in ``runs/trial_synthesis.rst``. Not run
-yet: gatesim (DR-09), the scan chain flush (DR-10), the revision ``b1`` and ``b`` benches (DR-06,
+state each cross through ``msr_sync2``, and the held registers are qualified by them. The two synthesis counts of DR-08 are in ``runs/trial_synthesis.rst``. The four-state
+reset simulation passes at both levels, and the scan flush passes on both placed netlists. Not
+run yet: gatesim (DR-09), the scan flush on final netlists (DR-10), the revision ``b1`` and ``b`` benches (DR-06,
 DR-11), and the routed sign-off checks of DR-12 and DR-13; those findings stay open until their
 runs exist.
 

@@ -27,6 +27,8 @@ Closed:
   exceptions and taps at both levels.
 - Floorplan, pins, power grid, scan swap and stitching, placement of both levels from the
   project's own scripts.
+- Scan chain flush in `shift` mode on both placed netlists (`tests/scan/`), and the four-state
+  reset simulation of both levels (`tests/xprop/`).
 
 Open:
 - Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics,
@@ -34,8 +36,8 @@ Open:
   development run through the slice's clock tree left hold at -84.9 ps after 8,667 buffers
   ([runs/slice_placement.rst](runs/slice_placement.rst)).
 - Slice views are written from the placed slice, so top paths into the slices are estimates.
-- Scan chain flush in `shift` mode, the four-state reset simulation, flat timing across the
-  hierarchy, IR-drop sources: not written yet.
+- Flat timing across the hierarchy and the IR-drop sources: not written yet. The scan chain flush
+  runs on the placed netlists, not yet on final ones.
 - Revisions `b1` and `b` (the two ECOs) and the hand-off views.
 - The cell estimate of 26,000 a slice is off: the slice has 40,996 cells at three lanes.
 
@@ -64,9 +66,10 @@ The test command, which CI runs from `.ci/run`:
 
     make test
 
-It runs the model's unit tests, then `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, the slice through placement with its early sign-off and its floorplan, scan and Vt
-checks, the slice's views, and the top's synthesis with its early sign-off. It takes about 40
+It runs the model's unit tests and the four-state reset simulation, then
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through
+placement with its early sign-off, its floorplan, scan and Vt checks and its scan flush, the
+slice's views, and the top's synthesis with its early sign-off. It takes about 40
 minutes on 8 cores. `make slice-place` and `make top-place` place the levels; `make slice`,
 `make views`, `make top` and `make signoff` are the flows to GDS and the full sign-off, which have
 not been run yet. `make cases` regenerates the bench vectors in `tests/cases/` from the model.
@@ -74,7 +77,7 @@ not been run yet. `make cases` regenerates the bench vectors in `tests/cases/` f
 Tools the project needs: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout (layout pictures), and Python 3
-with pytest (`.ci/run` installs Debian's `python3-pytest`).
+with pytest (`.ci/run` installs Debian's `python3-pytest`), and Icarus Verilog.
 
 ## Layout of the repository
 
