@@ -439,7 +439,9 @@ and ``wr_valid`` are low, and APB accesses end with PSLVERR during a core reset.
 The minimum lengths cover the synchronizer, the two reset flops and every handshake that the
 reset must clear: ``rst_n`` must stay low for at least 3 ``pclk`` periods plus 6 ``clk`` cycles
 (the ``pclk`` side must see the core reset state through ``msr_sync2``), and ``presetn`` for at
-least 6 ``pclk`` cycles. The reset runs of both benches apply exactly these lengths.
+least 6 ``pclk`` cycles. The reset runs of both benches apply exactly these lengths. A slice on its own needs ``rst`` high for at least two
+``clk`` cycles from power-up, because it registers ``rst`` once before use; inside the top,
+``rst`` lasts as long as ``rst_n`` plus the synchronizer and is always longer.
 
 Scan and clock gating
 =====================
