@@ -1,6 +1,6 @@
-=====================
+======================
 Bilberry-MSR: the plan
-=====================
+======================
 
 Bilberry-MSR resolves 4x and 8x multisample FP16 RGBA surfaces with a 3x3-pixel reconstruction
 filter whose weights follow programmable sample positions. One engine sits in each render backend.
@@ -51,15 +51,15 @@ port, so the port is not the limit.
 Levels and revisions
 --------------------
 
-===========  ===========================  ===========  ============
-level        module                       instances    cell ceiling
-===========  ===========================  ===========  ============
-partition    ``msr_slice``                 4           52,000
-top          ``msr_top`` (slices as macros) 1           24,000
-===========  ===========================  ===========  ============
+=========  ==============================  =========  ============
+level      module                          instances  cell ceiling
+=========  ==============================  =========  ============
+partition  ``msr_slice``                   4          52,000
+top        ``msr_top`` (slices as macros)  1          24,000
+=========  ==============================  =========  ============
 
-``LANES`` is 3. The trial synthesis of the slice (production settings, SS corner) gave 49,539
-cells at four lanes and 41,420 at three, so three lanes lie nearer the planned 26,000. Both counts
+``LANES`` is 3. The trial synthesis of the slice (production settings, SS corner) gave 49,721
+cells at four lanes and 40,996 at three, so three lanes lie nearer the planned 26,000. Both counts
 are well above that estimate: a lane alone is about 7,700 cells, a thousand of them flops, because
 every channel carries an exact 53-bit accumulator and four pipeline stages. The counts are
 recorded in ``runs/``.
@@ -91,13 +91,13 @@ Commands
 
 Commands are 64-bit words that execute in order.
 
-=======  ===========  ========================================================
-opcode   name         fields
-=======  ===========  ========================================================
-4'h1     TILE         [4:0] R = H/2 - 1
-4'h2     SELECT       [3:0] pattern P, [4] mode (0 = 4x, 1 = 8x)
-other    (none)       consumed with no effect; sets STATUS.badcmd
-=======  ===========  ========================================================
+==========  ==============  ========================================================
+opcode      name            fields
+==========  ==============  ========================================================
+4'h1        TILE            [4:0] R = H/2 - 1
+4'h2        SELECT          [3:0] pattern P, [4] mode (0 = 4x, 1 = 8x)
+other       (none)          consumed with no effect; sets STATUS.badcmd
+==========  ==============  ========================================================
 
 The opcode is in bits [63:60]. A TILE uses the pattern and mode of the last accepted SELECT. The
 mode after reset is 4x; the schedules after reset are undefined, so software must issue a SELECT
@@ -110,15 +110,15 @@ The pattern memory (one 64 x 256 SRAM) holds sixteen patterns. Pattern P occupie
 one for each quad position q = qx + 2 qy (0 top left, 1 top right, 2 bottom left, 3 bottom
 right).
 
-==========  ==================================================================================
-bits        field
-==========  ==================================================================================
-[63:0]      sample positions of the pixels at position q: sample i has x in [8i+3:8i] and y in
-            [8i+7:8i+4]; its offset from the pixel centre is (2x - 15)/32 pixel, likewise in y
-[87:64]     visit order of the output pixels at position q: entry j in [64+3j+2 : 64+3j]
-[255:88]    1-D kernel of the output pixels at position q: entry i in [88+7i+6 : 88+7i], a
-            signed 7-bit value at a distance of i/16 pixel (i = 0 .. 23)
-==========  ==================================================================================
+=============  ==================================================================================
+bits           field
+=============  ==================================================================================
+[63:0]         sample positions of the pixels at position q: sample i has x in [8i+3:8i] and y in
+               [8i+7:8i+4]; its offset from the pixel centre is (2x - 15)/32 pixel, likewise in y
+[87:64]        visit order of the output pixels at position q: entry j in [64+3j+2 : 64+3j]
+[255:88]       1-D kernel of the output pixels at position q: entry i in [88+7i+6 : 88+7i], a
+               signed 7-bit value at a distance of i/16 pixel (i = 0 .. 23)
+=============  ==================================================================================
 
 Positions belong to the pixel that holds the samples, while the visit order and kernel belong to
 the pixel that is being resolved. A neighbour of a pixel can sit at another quad position, so
@@ -158,7 +158,7 @@ An accepted pattern is normalized with cumulative rounding:
 F(q, T-1) is exactly 2048, so the weights of each output pixel sum to exactly one in the weight
 format, and each weight lies within one LSB of the exact 2048 raw / S_q. We use cumulative
 rounding in place of largest-remainder rounding because it needs no sort and gives the same two
-guarantees. A flat tile therefore comes out unchanged (see `Arithmetic`_).
+guarantees. A flat tile therefore comes out unchanged (see `Lane arithmetic`_).
 
 The generator computes S_q and the rejection test in a first pass, which may run while the
 slices finish earlier tiles. It writes the schedules in a second pass, one entry per step, and
@@ -174,13 +174,13 @@ Schedule entry
 
 Each slice holds the schedule in a 128 x 64 SRAM, one entry per step.
 
-============================  ===================================================
-bits                          field
-============================  ===================================================
-[3:0]                         neighbour n (0 .. 8)
-[4+15q+11 : 4+15q]            weight of position q, two's complement, value w/2048
-[4+15q+14 : 4+15q+12]         sample index of position q
-============================  ===================================================
+===============================  ===================================================
+bits                             field
+===============================  ===================================================
+[3:0]                            neighbour n (0 .. 8)
+[4+15q+11 : 4+15q]               weight of position q, two's complement, value w/2048
+[4+15q+14 : 4+15q+12]            sample index of position q
+===============================  ===================================================
 
 Standard patterns
 -----------------
@@ -218,12 +218,12 @@ every stream row. Sample s of local column c is kept in bank 4 c[0] + s[1:0], so
 hold even columns and banks 4 to 7 odd columns. Rows go to row slots in arrival order, eight slots
 at 4x and seven at 8x:
 
-=====  ======  =================================
-mode   slots   address within a bank
-=====  ======  =================================
-4x     8       slot x 16 + (c >> 1)
-8x     7       slot x 18 + (c >> 1) x 2 + s[2]
-=====  ======  =================================
+========  =========  =================================
+mode      slots      address within a bank
+========  =========  =================================
+4x        8          slot x 16 + (c >> 1)
+8x        7          slot x 18 + (c >> 1) x 2 + s[2]
+========  =========  =================================
 
 A row counts as present only once all its writes are in the banks. A slot becomes free again once
 every read of its row has been made. A quad row needs four rows (y - 1 to y + 2); the spare slots
@@ -307,18 +307,18 @@ Packing to FP16
 
 ``msr_pack`` turns each channel into FP16:
 
-===============================================  ==========================================
-condition                                         result
-===============================================  ==========================================
-NaN flag, or both infinity flags                  0x7E00
-+infinity flag only                               0x7C00
--infinity flag only                               0xFC00
-overflow flag                                     0x7BFF or 0xFBFF by the overflow's sign
-total of zero                                     0x0000
-otherwise                                         total x 2^-35, rounded to nearest even;
-                                                  a magnitude above 65504 gives 0x7BFF or
-                                                  0xFBFF (saturation)
-===============================================  ==========================================
+==================================================  ==========================================
+condition                                            result
+==================================================  ==========================================
+NaN flag, or both infinity flags                     0x7E00
++infinity flag only                                  0x7C00
+-infinity flag only                                  0xFC00
+overflow flag                                        0x7BFF or 0xFBFF by the overflow's sign
+total of zero                                        0x0000
+otherwise                                            total x 2^-35, rounded to nearest even;
+                                                     a magnitude above 65504 gives 0x7BFF or
+                                                     0xFBFF (saturation)
+==================================================  ==========================================
 
 Negative results are kept as negative FP16 values, so a small negative total that rounds to
 zero gives 0x8000. Denormal results are exact where
@@ -333,19 +333,19 @@ read, counted from the clock edge at which the bank captures the read address (E
 conflict in a group's last step, the bound holds from the group's last read instead: a lane that
 read early waits for the others.
 
-====  ====================================================
-edge  stage
-====  ====================================================
-E0    bank captures the address; read-stage registers load
-E1    lane input register (bank data through the crossbar)
-E2    multiply
-E3    align
-E4    accumulate
-E5    result register (deferred carry merged)
-E6    pack: normalize
-E7    pack: round, first beat on ``px_data``
-E9    second beat of the group
-====  ====================================================
+=======  ====================================================
+edge     stage
+=======  ====================================================
+E0       bank captures the address; read-stage registers load
+E1       lane input register (bank data through the crossbar)
+E2       multiply
+E3       align
+E4       accumulate
+E5       result register (deferred carry merged)
+E6       pack: normalize
+E7       pack: round, first beat on ``px_data``
+E9       second beat of the group
+=======  ====================================================
 
 ``px_ready`` is registered in the slice, so ``msr_pack`` learns one cycle late whether a beat was
 taken. It therefore shows each beat for one cycle, drops ``px_valid`` for a cycle, and shows the
@@ -393,12 +393,12 @@ Clocks and resets
 Clocks
 ------
 
-=========  =========  ============================================================
-clock      period     use
-=========  =========  ============================================================
-``clk``    893 ps     core: slices, distributor, weight generator, reorder buffer
-``pclk``   10 ns      APB slave, asynchronous to ``clk``
-=========  =========  ============================================================
+============  ============  ============================================================
+clock         period        use
+============  ============  ============================================================
+``clk``       893 ps        core: slices, distributor, weight generator, reorder buffer
+``pclk``      10 ns         APB slave, asynchronous to ``clk``
+============  ============  ============================================================
 
 In the scan shift mode both clocks run at 10 ns with ``scan_en`` high. The slice receives ``clk``
 only.
@@ -420,18 +420,18 @@ change. While the synchronized value is high, an open APB access, or one that st
 with PSLVERR. Because the core-side response register has no reset, a response that has already
 been acknowledged stays stable while the APB side captures it.
 
-================  ======================================================================
-reset             effect
-================  ======================================================================
-``rst_n`` alone   the core domain and the slices return to idle; tiles, samples and
-                  commands in flight are lost; pattern memory contents are kept, but a
-                  pattern write that overlaps the reset may or may not take effect; an
-                  open APB access ends with PSLVERR; after the reset the core acts on a
-                  request only after it has seen the request low, so no access runs twice
-``presetn`` alone the APB slave returns to idle; an access whose request had reached the
-                  core is completed by the core, and its response is dropped
-both              both domains return to idle; the pattern memory keeps its contents
-================  ======================================================================
+===================  ======================================================================
+reset                effect
+===================  ======================================================================
+``rst_n`` alone      the core domain and the slices return to idle; tiles, samples and
+                     commands in flight are lost; pattern memory contents are kept, but a
+                     pattern write that overlaps the reset may or may not take effect; an
+                     open APB access ends with PSLVERR; after the reset the core acts on a
+                     request only after it has seen the request low, so no access runs twice
+``presetn`` alone    the APB slave returns to idle; an access whose request had reached the
+                     core is completed by the core, and its response is dropped
+both                 both domains return to idle; the pattern memory keeps its contents
+===================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``cmd_ready``, ``smp_ready``
 and ``wr_valid`` are low, and APB accesses end with PSLVERR during a core reset.
@@ -439,9 +439,10 @@ and ``wr_valid`` are low, and APB accesses end with PSLVERR during a core reset.
 The minimum lengths cover the synchronizer, the two reset flops and every handshake that the
 reset must clear: ``rst_n`` must stay low for at least 3 ``pclk`` periods plus 6 ``clk`` cycles
 (the ``pclk`` side must see the core reset state through ``msr_sync2``), and ``presetn`` for at
-least 6 ``pclk`` cycles. The reset runs of both benches apply exactly these lengths. A slice on its own needs ``rst`` high for at least two
-``clk`` cycles from power-up, because it registers ``rst`` once before use; inside the top,
-``rst`` lasts as long as ``rst_n`` plus the synchronizer and is always longer.
+least 6 ``pclk`` cycles. The reset runs of both benches apply exactly these lengths.
+A slice on its own needs ``rst`` high for at least two ``clk`` cycles from power-up, because
+it registers ``rst`` once before use; inside the top, ``rst`` lasts as long as ``rst_n`` plus the
+synchronizer and is always longer.
 
 Scan and clock gating
 =====================

@@ -6,36 +6,36 @@ Each finding of *Design review findings* is covered by a bench run, a sign-off c
 the project's own scripts. Bench runs are named ``bench:run`` (``slice`` is ``tb/msr_slice_tb.sv``,
 ``top`` is ``tb/msr_top_tb.sv``). The results follow the table.
 
-=====  ======================================================  =======================================================
-ID     what the design does                                    covered by
-=====  ======================================================  =======================================================
-DR-01  reads first, per-bank staging, ``lb_ready``             ``slice:workload`` (rate across tile boundaries),
-                                                               ``slice:backpressure`` (``lb`` bursts, ``px_ready``)
-DR-02  apron in the stream, edge columns to one slice          ``slice:edges``, ``top:flat``, ``top:workload``
-DR-03  8 / 7 row slots hold the next tile's first rows         ``slice:workload`` and ``top:workload`` FIGUREs over
-                                                               four back-to-back tiles per mode
-DR-04  next command held until schedules are written           ``top:select`` (no gap, each offset, 4x/8x switch)
-DR-05  four-phase crossing, armed only after request low      ``top:reset_xfer``, ``top:reset_core``
-DR-06  per-lane two-entry schedule queues with own enables     revision ``b1`` bench (not built yet); in revision
-                                                               ``a`` ``slice:conflicts``
-DR-07  cumulative rounding, rejection rule                     ``top:flat``, ``slice:flat``, ``top:reject``,
-                                                               model unit tests
-DR-08  LANES = 3 mapping by band order                         synthesis counts at both values (runs/); the slice
-                                                               bench at the chosen value
-DR-09  every gate enable includes the reset                    ``gatesim`` (random and all-ones starts),
-                                                               ``top:reset_core`` from a random start,
-                                                               ``tests/xprop`` (all-X start, both levels)
-DR-10  scan ports unregistered in the slice                    scan chain flush in shift mode (``tests/scan``)
-DR-11  ungated clock leaf beside ``msr_pack``                  revision ``b`` bench (not built yet)
-DR-12  budgets from the mean arrival, port registers           ``signoff`` clocks and sdc checks at the top
-DR-13  top grid ends on M7                                     ``signoff`` ir at the top with stated sources
-DR-14  ``px_*`` valid/ready, slices hold finished groups       ``top:backpressure``, ``top:select``
-SR-1   9-bit residue below the 44-bit accumulator              ``slice:flat`` and ``top:flat`` (0x0001, 0x0010),
-                                                               model unit tests
-SR-2   two-entry per-lane schedule queue                       ``slice:conflicts`` (stall absorbs the read in flight)
-SR-3   synchronous reset from two flops, unreset hold regs     ``top:reset_xfer`` (reset in each cycle of a transfer)
-SR-4   core reset state through ``msr_sync2``                  ``top:reset_xfer``, ``top:reset_core``
-=====  ======================================================  =======================================================
+========  =========================================================  =======================================================
+ID        what the design does                                       covered by
+========  =========================================================  =======================================================
+DR-01     reads first, per-bank staging, ``lb_ready``                ``slice:workload`` (rate across tile boundaries),
+                                                                     ``slice:backpressure`` (``lb`` bursts, ``px_ready``)
+DR-02     apron in the stream, edge columns to one slice             ``slice:edges``, ``top:flat``, ``top:workload``
+DR-03     8 / 7 row slots hold the next tile's first rows            ``slice:workload`` and ``top:workload`` FIGUREs over
+                                                                     four back-to-back tiles per mode
+DR-04     next command held until schedules are written              ``top:select`` (no gap, each offset, 4x/8x switch)
+DR-05     four-phase crossing, armed after the request is low        ``top:reset_xfer``, ``top:reset_core``
+DR-06     per-lane two-entry schedule queues with own enables        revision ``b1`` bench (not built yet); in revision
+                                                                     ``a`` ``slice:conflicts``
+DR-07     cumulative rounding, rejection rule                        ``top:flat``, ``slice:flat``, ``top:reject``,
+                                                                     model unit tests
+DR-08     LANES = 3 mapping by band order                            synthesis counts at both values (runs/); the slice
+                                                                     bench at the chosen value
+DR-09     every gate enable includes the reset                       ``gatesim`` (random and all-ones starts),
+                                                                     ``top:reset_core`` from a random start,
+                                                                     ``tests/xprop`` (all-X start, both levels)
+DR-10     scan ports unregistered in the slice                       scan chain flush in shift mode (``tests/scan``)
+DR-11     ungated clock leaf beside ``msr_pack``                     revision ``b`` bench (not built yet)
+DR-12     budgets from the mean arrival, port registers              ``signoff`` clocks and sdc checks at the top
+DR-13     top grid ends on M7                                        ``signoff`` ir at the top with stated sources
+DR-14     ``px_*`` valid/ready, slices hold finished groups          ``top:backpressure``, ``top:select``
+SR-1      9-bit residue below the 44-bit accumulator                 ``slice:flat`` and ``top:flat`` (0x0001, 0x0010),
+                                                                     model unit tests
+SR-2      two-entry per-lane schedule queue                          ``slice:conflicts`` (stall absorbs the read in flight)
+SR-3      synchronous reset from two flops, unreset hold regs        ``top:reset_xfer`` (reset in each cycle of a transfer)
+SR-4      core reset state through ``msr_sync2``                     ``top:reset_xfer``, ``top:reset_core``
+========  =========================================================  =======================================================
 
 Results
 =======

@@ -7,23 +7,28 @@ at SS in the functional mode with 5% OCV (10% on the SRAMs), uncertainty and ide
 the clock tree. Area is the die. A dash means the run did not reach the step that gives the
 figure.
 
-====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
-run                   commit   stage       WNS (ps)    TNS (ps)    hold (ps)   overflow  DRC  area (um x um)
-====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
-slice trial synthesis 38930a3  synthesis   -           -           -           -         -    -
-slice placement       57c717d  placement   -0.6        -0.6        -1.3        0 [1]_    -    137.43 x 137.43
-top placement         57c717d  placement   0 (+147.1)  0           -           0 [1]_    -    284.74 x 335.07
-====================  =======  ==========  ==========  ==========  ==========  ========  ===  ===================
+======================  =========  ============  ============  ============  ============  ==========  =====  ===================
+run                     commit     stage         WNS (ps)      TNS (ps)      hold (ps)     overflow    DRC    area (um x um)
+======================  =========  ============  ============  ============  ============  ==========  =====  ===================
+slice trial synthesis   38930a3    synthesis     -             -             -             -           -      -
+slice placement         57c717d    placement     -0.6          -0.6          -1.3          0 [1]_      -      137.43 x 137.43
+slice clock tree        -          grt [2]_      +7.1          0             -6.2 (FF)     0           -      137.43 x 137.43
+top placement           57c717d    placement     0 (+147.1)    0             -             0 [1]_      -      284.74 x 335.07
+======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
    (``flow/scripts/grt_probe.tcl``): 0 overflow, 23% total track usage in the slice (M2 and M3
    at 37%) and 4.4% in the top. The landing flow stops at placement.
+
+.. [2] Development work area from the landing placement, with the clock-tree hooks committed
+   after it; see ``slice_clock_tree.rst``.
 
 Records
 =======
 
 - ``trial_synthesis.rst``: cell counts at three and four lanes, and the choice of three.
 - ``slice_placement.rst``: the slice's placement at 893 ps, the port-register fix.
+- ``slice_clock_tree.rst``: the slice's first clock tree and global route.
 - ``top_placement.rst``: the top's placement with the placed slice's views.
 
 Excerpts: ``msr_slice/place_timing.txt``, ``msr_slice/congestion.txt``, ``msr_top/congestion.txt``, ``msr_slice/place_checks.txt`` (Vt mix, floorplan and

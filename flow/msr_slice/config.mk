@@ -93,10 +93,24 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_INVERTER = INVx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Clock tree and repair (margin in ps)
+# Hold margin: timing inside the top was 4 to 6 ps worse than the block
+# alone, and placement parasitics leave a few more to global routing.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
+
+# BUFx12 in place of the stock BUFx24: the smaller buffer with M5 clock
+# wires cut the flops' spread at the slow corner from 118 to 62 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# M5 wire estimate for clocks, SRAM clock pins off the tree builder's macro
+# tree (cts_pre.tcl); each SRAM clocked from the free tree MACRO_CLOCK_EARLY
+# ps ahead of the flops at the fast corner, which covers its 50 ps input
+# hold while its inputs keep setup slack (cts_post.tcl)
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MACRO_CLOCK_EARLY = 70
 
 # Routing
 export MIN_ROUTING_LAYER = M2
