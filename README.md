@@ -33,8 +33,9 @@ Closed:
 Open:
 - Clock trees, routing, GDS and every sign-off check that needs them (timing with parasitics,
   hold, clocks, electrical, routing, IR drop, DRC, LVS, power, gatesim, equivalence). A
-  development run through the slice's clock tree left hold at -84.9 ps after 8,667 buffers
-  ([runs/slice_placement.rst](runs/slice_placement.rst)).
+  development run of the slice through its clock tree and global route meets setup (+7.1 ps)
+  with no overflow; hold still fails on two handshake input registers by 6.2 ps at FF
+  ([runs/slice_clock_tree.rst](runs/slice_clock_tree.rst)).
 - Slice views are written from the placed slice, so top paths into the slices are estimates.
 - Flat timing across the hierarchy and the IR-drop sources: not written yet. The scan chain flush
   runs on the placed netlists, not yet on final ones.
