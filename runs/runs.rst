@@ -29,6 +29,7 @@ Records
 - ``trial_synthesis.rst``: cell counts at three and four lanes, and the choice of three.
 - ``slice_placement.rst``: the slice's placement at 893 ps, the port-register fix.
 - ``slice_clock_tree.rst``: the slice's first clock tree and global route.
+- ``slice_route_trial.rst``: the slice routed and a first look by the sign-off command.
 - ``top_placement.rst``: the top's placement with the placed slice's views.
 
 Excerpts: ``msr_slice/place_timing.txt``, ``msr_slice/congestion.txt``, ``msr_top/congestion.txt``, ``msr_slice/place_checks.txt`` (Vt mix, floorplan and
