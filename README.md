@@ -35,7 +35,10 @@ Open:
   hold, clocks, electrical, routing, IR drop, DRC, LVS, power, gatesim, equivalence). A
   development run of the slice through its clock tree and global route meets setup (+7.1 ps)
   with no overflow; hold still fails on two handshake input registers by 6.2 ps at FF
-  ([runs/slice_clock_tree.rst](runs/slice_clock_tree.rst)).
+  ([runs/slice_clock_tree.rst](runs/slice_clock_tree.rst)). Routed in the same development
+  area, the slice has no router violation and the sign-off command passes routing, equivalence,
+  structure, crossings, clocks and sdc, and fails hold at that register by 9.9 ps at FF
+  ([runs/slice_route_trial.rst](runs/slice_route_trial.rst)).
 - Slice views are written from the placed slice, so top paths into the slices are estimates.
 - Flat timing across the hierarchy and the IR-drop sources: not written yet. The scan chain flush
   runs on the placed netlists, not yet on final ones.
