@@ -106,12 +106,16 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # SRAM and slice clock pins off the tree builder's tree (cts_pre.tcl); after
 # it, each macro gets a repeater chain of its own from the clock port, every
-# MACRO_CLOCK_STEP um, delayed to its target arrival (cts_post.tcl)
+# MACRO_CLOCK_STEP um, delayed to its target arrival (cts_post.tcl). The SRAMs
+# are clocked 120 ps ahead of the flops' mean at FF: at 70 ps the routed
+# chains came out up to 15 ps later than estimated, the 5% derate on the
+# unshared chain adds about 25 ps more, and the SRAMs' 50 ps input hold missed
+# by 11 ps. Paths into the SRAMs had over 440 ps of setup slack at SS.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SLICE_LATENCY = $(SLICE_VIEWS)/msr_slice_fast.latency
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
-export MACRO_CLOCK_EARLY = 70
+export MACRO_CLOCK_EARLY = 120
 export MACRO_CLOCK_STEP = 60
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 

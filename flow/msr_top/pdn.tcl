@@ -15,13 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # SRAM's pin room), so every segment of rail meets straps of both nets; M6,
 # the spine's main bus layer, gets a coarse pitch. V6 cuts keep the deck's
 # 45 nm spacing.
+#
+# M7 carries each slice's 79 mW into its M6 pins. The deck allows M7 no wider
+# than 0.64 um, so the straps are many rather than wide: at a 10.8 um pitch
+# the drop at the slices was 3.4% against the top's 2.0% share, at 2.7 um
+# it is about 1.5%. Signal wires use little of M7 (3.4 mm in the top).
 set m6_m7_cuts {0.34 0.08}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
