@@ -119,6 +119,11 @@ export MACRO_CLOCK_EARLY = 120
 export MACRO_CLOCK_STEP = 60
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
+# Registers more than CLOCK_LEAF_REACH um from their leaf buffer are clocked
+# through repeaters (cts_post.tcl): the tree builder once left eight flops
+# 83 um from theirs, at 118 ps of clock slew (TT) against sign-off's 60
+export CLOCK_LEAF_REACH = 45
+
 # Routing
 # Clock nets on M5 to M7, as the tree and the macro chains were estimated:
 # routed on M2 and M3, the chains to the slices came out twice as slow as

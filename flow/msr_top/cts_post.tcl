@@ -1,6 +1,10 @@
 # After the clock tree, ahead of timing repair
 set scripts [file join [file dirname [info script]] .. scripts]
 source [file join $scripts macro_clock.tcl]
+source [file join $scripts clock_leaves.tcl]
+
+# Registers far from their leaf buffer get repeaters of their own
+split_far_clock_sinks $::env(MACRO_CLOCK_BUFFER) $::env(CLOCK_LEAF_REACH)
 
 # Slice insertion delay at the fast corner, from the slice's own timing view
 set latency_file [open $::env(SLICE_LATENCY)]
