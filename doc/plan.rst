@@ -478,11 +478,20 @@ At the top, the tree's nets near the macros arrive too late for them, so every S
 clock pin gets a repeater chain of its own from the ``clk`` port (a BUFx12 every 60 um, upright
 from the port and then across to the pin). Delay buffers at the head of each chain bring each
 pin to its target at FF: the slices early by their own insertion delay, so that flops on both
-sides of every slice port are clocked together, and the SRAMs 70 ps early. Where a chain cannot
+sides of every slice port are clocked together, and the SRAMs 120 ps early. Where a chain cannot
 reach its target, delay buffers at the root of the top's register tree clock the top's flops
-later. The reached arrivals are in the clock-tree log of each run. Clock nets are routed on M5
-to M7. The chains are balanced on estimated wires; routed, they have come out slower than
-estimated (runs, top to GDS), which is still open.
+later; with the slice's 168 ps at FF this takes eight, and the top's flops are clocked at about
+332 ps (FF) and 577 ps (SS). The reached arrivals are in the clock-tree log of each run. Clock
+nets are routed on M5 to M7. The chains are balanced on estimated wires, and routed they come out
+up to 15 ps later than estimated. The SRAMs' 120 ps (70 ps in the first runs) covers that and the
+5% derate on their unshared chains for the SRAMs' 50 ps input hold, since the paths into the
+SRAMs have over 400 ps of setup slack.
+
+The tree builder clusters the registers of a gated group by the leaf buffer's load alone, and at
+the top it once left eight registers of a 135 um row 83 um from their leaf buffer, at 118 ps of
+clock slew against the 60 ps that sign-off allows at TT. After the tree, every register farther
+than 45 um from its leaf buffer is clocked through repeaters laid toward it
+(``flow/scripts/clock_leaves.tcl``).
 
 Floorplan
 =========
@@ -542,7 +551,14 @@ The static IR-drop budget of 3% per rail is shared: 1.0% inside a slice and 2.0%
 grid. The top's analysis is fed at the chip grid's landing points, one every 21.6 um along each
 M7 strap (the M8 pitch of the chip grid above). The list is generated from the top's grid by
 ``flow/msr_top/power_sources.tcl`` and committed as the sign-off configuration's power sources.
-A slice's analysis is fed over its M6 supply pins, which the top's M7 straps cross every 10.8 um.
+A slice's analysis is fed over its M6 supply pins, which the top's M7 straps cross every 2.7 um.
+
+Each slice draws about 79 mW, and the top's analysis puts that current on the centre line of the
+slice's M6 pins, so it runs along the top's M7 straps from the landing points and through the V6
+cuts into the slice. M7 may be no wider than 0.64 um, so the straps are many rather than wide:
+0.544 um straps of each rail every 2.7 um. At a 10.8 um pitch the drop was 3.4% against the top's
+2.0% share; at 2.7 um it is 1.6% (``runs/top_route.rst``). The straps take 40% of M7, on which the
+top routes little signal wiring.
 
 Provisions for the ECOs
 =======================

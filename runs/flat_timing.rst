@@ -6,9 +6,44 @@ Flat timing of the top and slices
 one session for each mode and corner. Each session reads both levels' final netlists and
 extracted parasitics from their sign-off runs (the slice's SPEF once for each copy, with
 ``-path``), links ``msr_top``, checks that every driver with a load is annotated, and applies the
-top's SDC of the mode. It fails on a negative slack. The run below used the sign-off runs of
-the slice at commit d9a0a29 and of the top at commit e5aa41d (``top_route.rst``, third run); the
-excerpt is ``flat/timing.txt``.
+top's SDC of the mode. It fails on a negative slack. The excerpt of the last run is
+``flat/timing.txt``.
+
+Current run (top of commit aada580)
+===================================
+
+The sign-off runs of the slice at commit d9a0a29 and of the top's seventh run (commit aada580,
+``top_route.rst``), whose slice views carry the extracted wire delay and whose chains clock each
+slice ahead of the top's flops by the slice's own insertion delay (168.4 ps at FF):
+
+=========  =============  ============  ==================  ==================
+mode       corner         setup (ps)    hold (ps)           clock, top / slice
+                                                            registers (ps)
+=========  =============  ============  ==================  ==================
+func       SS             +31.8         +18.1               617.3 / 620.6
+func       FF             +209.8        +5.6                374.0 / 381.5
+shift      SS             +6281.3       +31.4               630.5 / 612.7 [1]_
+shift      FF             +6457.3       +8.7                379.0 / 374.6 [1]_
+=========  =============  ============  ==================  ==================
+
+Flat timing passes in both modes at both corners. The slices' registers are now clocked 3 ps
+(SS) to 8 ps (FF) after the top's, against 67 to 106 ps before. The worst setup path at SS is
+``wr_ready`` into ``u_rob/out_read_ptr`` (the register that the leaf split of the seventh run
+moved onto a buffer of its own), and the worst hold path at FF lies inside ``u_slice0``, between
+two of ``u_lbw``'s staging entries (+5.6 ps).
+
+The clock columns are the mean late arrival of the rising edge at the registers of each level.
+
+.. [1] Registers on ungated branches only. Not covered: in shift mode OpenSTA passes no rising edge
+   through a clock gate whose test enable is held at 1, so 2,596 of the top's and 23,916 of the
+   slices' registers have no arrival there and their shift paths are not timed flat (sign-off
+   times them at each level). Each session takes about two minutes and 3 GB.
+
+First run (top of commit e5aa41d)
+=================================
+
+This run used the sign-off runs of the slice at commit d9a0a29 and of the top at commit e5aa41d
+(``top_route.rst``, third run).
 
 =========  =============  ============  ==================  ==================
 mode       corner         setup (ps)    hold (ps)           clock, top / slice
@@ -16,8 +51,8 @@ mode       corner         setup (ps)    hold (ps)           clock, top / slice
 =========  =============  ============  ==================  ==================
 func       SS             -69.8         -3.1                494.5 / 600.4
 func       FF             +159.6        -13.6               302.2 / 368.8
-shift      SS             +6250.3       +21.5               see below
-shift      FF             +6423.7       -1.1                see below
+shift      SS             +6250.3       +21.5               not recorded
+shift      FF             +6423.7       -1.1                not recorded
 =========  =============  ============  ==================  ==================
 
 The clock columns are the mean late arrival of the rising edge at the registers of each level.
@@ -25,7 +60,7 @@ The slices' registers are clocked 67 ps (FF) to 106 ps (SS) after the top's, alt
 placed each slice's clock pin ahead of its flops by the slice's own insertion delay. The cause
 is the slice views: the view script extracted the slice's parasitics but never read them back,
 so the Liberty views and the insertion-delay figure (115.9 ps at FF) carried no wire delay. Read
-back, the FF figure is 168.4 ps. The view script is fixed; the top has not yet been rebuilt
+back, the FF figure is 168.4 ps. The view script was fixed, and the top's fifth run was built
 against the corrected views.
 
 Because the top's SDC takes its port budgets from the mean arrival of all registers, and the
@@ -33,8 +68,3 @@ flat design's registers are mostly the slices', the top's own ports lose that di
 flat timing: the worst setup path is ``wr_ready`` into ``u_rob/wr_valid`` (-69.8 ps at SS), and
 the worst hold paths are the top's ``wr_data`` outputs (-13.6 ps at FF). In shift mode the worst
 hold is ``u_rob/px_ready[3]`` into ``u_slice3/px_ready_q`` (-1.1 ps at FF).
-
-Not covered: in shift mode OpenSTA passes no rising edge through a clock gate whose test enable
-is held at 1, so 2,596 of the top's and 23,916 of the slices' registers have no arrival there and
-their shift paths are not timed flat (sign-off times them at each level). Each session takes
-about two minutes and 3 GB.

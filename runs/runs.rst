@@ -20,6 +20,10 @@ top to GDS, second      dafc710    stopped [3]_  -             -             -25
 top to GDS, third       e5aa41d    sign-off      +26.0         0             -11.1 (FF)    0           0      284.74 x 335.07
 top sign-off, fourth    8aca95b    sign-off      +26.0         0             -11.1 (FF)    0           0      284.74 x 335.07
 flat, top and slices    e5aa41d    sta           -69.8         -             -13.6 (FF)    -           -      -
+top to GDS, fifth       741c47c    sign-off      +33.3         0             +3.1 (FF)     0           0      284.74 x 335.07
+top, sixth              - [4]_     sign-off      +11.3         0             +9.0 (FF)     0           0      284.74 x 335.07
+top, seventh            aada580    sign-off      +35.0         0             +10.3 (FF)    0           0      284.74 x 335.07
+flat, top and slices    aada580    sta           +31.8         -             +5.6 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -31,6 +35,8 @@ flat, top and slices    e5aa41d    sta           -69.8         -             -13
 
 .. [3] Stopped before DRC once its failures were read; see ``top_route.rst``.
 
+.. [4] A development form of the clock-leaf split, not committed; see ``top_route.rst``.
+
 Records
 =======
 
@@ -40,7 +46,8 @@ Records
 - ``slice_route_trial.rst``: the slice routed and a first look by the sign-off command.
 - ``top_placement.rst``: the top's placement with the placed slice's views.
 - ``slice_route.rst``: the slice to GDS and its full sign-off (SIGNOFF PASS).
-- ``top_route.rst``: three runs of the top to GDS and their sign-off.
+- ``top_route.rst``: seven runs of the top to GDS and their sign-off; the seventh passes every
+  check and is open on the port-register goal.
 - ``flat_timing.rst``: flat timing of the top with its four slices.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every

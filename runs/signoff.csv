@@ -19,18 +19,18 @@ msr_slice-a,wire_length_um,292539
 msr_top-a,bench_cycles_per_4px_4x,12
 msr_top-a,bench_cycles_per_4px_8x,24
 msr_top-a,bench_lanes,3
-msr_top-a,cell_area_um2,2817.66
+msr_top-a,cell_area_um2,2837.41
 msr_top-a,core_area_um2,94965.7
 msr_top-a,die_area_um2,95408.5
 msr_top-a,engine_rate_4x,1
 msr_top-a,engine_rate_8x,1
 msr_top-a,excepted_endpoints,1348
 msr_top-a,exceptions,22
-msr_top-a,hold_slack_ns,-0.011071
+msr_top-a,hold_slack_ns,0.010305
 msr_top-a,max_delays_ns,10.893
 msr_top-a,period_ns,0.893
-msr_top-a,power_mw,344.228
-msr_top-a,setup_slack_ns,0.026015
+msr_top-a,power_mw,344.436
+msr_top-a,setup_slack_ns,0.034973
 msr_top-a,synth_cells,12422
 msr_top-a,timed_endpoints,17820
-msr_top-a,wire_length_um,244407
+msr_top-a,wire_length_um,246697

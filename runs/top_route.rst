@@ -5,7 +5,7 @@ Top to GDS, full sign-off
 The top was built with ``make top`` after the slice (``slice_route.rst``), from the slice's routed
 views: its abstract (M1 to M6 blocked over the whole slice), one Liberty view a corner each
 written in a session of its own from the extracted slice, and its GDS. It was then signed off
-with ``signoff run signoff/msr_top.toml --record``. Two runs are recorded here.
+with ``signoff run signoff/msr_top.toml --record``. Seven runs are recorded here; the seventh is the current one.
 
 First run (commit d9a0a29)
 ==========================
@@ -122,3 +122,119 @@ check but IR and hold at FF, and gave SIGNOFF FAIL: the IR rows were added to th
 after it had read the list, and the pending row for levels, which nothing failed under any more,
 was removed. The engine's power in that run is 344.2 mW at TT (four slices at 78.7 mW and the
 top's own 29.2 mW).
+
+Fifth run (commit 741c47c)
+==========================
+
+Three changes went into a clean ``make top``, each from a report of the runs above:
+
+- Slice views rebuilt with the fixed view script: the slice's insertion delay is now 168.4 ps at
+  FF and 267.0 ps at SS (115.9 and 195.4 before). The top's chains now reach the slice pins that
+  much earlier, and the register tree's root took 8 delay buffers (4 before) so that every chain
+  could reach its target: the flops' mean arrival at FF went from 271 to 332 ps.
+- SRAM clocks 120 ps ahead of the flops' mean at FF instead of 70. Read with the sign-off run's
+  FF parasitics, the failing SRAM's chain gave 218.6 ps early and 248.0 ps late arrival against
+  201 ps estimated; the launching flop sat 25 ps before the mean. The paths into the SRAMs had
+  over 440 ps of setup slack at SS, so the offset costs nothing there.
+- M7 straps every 2.7 um instead of 10.8 (still 0.544 um wide; the deck's M7.W.2 allows no more
+  than 0.64 um). The IR analysis puts each slice's current on the centre line of its M6 supply
+  pins, so the current runs along the M7 straps from the landing points and through the V6 cuts
+  (8.2 ohm each, six at a crossing) into those pins. Before the run the grid was rebuilt on the
+  fourth run's routed database at several pitches and solved with OpenROAD's
+  ``analyze_power_grid`` using that run's instance power and landing rule (a scratch script, not
+  kept; the sign-off run below gives the figure that counts):
+
+  ===============================  ===========  ===========
+  M7 pitch, landing pitch (um)     VDD drop     VSS drop
+  ===============================  ===========  ===========
+  10.8, 21.6 (fourth run)          3.43%        4.42% [4]_
+  10.8, 10.8                       2.97%        -
+  5.4, 21.6                        2.40%        -
+  3.6, 21.6                        1.85%        -
+  3.6, 10.8                        1.57%        -
+  2.7, 21.6                        1.49%        2.01% [4]_
+  ===============================  ===========  ===========
+
+  The chip grid's landing points stay one every 21.6 um along each M7 strap; with four times the
+  straps there are four times the points (1,562 a rail). The power sources were regenerated
+  (``make power-sources``).
+
+.. [4] The scratch analysis read VSS 25% worse than sign-off does on the same database (4.42%
+   against 3.54%); only its ratio between pitches was used.
+
+The run routed with no overflow and no router violation in 54 minutes on 8 threads. Sign-off
+(20 minutes, DRC included) passed everything but the clock slew and two stale pending rows:
+
+- Setup +33.3 ps at SS, hold +3.1 ps at FF (func and shift); the SRAM input hold that failed by
+  11.1 ps now passes, so the two hold rows were removed from ``signoff/pending``.
+- IR drop 1.57% (11.0 mV) on the worse rail against 2.0%, with the slices' own power counted; the
+  two IR rows were removed.
+- DRC clean (the 19 rule classes that stock blocks break too are not judged), LVS, levels,
+  gatesim, equivalence, crossings and every other check passed. Power 344.4 mW at TT.
+- Clocks failed on slew: 11 of 3,459 clock pins over the 60 ps limit at TT, worst
+  ``u_rob/g_input[2].data[7]`` at 118.0 ps. The tree builder had clustered the 128 registers of
+  that gated group, which stand in one row 135 um long at the top of the spine, by the leaf
+  buffer's load alone, and left eight of them 83 um from their leaf buffer. Its own wire estimate
+  (M5, 19 ohm/um) saw no fault; the extracted leaf has 3.4 kohm and 19.6 fF. A maximum cluster
+  diameter for the builder (tried at 40 um from this run's placement) left those two leaves as
+  they were and gave other leaves of 31 registers up to 114 um across, so it was not kept.
+  Instead the clock-tree hook now moves every register farther than 45 um from its leaf buffer
+  onto a buffer of its own (``flow/scripts/clock_leaves.tcl``, see the sixth and seventh runs);
+  on this run's tree that touches four leaves and twelve registers.
+
+The top's clock latency is 577 ps at SS (mean register arrival, sign-off), with 82 ps of skew. Flat timing of this run passes in both modes at both
+corners (``flat_timing.rst``).
+
+Sixth run (development, from the fifth run's placement)
+=======================================================
+
+The fifth run's database was taken again from the clock tree on, with a first form of the leaf
+split: the far registers were clocked through a chain of repeaters from their old leaf net, one
+every 45 um. Routed clean, and sign-off (20 minutes) passed every check but one: setup +11.3 ps at
+SS, hold +9.0 ps at FF, IR, DRC, LVS and the clock slew all passed. The clocks check failed on
+port skew: ``u_rob/out_read_ptr``, 98 um from its leaf buffer, went behind three repeaters and
+was clocked 104 ps after the mean at SS (679 against 575 ps), where 44.7 ps is allowed; the other
+670 port registers were within it. That form was not committed. The split now gives each far
+group one leaf buffer beside it, fed from the net that feeds the old leaf buffer (its parent in
+the tree), so that the group is clocked about as its old siblings are.
+
+Seventh run (commit aada580)
+============================
+
+The same placement again from the clock tree on, with the leaf split in its committed form. The
+hook gave the four far groups leaf buffers of their own, fed from the parent nets
+(``clknet_3_4_0_clk_regs``, ``clknet_3_6_0_clk_regs`` and twice
+``clknet_1_0_0_u_rob/g_input[2].input_gclk``). Routed with no overflow and no router violation
+(40 minutes from the clock tree on 8 threads). Sign-off (21 minutes, DRC included, recorded in
+``signoff.csv``) gives **SIGNOFF PASS**, 29 checks passed:
+
+================================  ==================  ==================  ==================
+figure                            fifth run           sixth run           seventh run
+================================  ==================  ==================  ==================
+setup slack, SS (func)            +33.3 ps            +11.3 ps            +35.0 ps
+hold slack, worst (FF)            +3.1 ps             +9.0 ps             +10.3 ps
+clock pins over 60 ps slew (TT)   11 (118.0 ps)       0                   0 (36.6 ps worst)
+port registers over 44.7 ps       0                   1 (104 ps, SS)      0
+IR drop, worse rail               1.57% (11.0 mV)     1.57%               1.57% (11.0 mV)
+DRC violations                    0                   0                   0
+placed cells (hold buffers)       18,940              18,950              18,947 (4,543)
+power at TT, workload             344.4 mW            344.5 mW            344.4 mW
+================================  ==================  ==================  ==================
+
+The top's clock latency is 577 ps at SS (mean register arrival), with 69 ps of skew; the delay
+buffers at the tree's root that line the top's flops up with the slices' cost the 4,543 hold
+buffers (3,856 in the third run), since the 5% derate now acts on a longer unshared path. 10.6%
+of the top's cells are SLVT. The scan flush passes on the final netlist (8,984 bits on the top's
+four chains; the sixteen slice chains are flushed in the slice's own run). Flat timing of this
+run is in ``flat_timing.rst``.
+
+The plan holds the top's port registers within 30 ps of the mean clock arrival, tighter than the
+clocks check's bar of 5% of the period (44.7 ps), and no check had held the top to it. It is now
+a goal in ``signoff/msr_top.toml``. On this layout it fails at SS: the reorder buffer's output
+registers (worst ``u_rob/out_entry_valid[0]``, 612.5 ps against a mean of 577.0 ps) are 35.6 ps
+late, because the reorder buffer's whole branch of the tree, at the east end of the spine, is
+clocked late (29.0 ps at TT, 25.3 ps at FF, both within 30). The sign-off run was repeated with
+the goal and the item pending, and gives SIGNOFF OPEN.
+
+Excerpts: ``msr_top/signoff.txt``, ``msr_top/timing.txt``, ``msr_top/figures.txt``,
+``msr_top/scan_flush.txt``, ``msr_top/route.png``.

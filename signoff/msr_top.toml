@@ -39,6 +39,12 @@ lef = "build/views/msr_slice/msr_slice.lef"
 gds = "build/views/msr_slice/msr_slice.gds"
 lib = { slow = "build/views/msr_slice/msr_slice_slow.lib", fast = "build/views/msr_slice/msr_slice_fast.lib", typical = "build/views/msr_slice/msr_slice_typical.lib" }
 
+# Port budgets count from the mean clock arrival, and the plan holds the top's port registers
+# within 30 ps of it at every corner, tighter than the clocks check's 5% of the period
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
