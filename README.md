@@ -14,16 +14,16 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ## Status
 
-Revision `a` of both levels goes to GDS from the committed scripts. The slice's last full
-sign-off run gives SIGNOFF PASS (commit d9a0a29, [runs/slice_route.rst](runs/slice_route.rst),
-repeated on the same GDS at commit 8aca95b). The top's, on the layout of commit aada580
-([runs/top_route.rst](runs/top_route.rst), seventh run), passes every check and gives SIGNOFF
-OPEN on one goal of the project's own, below. The project's own checks pass on those layouts: the scan flush at both levels, flat timing
-of the top with its four slices in both modes at SS and FF
-([runs/flat_timing.rst](runs/flat_timing.rst)), and the outline, channel and Vt figures. One
-item stands in `signoff/pending`: the plan's 30 ps bound on the top's port registers, which the
-top's configuration now holds as a goal, is missed at SS (35.6 ps); the clocks check's own bar,
-44.7 ps, passes.
+Revision `a` of both levels goes to GDS from the committed scripts. The slice's last full sign-off
+run gives SIGNOFF PASS (commit d9a0a29, [runs/slice_route.rst](runs/slice_route.rst), repeated on
+the same GDS at commit 8aca95b). The top's, on the layout of commit aada580
+([runs/top_route.rst](runs/top_route.rst), seventh run), passes every check and gives SIGNOFF OPEN
+on one goal of the project's own, below. The project's own checks pass on those layouts: the scan
+flush at both levels, flat timing of the top with its four slices in both modes at SS and FF
+([runs/flat_timing.rst](runs/flat_timing.rst)), and the outline, channel and Vt figures. One item
+stands in `signoff/pending`: the plan's 30 ps bound on the top's port registers, which the top's
+configuration now holds as a goal, is missed at SS (35.6 ps); the clocks check's own bar, 44.7 ps,
+passes.
 
 The design is not yet declared signed off: those runs were made level by level (the top's last
 run restarted from its clock-tree step in a copy of its work area), and `make signoff`, which
