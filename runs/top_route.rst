@@ -12,8 +12,8 @@ First run (commit d9a0a29)
 
 Routing and the layout checks were clean: no global-route overflow, no router violation, DRC
 (24 minutes of the sign-off run), LVS with the slices' GDS, grid, placement, clocks (port
-registers within 30 ps of the mean arrival at every corner), sdc, constrained and levels passed.
-The run failed on three faults of the flow:
+registers within the check's 44.7 ps of the mean arrival at every corner), sdc, constrained and
+levels passed. The run failed on three faults of the flow:
 
 - Every check that reads the final netlist (rtl, structure, crossings, equiv, gatesim, power,
   ir) stopped in Yosys, and 26 nets had no parasitics::
@@ -72,7 +72,7 @@ Third run (commit e5aa41d)
 A clean ``make top`` (about 50 minutes on 8 threads, detailed routing 28 of them) and a full
 sign-off run. Routing, DRC (0 violations; 83,804 markers of the classes a stock block has), LVS
 with the slices' GDS, equivalence, crossings, structure, electrical, clocks (port registers within
-30 ps of the mean at every corner), sdc, bench, gatesim (20 of 20), coverage, mutants, power and
+44.7 ps of the mean at every corner), sdc, bench, gatesim (20 of 20), coverage, mutants, power and
 IR passed. Setup passes at every corner (SS +26.0 ps). Two items failed:
 
 - Hold at FF, both modes: -11.1 ps at 59 data inputs of the reorder buffer's SRAMs
