@@ -208,7 +208,11 @@ The last group of a tile is partial when 16 H is not a multiple of three, and it
 stay idle. The slice rate is then 36 cycles per three pixels at 4x, except for that one group, which
 costs a full group time: a tile takes ceil(16 H / 3) groups. For H a multiple of three
 (H = 6, 12, ...) the rate is exactly 12 cycles per pixel at 4x and 24 at 8x; for H = 4 it is
-12.375 and 24.75. The workload runs of both benches use tiles of six rows.
+12.375 and 24.75, and for H = 8 it is 12.094 and 24.188. The customer's rate targets are measured
+on tiles of six rows; at other heights that are not a multiple of three the engine misses them by
+the partial group, at most 3.1% (H = 4). The workload runs of both benches measure H = 6, and also
+print the figures at H = 4 and H = 8 (``FIGURE cycles_per_px_4x_h4`` and so on, checked against
+ceil(16 H / 3) groups a tile).
 
 Line buffer
 -----------
@@ -570,6 +574,17 @@ The two ECOs arrive after the netlist freeze. Revision ``a`` leaves room for the
   holds the fields of both steps, so no new storage is needed.
 - ``sts_sat`` (an output, 0 in revision ``a``) and ``cfg_sat_clr`` (an input, unread in revision
   ``a``) are reserved on every slice, and the SAT register is reserved in the address map.
-- The sticky saturation flop will sit on an ungated clock leaf beside ``msr_pack``, so that it
-  captures both a saturation and a clear.
-- Free sites are left beside the sequencer and each lane's address stage.
+- The sticky saturation flop joins an ungated clock leaf near ``msr_pack``'s output stage, so
+  that it captures both a saturation and a clear. In the final layout 130 of the 131 ``px_*``
+  registers sit behind the pack's own clock gate. The nearest ungated leaf is
+  ``clknet_leaf_41_clk_regs``, a BUFx12 with six sinks, whose driver lies 34.6 um and whose
+  nearest register 24.8 um from the centre of the output stage.
+- No flow script reserves sites for the ECOs. The layout leaves no site empty: fillers and decaps
+  cover what the logic does not, and an ECO removes them where it places its cells. Within 10 um
+  of the sequencer's cells, logic holds 45% of the sites, fillers cover 13,159 and decaps
+  173,370. Around each lane's bank and address registers (``issue_bank``, ``issue_onehot``,
+  ``issue_addr``) logic holds 50% to 51%, fillers cover 3,850 to 4,867 sites and decaps 43,000 to
+  49,500. A scan flop needs 25 sites in one row, a two-input gate four to six.
+
+The figures are measured by ``flow/scripts/eco_sites.tcl`` (``make figures``) and recorded in
+``runs/msr_slice/eco_sites.txt``.

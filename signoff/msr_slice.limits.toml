@@ -49,3 +49,9 @@ max = 1.0
 figure = "slice_rate_8x"
 value = "bench_cycles_per_px_8x * bench_lanes / 72"
 max = 1.0
+
+# Outline at RTL freeze: near square, sized from the netlist at 48% starting
+# utilization (137.43 x 137.43 um = 18,887 um2); the ECO revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max = 18900

@@ -96,3 +96,10 @@ max = 1.0
 figure = "engine_rate_8x"
 value = "bench_cycles_per_4px_8x * bench_lanes / 72"
 max = 1.0
+
+# Outline at RTL freeze: two slices and one plain channel of at most 10 um
+# across, two slices and the spine high (284.742 x 335.070 um = 95,409 um2);
+# the ECO revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+max = 95500

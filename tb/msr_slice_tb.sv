@@ -17,6 +17,7 @@ module msr_slice_tb;
   // tile descriptor flags
   localparam int FLAG_RESET = 0;
   localparam int FLAG_AFTER_RESET = 1;
+  localparam int FLAG_RATE = 2;
 
   // DUT ports
   logic clk = 1'b0;
@@ -124,6 +125,11 @@ module msr_slice_tb;
 
   function automatic bit tile_flag(int t, int flag);
     return tile_memory[t+1][40+flag];
+  endfunction
+
+  // band cycles of a rate measurement's tile with revision a's conflict handling, from the model
+  function automatic int tile_model_cycles(int t);
+    return int'(tile_memory[t+1][63:48]);
   endfunction
 
   function automatic int tile_beat_count(int t);
@@ -394,28 +400,49 @@ module msr_slice_tb;
     end
   end
 
-  // Steady-state rate: first beats of the second and the last tile of a mode, back to back
-  task automatic report_rate(input bit mode, input string name);
+  // Plan's rate for conflict-free schedules: 9 S taps a pixel, one tap a lane and cycle, and a partial
+  // last group of a band takes a full group time
+  function automatic real plan_rate(input bit mode, input int height);
+    int groups;
+    groups = (16 * height + LANES - 1) / LANES;
+    return real'(groups * (mode ? 72 : 36)) / real'(16 * height);
+  endfunction
+
+  // Steady-state rate over the tiles of one mode and height (only those flagged for it, if asked):
+  // first beats of the second and the last of them, which run back to back
+  task automatic measure_rate(input string name, input bit mode, input int height, input bit flagged,
+                              output real rate, output real model_rate);
     int tiles [$];
     int pixels;
-    real rate;
+    int model_cycles;
+    rate = 0.0;
+    model_rate = 0.0;
     for (int t = 0; t < tile_count; t++) begin
-      if (tile_mode(t) == mode) tiles.push_back(t);
+      if (tile_mode(t) == mode && tile_height(t) == height && (!flagged || tile_flag(t, FLAG_RATE))) begin
+        tiles.push_back(t);
+      end
     end
     if (tiles.size() < 5) begin
-      fail($sformatf("workload has %0d tiles of mode %0d, needs 5", tiles.size(), mode));
+      fail($sformatf("%s: %0d tiles of mode %0d and height %0d, needs 5", name, tiles.size(), mode, height));
       return;
     end
     pixels = 0;
+    model_cycles = 0;
     for (int i = 1; i < tiles.size() - 1; i++) begin
       pixels += tile_pixels(tiles[i]);
+      model_cycles += tile_model_cycles(tiles[i]);
     end
     rate = real'(tile_first_cycle[tiles[tiles.size()-1]] - tile_first_cycle[tiles[1]]) / real'(pixels);
+    model_rate = real'(model_cycles) / real'(pixels);
     $display("FIGURE %s %0.3f", name, rate);
+  endtask
 
-    // the plan's rate for conflict-free schedules: 9 S taps a pixel, one tap a lane and cycle
-    if (rate > (mode ? 72.0 : 36.0) / real'(LANES) + 0.0005) begin
-      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, (mode ? 72.0 : 36.0) / real'(LANES)));
+  task automatic report_rate(input string name, input bit mode, input int height);
+    real rate;
+    real model_rate;
+    measure_rate(name, mode, height, 1'b0, rate, model_rate);
+    if (rate > plan_rate(mode, height) + 0.0005) begin
+      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, plan_rate(mode, height)));
     end
   endtask
 
@@ -499,8 +526,24 @@ module msr_slice_tb;
     $display("INFO %0d cycles with a band beat waiting for lb_ready", beat_waits);
     if (test_name == "workload") begin
       $display("FIGURE lanes %0d", LANES);
-      report_rate(1'b0, "cycles_per_px_4x");
-      report_rate(1'b1, "cycles_per_px_8x");
+      report_rate("cycles_per_px_4x", 1'b0, 6);
+      report_rate("cycles_per_px_8x", 1'b1, 6);
+      report_rate("cycles_per_px_4x_h4", 1'b0, 4);
+      report_rate("cycles_per_px_4x_h8", 1'b0, 8);
+      report_rate("cycles_per_px_8x_h4", 1'b1, 4);
+      report_rate("cycles_per_px_8x_h8", 1'b1, 8);
+    end
+    // conflict replay (revision b1) may only make this faster than revision a
+    if (test_name == "conflicts") begin
+      real rate;
+      real model_rate;
+      measure_rate("cycles_per_px_conflicts", 1'b0, 6, 1'b1, rate, model_rate);
+      if (rate < plan_rate(1'b0, 6) - 0.0005) begin
+        fail($sformatf("cycles_per_px_conflicts %0.3f, faster than the lanes take taps", rate));
+      end
+      if (rate > model_rate + 0.0005) begin
+        fail($sformatf("cycles_per_px_conflicts %0.3f, slower than the model's %0.3f for revision a", rate, model_rate));
+      end
     end
 
     if (errors == 0) begin

@@ -742,16 +742,25 @@ module msr_top_tb;
     end
   endtask
 
-  // Steady-state rate of one mode: first beats of the second and the fifth tile, back to back
-  task automatic report_rate(input bit mode, input string name);
+  // Plan's rate for conflict-free schedules: each slice takes 9 S taps a pixel, one tap a lane and cycle,
+  // and a partial last group of a band takes a full group time
+  function automatic real plan_rate(input bit mode, input int height);
+    int groups;
+    groups = (16 * height + LANES - 1) / LANES;
+    return real'(groups * (mode ? 72 : 36)) / real'(16 * height);
+  endfunction
+
+  // Steady-state rate over the tiles of one mode and height: first beats of the second and the last
+  // of them, which run back to back
+  task automatic report_rate(input string name, input bit mode, input int height);
     int tiles [$];
     int pixels;
     real rate;
     for (int i = 0; i < command_count; i++) begin
-      if (entry_is_tile(i) && entry_mode(i) == mode) tiles.push_back(i);
+      if (entry_is_tile(i) && entry_mode(i) == mode && entry_height(i) == height) tiles.push_back(i);
     end
     if (tiles.size() < 5) begin
-      fail($sformatf("workload has %0d tiles of mode %0d, needs 5", tiles.size(), mode));
+      fail($sformatf("%s: %0d tiles of mode %0d and height %0d, needs 5", name, tiles.size(), mode, height));
       return;
     end
     pixels = 0;
@@ -760,10 +769,8 @@ module msr_top_tb;
     end
     rate = real'(entry_first_cycle[tiles[tiles.size()-1]] - entry_first_cycle[tiles[1]]) / (real'(pixels) / 4.0);
     $display("FIGURE %s %0.3f", name, rate);
-
-    // the plan's rate for conflict-free schedules: each slice takes 9 S taps a pixel, one tap a lane and cycle
-    if (rate > (mode ? 72.0 : 36.0) / real'(LANES) + 0.0005) begin
-      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, (mode ? 72.0 : 36.0) / real'(LANES)));
+    if (rate > plan_rate(mode, height) + 0.0005) begin
+      fail($sformatf("%s %0.3f, slower than %0.3f", name, rate, plan_rate(mode, height)));
     end
   endtask
 
@@ -1039,8 +1046,12 @@ module msr_top_tb;
 
     if (test_name == "workload") begin
       $display("FIGURE lanes %0d", LANES);
-      report_rate(1'b0, "cycles_per_4px_4x");
-      report_rate(1'b1, "cycles_per_4px_8x");
+      report_rate("cycles_per_4px_4x", 1'b0, 6);
+      report_rate("cycles_per_4px_8x", 1'b1, 6);
+      report_rate("cycles_per_4px_4x_h4", 1'b0, 4);
+      report_rate("cycles_per_4px_4x_h8", 1'b0, 8);
+      report_rate("cycles_per_4px_8x_h4", 1'b1, 4);
+      report_rate("cycles_per_4px_8x_h8", 1'b1, 8);
     end
     if (test_name == "select") begin
       report_select_cost();

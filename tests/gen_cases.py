@@ -256,7 +256,16 @@ class SliceRun:
         pixels = model.resolve_band(entries, mode, band, H)
         self.pixels.extend(pixels)
 
-        descriptor = (H // 2 - 1) | (mode << 5) | (j << 6) | (block << 8) | (start << 16) | (flags << 40)
+        # bound of a rate measurement: the band's cycles in revision a, one cycle for each address
+        # asked of a bank in a step
+        cycles = 0
+        if flags & SLICE_RATE:
+            extra = model.group_conflict_cycles(entries, mode, LANES, H)
+            cycles = len(extra) * 9 * model.samples_per_pixel(mode) + sum(extra)
+        assert cycles < 1 << 16
+
+        descriptor = ((H // 2 - 1) | (mode << 5) | (j << 6) | (block << 8) | (start << 16) | (flags << 40)
+                      | (cycles << 48))
         self.descriptors.append(descriptor)
         return pixels
 
@@ -270,11 +279,15 @@ class SliceRun:
 
 SLICE_RESET = 1 << 0
 SLICE_AFTER_RESET = 1 << 1
+SLICE_RATE = 1 << 2
 
 
 # Workload tiles are six rows high: 96 pixels a band, a whole number of groups at three and at
 # four lanes, so the measured rate holds no partial group.
 WORKLOAD_H = 6
+
+# Heights whose bands end in a partial group of three lanes, measured after the six-row tiles
+PARTIAL_HEIGHTS = (4, 8)
 
 
 def slice_workload():
@@ -284,7 +297,18 @@ def slice_workload():
         words = model.standard_pattern(mode, "gauss")
         for t in range(5):
             run.tile(random_tile(rng, WORKLOAD_H, mode), WORKLOAD_H, mode, t % 4, words)
+
+    # five tiles of each height, so that three run back to back between the measured first beats
+    for mode in (0, 1):
+        words = model.standard_pattern(mode, "gauss")
+        for H in PARTIAL_HEIGHTS:
+            for t in range(5):
+                run.tile(random_tile(rng, H, mode), H, mode, t % 4, words)
     return run
+
+
+# Tiles of the conflict rate: a multiple of three rows, so that no band ends in a partial group
+CONFLICT_H = 6
 
 
 def slice_conflicts():
@@ -300,8 +324,10 @@ def slice_conflicts():
         # a visit order that repeats samples
         (1, [[0, 0, 1, 2, 3, 4, 5, 6], list(range(8)), [0, 1, 2, 3, 4, 5, 6, 6], [7, 6, 5, 4, 3, 2, 1, 0]]),
     ]
+    pattern_words = []
     for index, (mode, orders) in enumerate(patterns):
         words = conflict_pattern(rng, mode, orders)
+        pattern_words.append(words)
         entries = schedule(words, mode)
         assert model.conflict_cycles(entries, mode, 4) > 0
         if index < 3:
@@ -315,6 +341,12 @@ def slice_conflicts():
     # an odd and an even bank kept busy in every cycle, over tiles that use all eight row slots
     for bank in (5, 2):
         run.tile_entries(random_tile(rng, 6, 0), 6, 0, rng.randrange(4), bank_hog_entries(rng, bank), ("hog", bank))
+
+    # the first pattern over five tiles back to back, for the rate under conflicts
+    entries = schedule(pattern_words[0], 0)
+    assert sum(model.group_conflict_cycles(entries, 0, LANES, CONFLICT_H)) > 0
+    for t in range(5):
+        run.tile(random_tile(rng, CONFLICT_H, 0), CONFLICT_H, 0, t % 4, pattern_words[0], SLICE_RATE)
     return run
 
 
@@ -731,6 +763,14 @@ def top_workload():
         run.select(index, mode)
         for t in range(5):
             run.tile("w%d%d" % (mode, t % 3), data[t % 3], WORKLOAD_H)
+
+    # five tiles of each height whose bands end in a partial group
+    for mode, index in ((0, P_STD4), (1, P_STD8)):
+        run.select(index, mode)
+        for H in PARTIAL_HEIGHTS:
+            data = [random_tile(rng, H, mode) for _ in range(3)]
+            for t in range(5):
+                run.tile("h%d%d%d" % (H, mode, t % 3), data[t % 3], H)
     return run
 
 
