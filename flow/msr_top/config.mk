@@ -124,6 +124,12 @@ export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 # 83 um from theirs, at 118 ps of clock slew (TT) against sign-off's 60
 export CLOCK_LEAF_REACH = 45
 
+# Ungated port registers further than PORT_CLOCK_LIMIT ps (FF) from the port
+# registers' mean get a leaf buffer of their own, delayed to the mean
+# (cts_post.tcl): the plan holds them within 30 ps at every corner, and the
+# reorder buffer's output registers came out 35.6 ps late at SS, 25.3 at FF
+export PORT_CLOCK_LIMIT = 10
+
 # Routing
 # Clock nets on M5 to M7, as the tree and the macro chains were estimated:
 # routed on M2 and M3, the chains to the slices came out twice as slow as

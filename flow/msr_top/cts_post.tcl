@@ -19,6 +19,9 @@ close $latency_file
 chain_macro_clocks $::env(MACRO_CLOCK_BUFFER) $::env(CLOCK_DELAY_BUFFER) clk $::env(MACRO_CLOCK_STEP) \
   [dict create * $::env(MACRO_CLOCK_EARLY) msr_slice $slice_latency]
 
+# Ungated port registers far from the port registers' mean onto leaves of their own
+balance_port_registers $::env(MACRO_CLOCK_BUFFER) $::env(CLOCK_DELAY_BUFFER) clk $::env(PORT_CLOCK_LIMIT)
+
 # The platform's *xp* pattern bars the HB delay cells, which give hold repair
 # the most delay for their area
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -118,3 +118,159 @@ proc split_far_clock_sinks {buffer_cell reach} {
   estimate_parasitics -placement
   utl::info FLW 941 "$leaves clock leaves split at a reach of $reach um"
 }
+
+# Port registers near the mean
+#
+# Port budgets count from the mean clock arrival at the port registers, and the
+# plan holds each of them within 30 ps of it. The tree builder balances ungated
+# leaves against the gated ones coarsely, and at the top the reorder buffer's
+# ungated output registers at the east end of the spine came out 35.6 ps after
+# the mean at SS. Each ungated leaf whose port registers lie further than the
+# limit (ps, fast corner) from the mean hands them to a leaf buffer of its own
+# beside them, fed from the nearest free-tree net that arrives at least a
+# buffer's delay before the mean; delay buffers in front of it then bring them
+# to the mean. Registers behind a clock gate stay on it.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+proc port_registers {clock} {
+  set sources {}
+  foreach object [all_clocks] {
+    lappend sources {*}[lmap source [get_property $object sources] {get_name $source}]
+  }
+  set found {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_name $port]
+    if {[string match scan_* $name] || $name in $sources} {
+      continue
+    }
+    lappend found {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_* [get_name $port]]} {
+      continue
+    }
+    lappend found {*}[get_fanin -to $port -startpoints_only -flat]
+  }
+
+  set registers {}
+  foreach pin $found {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![is_register $inst]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {$clock_pin eq "" || [lsearch -exact [lmap object [get_property $clock_pin clocks] {get_name $object}] $clock] < 0} {
+      continue
+    }
+    dict set registers [$inst getName] [$inst findITerm CLK]
+  }
+  return [dict values $registers]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [fast_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc balance_port_registers {buffer_cell delay_cell clock limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $clock] getNet]
+  estimate_parasitics -placement
+
+  # Feed points: the free tree, apart from the macros' own chains
+  set drivers {}
+  set free_nets [list [$root getName]]
+  foreach driver [free_tree_nets $root] {
+    lappend free_nets [[$driver getNet] getName]
+    if {![string match macro_* [[$driver getInst] getName]]} {
+      lappend drivers $driver
+    }
+  }
+
+  set registers [port_registers $clock]
+  set mean [mean_arrival $registers]
+  set groups [dict create]
+  foreach iterm $registers {
+    set net [$iterm getNet]
+    if {abs([fast_arrival $iterm] - $mean) > $limit && [$net getName] in $free_nets} {
+      dict lappend groups [$net getName] $iterm
+    }
+  }
+  utl::info FLW 942 [format "%d port registers, mean %.1f ps (fast); %d ungated leaves hold registers further than %.1f ps" \
+    [llength $registers] $mean [dict size $groups] $limit]
+
+  # A leaf buffer beside each group, fed from the nearest early enough net
+  set entries {}
+  set index 0
+  dict for {name sinks} $groups {
+    set place [centroid $sinks]
+    set feed ""
+    foreach driver $drivers {
+      if {[fast_arrival $driver] > $mean - 2 * $limit} {
+        continue
+      }
+      set length [manhattan $place [iterm_point $driver]]
+      if {$feed eq "" || $length < [lindex $feed 0]} {
+        set feed [list $length $driver]
+      }
+    }
+    set output [new_clock_net port_leaf_${index}_net]
+    set buffer [new_clock_buffer $master port_leaf_${index}_buffer [[lindex $feed 1] getNet] $output $place]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $output
+    }
+    lappend entries [list $index $buffer $sinks $name]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Delay buffers in front of each leaf buffer while they bring it nearer the mean
+  foreach entry $entries {
+    lassign $entry index buffer sinks name
+    set place [iterm_point [$buffer findITerm A]]
+    set source [[[$buffer findITerm A] getNet] getName]
+    set added 0
+    while {[mean_arrival $sinks] < $mean && $added < 10} {
+      set before [expr {abs([mean_arrival $sinks] - $mean)}]
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set delayed [new_clock_net port_leaf_${index}_delay_${added}_net]
+      set delay [new_clock_buffer $delay_master port_leaf_${index}_delay_${added}_buffer $feed $delayed $place]
+      $input disconnect
+      $input connect $delayed
+      estimate_parasitics -placement
+      if {abs([mean_arrival $sinks] - $mean) >= $before} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        estimate_parasitics -placement
+        break
+      }
+      incr added
+    }
+    utl::info FLW 943 [format "%d port registers of %s on a leaf buffer fed from %s by %d delay buffers: %.1f ps (fast), mean %.1f ps" \
+      [llength $sinks] $name $source $added [mean_arrival $sinks] $mean]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set mean [mean_arrival $registers]
+  set worst 0.0
+  foreach iterm $registers {
+    set worst [expr {max($worst, abs([fast_arrival $iterm] - $mean))}]
+  }
+  utl::info FLW 944 [format "port registers within %.1f ps of their mean %.1f ps (fast)" $worst $mean]
+}
