@@ -94,13 +94,13 @@ SCAN_STAGE ?= 3_place
 
 scan-flush: scan-flush-slice scan-flush-top
 
+FLUSH := THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py
+
 scan-flush-slice: slice-place
-	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py \
-	  $(SLICE_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_slice
+	$(FLUSH) $(SLICE_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_slice
 
 scan-flush-top: top-place
-	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py \
-	  $(TOP_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_top
+	$(FLUSH) $(TOP_RESULTS)/$(SCAN_STAGE).odb $(BUILD)/scan/msr_top
 
 xprop:
 	$(PYTHON) tests/xprop/xprop.py msr_slice $(BUILD)/xprop/msr_slice
@@ -131,7 +131,8 @@ pictures:
 power-sources:
 	cp $(TOP_WORK)/reports/asap7/msr_top/base/power_sources.toml signoff/msr_top.power.toml
 
-# Every level from a clean build, then sign-off and the project's own checks on the final layouts.
+# Every level from a clean build, then sign-off and the project's own checks on the final layouts
+# (the scan flush is called directly: its make targets would write the placed slice's views).
 # The slice's sign-off runs beside the top's flow; the top's sign-off needs the slice's verdict.
 # Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv from this run.
@@ -148,7 +149,8 @@ signoff:
 	tail -3 $(BUILD)/logs/signoff_msr_slice.log; \
 	$(SIGNOFF) run signoff/msr_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_msr_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/logs/signoff_msr_top.log; \
-	$(MAKE) scan-flush SCAN_STAGE=6_final > $(BUILD)/logs/scan_flush.log 2>&1 || status=1; \
+	$(FLUSH) $(SLICE_RESULTS)/6_final.odb $(BUILD)/scan/msr_slice > $(BUILD)/logs/scan_flush_slice.log 2>&1 || status=1; \
+	$(FLUSH) $(TOP_RESULTS)/6_final.odb $(BUILD)/scan/msr_top > $(BUILD)/logs/scan_flush_top.log 2>&1 || status=1; \
 	$(MAKE) flat > $(BUILD)/logs/flat.log 2>&1 || status=1; \
 	$(MAKE) figures > $(BUILD)/logs/figures.log 2>&1 || status=1; \
 	$(MAKE) port-arrivals > $(BUILD)/logs/port_arrivals.log 2>&1 || status=1; \
