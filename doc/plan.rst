@@ -258,7 +258,81 @@ indices agree in bits [1:0]. The rotation of the lower row's visit order prevent
 In revision ``a`` a step with a conflict takes as many cycles as it needs: in each cycle every
 bank serves the lowest-numbered lane that still waits for it, a lane accumulates its tap in the
 cycle in which it reads, and the next step starts once every lane has read. Pixel values do not
-depend on conflicts, only the cycle count does.
+depend on conflicts, only the cycle count does. Revision ``b1`` replays the losing lane instead
+(see `Conflict replay (revision b1)`_).
+
+Conflict replay (revision b1)
+-----------------------------
+
+In revision ``b1`` a bank conflict no longer stalls every lane. Each bank goes to the lowest lane
+that asks for it. A lane that loses keeps the entry at the head of its schedule queue and reads it
+at the next load, one step behind the other lanes, which go on. The lane then lags, and a flop for
+each lane (``pending``) records it. Every lane still takes its own taps in step order, so pixel
+values equal revision ``a``'s and the model's. Only the cycle count changes.
+
+Lanes l and l + 1 read pixels of different column parity, so in one step they never share a bank.
+Lane 0 wins every bank it asks for, so lane 1 never loses either, and with three lanes only lane 2
+can lag. The conflict detector compares every pair that can meet. A lagging lane reads the step
+before the others', which may meet lane 0 or lane 1 on any bank, and may even ask for the same
+address. Such a pair counts as a conflict as well.
+
+===========================================  =======================================================
+case                                         what the lanes do at the load
+===========================================  =======================================================
+no lane lags, a lane loses                   the winners read the step, the loser lags from now on
+a lane lags and wins its bank                all lanes read, the lagging lane one step behind
+a lane lags, a lane that keeps pace loses    the lagging lane reads, the loser lags as well, and
+(four lanes only)                            the other lanes read
+a lagging lane loses again                   the lanes that keep pace wait one cycle while the
+                                             lagging lanes read, and all lanes are level again
+a lagging lane is at the group's last step   the other lanes wait one cycle while it reads, and
+                                             the next group starts level
+===========================================  =======================================================
+
+A lane therefore lags one step at most, a group ends when its last lane has read its last step,
+and every group starts with its lanes level. Two lagging lanes read different column parities, so
+every lane that reads at a load has a bank of its own and a step takes one cycle. The serving of
+revision ``a`` over several cycles is not needed and is removed. A lane's queue pops only when the
+lane reads. The release points of the rows follow the lanes that lag, so a row slot is released
+after the last lane's read of it. A group's last step waits for ``msr_pack`` to be empty if any lane
+reads its last step at that load.
+
+All lanes share one schedule read, whose entry can be used two cycles after the read. A lagging
+lane holds one entry more than a lane that keeps pace, so the read follows the room of the lanes
+that keep pace. Otherwise the lanes that keep pace would find no entry two cycles after a loss and
+lose the cycle that revision ``a`` loses. At a second loss the lanes that keep pace do not pop, the lagging
+lanes pop, and the read that is in flight fits into every queue. The next read then waits a cycle,
+as after a stall in revision ``a``. A lagging lane may still be unable to pop when a read arrives,
+while the issue of a group's last step waits for ``msr_pack`` under back-pressure. That read is
+then held. No new read is made, so the SRAM keeps its output, and the entry is pushed in the cycle
+in which the lane pops.
+
+A conflict costs revision ``a`` one cycle. In revision ``b1`` it costs nothing while the lagging
+lane wins its banks, one cycle when the lagging lane loses again and one cycle when a lane lags at
+the end of a group. In the slice bench the rate under conflicts is measured over three 4x tiles of
+six rows that run back to back.
+
+=========================  ==========  ===========  ====================
+bench run, 4x, six rows    revision a  revision b1  model, a and b1
+=========================  ==========  ===========  ====================
+``conflicts``              18.000      15.167       18.000 and 15.167
+``replay``                 (15.333)    14.000       15.333 and 14.000
+=========================  ==========  ===========  ====================
+
+The figures are cycles per pixel. The model columns come from the case generators, which count a
+conflict's cycles step by step for each revision, and the revision ``b1`` bench requires the
+measured rate to equal the replay model's and to beat revision ``a``'s. The ``replay`` run belongs
+to the revision ``b1`` bench only, so its revision ``a`` figure is from that bench run on the
+revision ``a`` RTL.
+
+The ECO on the routed slice adds one flop, ``u_seq.pending[2]``, on the issue stage's clock gate
+(``u_seq.u_issue_icg``). It removes five, the pair matrix of the serving over several cycles
+(``u_seq.issue_same``) and its step flags (``u_seq.step_final``, ``u_seq.started``). The changed
+logic, synthesized alone with the slice's libraries and clock, adds about 90 cells and removes about
+75 when the pop and push inputs of the existing queue logic are rewired. Rebuilt cone by cone, it
+adds about 135 and removes about 130. With 20 to 30 resized drivers that is 190 to 300 cells, within
+the 448 (1%) that the ECO may change. The five removed flops sit on one scan chain, so with
+``pending[2]`` on the same chain its length changes by an even count and it needs no inverter.
 
 Sequencer pipeline
 ------------------
@@ -335,7 +409,10 @@ Pixel latency
 Without bank conflicts, a pixel reaches ``px_data`` at most nine core cycles after its last tap
 read, counted from the clock edge at which the bank captures the read address (E0). With a
 conflict in a group's last step, the bound holds from the group's last read instead: a lane that
-read early waits for the others.
+read early waits for the others. Replay in revision ``b1`` changes no stage after E0, so the bound
+still holds without conflicts. A lane that lags at the end of a group reads its last tap one cycle
+after the other lanes, and the group's pixels then reach ``px_data`` at most nine cycles after that
+read, ten after the other lanes' last reads.
 
 =======  ====================================================
 edge     stage
