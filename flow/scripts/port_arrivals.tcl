@@ -1,4 +1,4 @@
-# Clock arrival of the top's port registers against their mean, by port group
+# Clock arrival of the top's port registers against the mean of every register, by port group
 #   ARRIVAL_RUN=build/signoff/msr_top-a ARRIVAL_CORNER=SS|TT|FF ARRIVAL_VIEWS=build/views/msr_slice \
 #   sta -no_init -exit flow/scripts/port_arrivals.tcl
 # Reads the sign-off run's final netlist and parasitics. Exits 1 on a missing input or when no
@@ -7,7 +7,7 @@ set run $::env(ARRIVAL_RUN)
 set corner $::env(ARRIVAL_CORNER)
 set views $::env(ARRIVAL_VIEWS)
 set root [file normalize [file dirname [info script]]/../..]
-set view_corner [dict get {SS slow TT typ FF fast} $corner]
+set view_corner [dict get {SS slow TT typical FF fast} $corner]
 
 foreach input [list $run/layout/final.v $run/parasitics/$corner.spef $views/msr_slice_$view_corner.lib] {
   if {![file exists $input]} {
@@ -38,8 +38,10 @@ read_sdc $root/flow/sdc/msr_top_func.sdc
 # Arrivals as built, without the OCV derate
 unset_timing_derate
 
+# Midway between the early and the late arrival, which differ by the clock's slew range; this
+# comes within about 1 ps of sign-off's clocks check
 proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
 # Mean over every register of clk
@@ -103,7 +105,8 @@ if {[dict size $groups] == 0} {
   exit 1
 }
 
-# Mean over the port registers, as the port budgets count from it
+# The port budgets count from the mean over every register of clk; the port registers' own mean
+# is printed beside it
 set port_arrivals [dict create]
 dict for {group members} $groups {
   foreach member $members {
@@ -114,8 +117,8 @@ set sum 0.0
 foreach value [dict values $port_arrivals] {
   set sum [expr {$sum + $value}]
 }
-set mean [expr {$sum / [dict size $port_arrivals]}]
-puts [format "port registers %d mean %.1f ps" [dict size $port_arrivals] $mean]
+puts [format "port registers %d mean %.1f ps" [dict size $port_arrivals] [expr {$sum / [dict size $port_arrivals]}]]
+set mean [expr {$total / $count}]
 
 puts [format "%-22s %6s %8s %8s %8s  %s" group regs min mean max "latest register"]
 set worst 0.0
@@ -131,4 +134,4 @@ dict for {group members} $groups {
     [expr {$sum / [llength $values] - $mean}] [expr {$high - $mean}] [lindex $sorted end 0]]
   set worst [expr {max($worst, abs($low - $mean), abs($high - $mean))}]
 }
-puts [format "worst %.1f ps from the port registers' mean" $worst]
+puts [format "worst %.1f ps from the mean of every register" $worst]
