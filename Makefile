@@ -26,12 +26,12 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test cases bench bench-slice bench-top bench-b1 slice-place slice-check slice-views \
+.PHONY: test model-test cases bench bench-slice bench-top bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test xprop bench bench-b1 slice-check scan-flush-slice top-early
+test: model-test xprop bench bench-b1 bench-b slice-check scan-flush-slice top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -56,6 +56,13 @@ bench-b1: rev-b1
 	  --out $(BUILD)/signoff/msr_slice-b1-bench
 	$(SIGNOFF) run signoff/msr_top_b1.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/msr_top-b1-bench
+
+# Revision b: both levels' bench, coverage and mutants on the patched copy
+bench-b: rev-b
+	$(SIGNOFF) run signoff/msr_slice_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_slice-b-bench
+	$(SIGNOFF) run signoff/msr_top_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_top-b-bench
 
 # Slice through placement, its constraints, floorplan and scan targets
 slice-place:

@@ -72,7 +72,8 @@ address    name         access  fields
                                 [2] badcmd: an unknown opcode was consumed (sticky, W1C)
                                 [3] mode of the current pattern, 0 = 4x, 1 = 8x (RO)
                                 [7:4] current pattern (RO)
-0x008      SAT          RO      reserved for the saturation flags; reads 0 in revision ``a``
+0x008      SAT          W1C     [3:0] saturation flag of slice j in bit j (sticky, write 1 to
+                                clear); reads 0 and ignores writes in revision ``a``
 0x010      PATD0        RW      pattern staging word, bits [31:0]
 ...        ...          ...     ...
 0x02C      PATD7        RW      pattern staging word, bits [255:224]
@@ -81,8 +82,9 @@ address    name         access  fields
 =========  ===========  ======  ============================================================
 
 An access to any other address, including a misaligned one, ends with PSLVERR, has no effect and
-reads 0. The decode uses all twelve address bits. Writes to ID, SAT and the read-only STATUS bits
-are ignored without an error. PATD0..7 are cleared by a core reset.
+reads 0. The decode uses all twelve address bits. Writes to ID and the read-only STATUS bits are
+ignored without an error, and so are writes to SAT in revision ``a``. PATD0..7 are cleared by a core
+reset.
 
 Every access goes through the crossing to the core domain: a single access takes five ``pclk``
 cycles from its setup phase to its completion (three wait states), and back-to-back accesses take
@@ -111,7 +113,11 @@ TILE right after a SELECT, with no gap     held by the distributor until the SEL
 rejected SELECT                            STATUS.rejected; the old pattern and mode stay in
                                            use for the following tiles
 W1C of STATUS in the cycle a bit sets      the bit stays set (set wins)
+W1C of SAT in the cycle a slice            the slice's bit stays set (set wins, see
+saturates                                  `Saturation flag`_)
 APB access during a core reset             ends with PSLVERR and has no effect
+SAT bits and resets                        a core reset clears all four bits, since it resets
+                                           the slices; an APB reset alone leaves them
 core reset during an APB access            the access ends with PSLVERR, or completes if the
                                            core had already performed it; it is never
                                            performed twice and never at another address
@@ -161,8 +167,9 @@ port               dir    width    meaning
                                    ``px_data[127:64]`` valid (odd column)
 ``px_data``        out    128      one or two pixels of one row of one quad
 ``sts_drained``    out    1        no tile queued or in progress; every tap read made
-``sts_sat``        out    1        reserved for the saturation flag; 0 in revision ``a``
-``cfg_sat_clr``    in     1        reserved for the saturation flag; unread in revision ``a``
+``sts_sat``        out    1        saturation flag, sticky (see `Saturation flag`_); 0 in
+                                   revision ``a``
+``cfg_sat_clr``    in     1        clears the saturation flag; unread in revision ``a``
 =================  =====  =======  ==============================================================
 
 Pixel beats
@@ -172,8 +179,9 @@ A slice emits the pixels of its band in band order (see *Bilberry-MSR: the plan*
 *Band order and lane mapping*). Each beat holds the pixels of one row of one quad that are
 resolved by one group: both (keep 11) or one (keep 01 for a left pixel, 10 for a right one).
 With four lanes every beat has keep 11, and a quad gives the beats (TL, TR) and (BL, BR). With
-three lanes each group gives two beats, one of them with a single pixel; the unused half of such
-a beat carries a copy of the pixel.
+three lanes each group gives two beats, one of them with a single pixel. The unused half of such
+a beat carries no pixel of the beat and its value is not defined; the receiver ignores it by
+``px_keep``.
 
 ``px_ready`` goes into a register in the slice, so the slice learns a cycle late whether a beat
 was taken. A beat is shown for one cycle (``px_valid`` high), then ``px_valid`` is low for one
@@ -202,4 +210,50 @@ schedule write and schedule read           the write is made and the read waits 
 ``px_ready`` low                           the slice holds its pixels; the lanes finish the
                                            group in progress and the next group's last step
                                            waits until the held group has left
+saturation and clear of the flag in the    the flag stays set (set wins); a clear still high
+same cycle                                 in the next cycle clears it then
 =========================================  ====================================================
+
+Saturation flag
+---------------
+
+From revision ``b`` on, each slice keeps a sticky saturation flag and drives it on ``sts_sat``.
+The flag is set when ``msr_pack`` gives a channel of an output pixel the largest finite FP16
+magnitude (0x7BFF or 0xFBFF) in place of a larger result. The rows of the packing table in
+*Bilberry-MSR: the plan*, section *Packing to FP16*, set it as follows.
+
+==================================================  ==========================================
+channel                                             flag
+==================================================  ==========================================
+NaN flag, or both infinity flags (0x7E00)           not set
+one infinity flag (0x7C00 or 0xFC00)                not set, also with an overflow flag
+overflow flag without a NaN or infinity flag        set
+total of 65520 or more in magnitude                 set
+total above 65504 and below 65520 in magnitude      not set, since it rounds to 65504
+total of 65504 or less in magnitude                 not set
+==================================================  ==========================================
+
+A total of exactly 65520 lies halfway between 65504 and 65536 and rounds to the even 65536, so it
+sets the flag in either sign. The flag therefore marks exactly the channels that a conversion with
+IEEE overflow would turn into an infinity. A pixel counts only in a beat that carries it. In a beat
+of one pixel, the pack's second converter holds the next lane's pixel, which counts in its own
+beat.
+
+The flag is set at the clock edge at which a beat enters the output registers, which is the edge
+at which ``px_valid`` first shows that beat. A beat shown again because it was not taken does not
+set the flag again. ``cfg_sat_clr`` is registered like every slice input, so a clear that is high
+before edge n clears the flag at edge n + 1. When a saturation and a clear act at the same edge,
+the flag stays set, as the STATUS flags do at the top. The slice's reset clears the flag from the
+second edge with ``rst`` high. The flag's flop is clocked by the ungated core clock, so that it
+takes a saturation or a clear in any cycle.
+
+At the top, SAT holds the four slices' flags, slice j in bit j, and a read returns them. A write
+clears the flags whose bits [3:0] are 1 and leaves the others, and bits [31:4] are ignored. The
+core turns the write into a pulse of one cycle on the named slices' ``cfg_sat_clr``, which clears
+their flags three core cycles after the core performs the write, long before the access completes
+on the APB side. A read that follows the write therefore sees the cleared bits, unless a slice has
+saturated again. A saturation that meets the pulse in the slice keeps its bit set. An APB access
+during a core reset ends with PSLVERR and has no effect, as for the other registers, and the core
+reset clears all four flags because it resets the slices. If a core reset meets a SAT write, the
+write ends with PSLVERR or completes, and the flags are cleared by the reset in either case. An
+APB reset alone leaves the flags as they are.

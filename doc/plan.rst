@@ -394,8 +394,9 @@ NaN flag, or both infinity flags                     0x7E00
 overflow flag                                        0x7BFF or 0xFBFF by the overflow's sign
 total of zero                                        0x0000
 otherwise                                            total x 2^-35, rounded to nearest even;
-                                                     a magnitude above 65504 gives 0x7BFF or
-                                                     0xFBFF (saturation)
+                                                     a magnitude that rounds above 65504 (65520
+                                                     or more) gives 0x7BFF or 0xFBFF
+                                                     (saturation)
 ==================================================  ==========================================
 
 Negative results are kept as negative FP16 values, so a small negative total that rounds to

@@ -35,3 +35,7 @@ endef
 .PHONY: rev-b1
 rev-b1:
 	$(call rev_build,b1,b1)
+
+.PHONY: rev-b
+rev-b:
+	$(call rev_build,b,b1 b)

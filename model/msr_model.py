@@ -571,3 +571,104 @@ class Engine:
                 self.badcmd = True
 
             self.pending_commands.pop(0)
+
+
+# Saturation flag (revision b)
+
+SAT_ADDRESS = 0x008
+
+
+def pack_saturates(total, flags):
+    """True when msr_pack limits a channel to the largest finite magnitude (0x7BFF or 0xFBFF).
+
+    That is an accumulator overflow, or a total whose rounded magnitude lies above 65504 (65520 or
+    more). A total between 65504 and 65520 rounds to 65504 as an ordinary result, and infinities and
+    NaNs take codes of their own, also over an overflow."""
+    if flags & (FLAG_NAN | FLAG_PINF | FLAG_NINF):
+        return False
+    if flags & FLAG_OVF:
+        return True
+    if total == 0:
+        return False
+    return _fp16_magnitude(abs(total), 35) > 0x7BFF
+
+
+def band_channel_totals(entries, mode, band_samples, H):
+    """(totals, flags) of the four channels of every pixel of band order, as the lanes leave them."""
+    samples = samples_per_pixel(mode)
+    steps = [decode_entry(entries[k]) for k in range(9 * samples)]
+    result = []
+    for p in range(16 * H):
+        x, y, pos = band_pixel(p)
+        totals = [0, 0, 0, 0]
+        flags = [0, 0, 0, 0]
+        for n, weights, sample_indices in steps:
+            word = band_samples[y + n // 3][x + n % 3][sample_indices[pos] & (samples - 1)]
+            for channel in range(4):
+                product, product_flags = lane_product((word >> (16 * channel)) & 0xFFFF, weights[pos])
+                totals[channel], flags[channel] = accumulate_channel(
+                    totals[channel], flags[channel], product, product_flags)
+        result.append((totals, flags))
+    return result
+
+
+def band_saturation(entries, mode, band_samples, H):
+    """For every pixel of band order, whether msr_pack saturates any of its channels."""
+    return [any(pack_saturates(total, flag) for total, flag in zip(totals, flags))
+            for totals, flags in band_channel_totals(entries, mode, band_samples, H)]
+
+
+def tile_saturation(entries, mode, tile_samples, H):
+    """For each slice, whether its band of the tile holds a saturated channel."""
+    return [any(band_saturation(entries, mode, band_columns(tile_samples, j), H)) for j in range(4)]
+
+
+class SaturationEngine(Engine):
+    """Engine of revision b: the SAT register holds the four slices' sticky saturation flags.
+
+    A write clears the flags whose bits are 1; a new saturation is recorded when its tile runs."""
+
+    def __init__(self):
+        super().__init__()
+        self.saturated = [False] * 4
+
+    def sat_word(self):
+        return sum(int(flag) << j for j, flag in enumerate(self.saturated))
+
+    def apb_write(self, addr, data):
+        if addr == SAT_ADDRESS:
+            self.saturated = [flag and not (data >> j) & 1 for j, flag in enumerate(self.saturated)]
+            return False
+        return super().apb_write(addr, data)
+
+    def apb_read(self, addr):
+        if addr == SAT_ADDRESS:
+            return self.sat_word(), False
+        return super().apb_read(addr)
+
+    def _tile_bands(self, word):
+        """Saturation of each band of a TILE that can run now, else none."""
+        if (word >> 60) & 0xF != OPCODE_TILE or self.schedule is None:
+            return [False] * 4
+        H = 2 * ((word & 0x1F) + 1)
+        count = 66 * (H + 2) * samples_per_pixel(self.mode) // 4
+        if len(self.pending_beats) < count:
+            return [False] * 4
+        tile = tile_from_stream(self.pending_beats[:count], self.mode, H)
+        return tile_saturation(self.schedule, self.mode, tile, H)
+
+    def _run(self):
+        # The engine gets one command at a time, so that each TILE is judged with the mode and
+        # schedule in force for it
+        queued = self.pending_commands
+        self.pending_commands = []
+        while queued:
+            word = queued.pop(0)
+            bands = self._tile_bands(word)
+            self.pending_commands = [word]
+            super()._run()
+            if self.pending_commands:
+                # a TILE still waiting for its beats
+                self.pending_commands.extend(queued)
+                return
+            self.saturated = [old or new for old, new in zip(self.saturated, bands)]

@@ -573,3 +573,104 @@ def test_engine_rejected_select_and_badcmd():
     assert engine.apb_read(0x004) == ((2 << 4) | 0x4, False)
     engine.apb_write(0x004, 0xFF)
     assert engine.apb_read(0x004) == (2 << 4, False)
+
+
+# Saturation flag (revision b)
+
+def test_pack_saturates_boundaries():
+    # 65520 is a tie between 65504 and 65536 and rounds to even, past the largest finite value
+    assert model.pack_saturates(65520 << 35, 0)
+    assert model.pack_saturates(-(65520 << 35), 0)
+    assert model.pack_saturates(100000 << 35, 0)
+    assert model.pack_saturates(model.TOTAL_MIN, 0)
+
+    # 65504 and anything below the tie round to 65504: an ordinary result
+    assert not model.pack_saturates(65504 << 35, 0)
+    assert not model.pack_saturates((65520 << 35) - 1, 0)
+    assert not model.pack_saturates(-(65520 << 35) + 1, 0)
+    assert not model.pack_saturates(0, 0)
+
+    # an overflow saturates unless a special flag decides the code
+    assert model.pack_saturates(0, model.FLAG_OVF)
+    assert model.pack_saturates(12345, model.FLAG_OVF | model.FLAG_OVF_NEG)
+    for special in (model.FLAG_NAN, model.FLAG_PINF, model.FLAG_NINF):
+        assert not model.pack_saturates(65520 << 35, special)
+        assert not model.pack_saturates(0, special | model.FLAG_OVF)
+
+
+def test_pack_saturates_against_ieee():
+    # saturation is exactly where IEEE conversion of the total would give an infinity
+    rng = random.Random(61)
+    totals = [rng.randrange(model.TOTAL_MIN, model.TOTAL_MAX + 1) for _ in range(2000)]
+    for _ in range(2000):
+        near = (65520 << 35) + rng.randrange(-(1 << 36), 1 << 36)
+        totals.extend((near, -near))
+    seen = set()
+    for total in totals:
+        code = model.pack_channel(total, 0)
+        ieee = model.float_to_fp16(math.ldexp(total, -35))
+        saturated = model.pack_saturates(total, 0)
+        assert saturated == (ieee & 0x7FFF == 0x7C00), hex(total)
+        if saturated:
+            assert code == (0xFBFF if total < 0 else 0x7BFF)
+        seen.add((saturated, code in (0x7BFF, 0xFBFF)))
+    assert seen == {(False, False), (False, True), (True, True)}
+
+
+def test_band_saturation_follows_pixels():
+    mode = 1
+    entries = schedule(model.standard_pattern(mode, "lanczos"), mode)
+    tile = flat_tile(2, mode, (0x7BFF, 0, 0, 0))
+    band = model.band_columns(tile, 1)
+    # a flat tile of 65504 resolves to exactly 65504: no saturation
+    assert not any(model.band_saturation(entries, mode, band, 2))
+    assert model.resolve_band(entries, mode, band, 2)[0] == 0x7BFF
+
+    # pixel (21, 0), band 1 column 5 at position 1, with samples by the sign of their weights; the
+    # stream holds column x - 1 at index x
+    for entry in entries:
+        n, weights, sample_indices = model.decode_entry(entry)
+        code = 0x7BFF if weights[1] >= 0 else 0xFBFF
+        tile[n // 3][21 + n % 3][sample_indices[1]] = code
+    saturated = model.tile_saturation(entries, mode, tile, 2)
+    assert saturated == [False, True, False, False]
+    band = model.band_saturation(entries, mode, model.band_columns(tile, 1), 2)
+    assert [p for p, flag in enumerate(band) if flag] == [9]
+
+
+def test_sat_register():
+    rng = random.Random(62)
+    engine = model.SaturationEngine()
+    mode = 0
+    words = model.standard_pattern(mode, "lanczos")
+    load_pattern(engine, 1, words)
+    entries = schedule(words, mode)
+    assert engine.apb_read(0x008) == (0, False)
+
+    def run_tile(tile, H):
+        engine.command((0x1 << 60) | (H // 2 - 1))
+        engine.samples(model.tile_stream(tile, mode))
+        assert len(engine.outputs()) == 32 * H
+
+    # a select and a tile in one call: the tile uses the schedule of the select
+    H = 2
+    tile = random_tile(rng, H, mode)
+    for entry in entries:
+        n, weights, sample_indices = model.decode_entry(entry)
+        code = 0x7BFF if weights[0] >= 0 else 0xFBFF
+        tile[n // 3][50 + n % 3][sample_indices[0]] = code | (code << 16)
+    engine.command((0x2 << 60) | 1)
+    run_tile(tile, H)
+    assert engine.apb_read(0x008) == (0x8, False)
+
+    # sticky through a tile without saturation; a write of ones clears only the named slices
+    run_tile(random_tile(rng, H, mode), H)
+    assert engine.apb_read(0x008) == (0x8, False)
+    assert engine.apb_write(0x008, 0xFFFFFFF7) is False
+    assert engine.apb_read(0x008) == (0x8, False)
+    assert engine.apb_write(0x008, 0x8) is False
+    assert engine.apb_read(0x008) == (0, False)
+
+    # the other registers are unchanged
+    assert engine.apb_read(0x000) == (0x4D535201, False)
+    assert engine.apb_read(0x004) == ((1 << 4), False)

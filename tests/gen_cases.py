@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Reference vectors of the slice and top benches, computed with model/msr_model.py."""
 
+import math
 import os
 import random
 import re
@@ -1057,6 +1058,341 @@ def top_apb():
     return script
 
 
+# Saturation flag (revision b): the saturation bit of every slice pixel, a slice run of the flag and
+# a top run of the SAT register
+
+SLICE_CLEAR_HELD = 1 << 8
+SLICE_CLEAR_RANDOM = 1 << 9
+
+
+def band_from_stream(beats, mode, H):
+    """band[r][cl][s] of a band's stream (inverse of model.band_stream)."""
+    beats_per_pixel = model.samples_per_pixel(mode) // 4
+    band = []
+    index = 0
+    for _ in range(H + 2):
+        row = []
+        for _ in range(18):
+            pixel = []
+            for beat in beats[index:index + beats_per_pixel]:
+                pixel.extend((beat >> (64 * i)) & ((1 << 64) - 1) for i in range(4))
+            index += beats_per_pixel
+            row.append(pixel)
+        band.append(row)
+    return band
+
+
+def slice_saturation_bits(run):
+    """Saturation of every band-order pixel of a slice run, from the run's own schedules and beats."""
+    bits = []
+    entries = None
+    first = 0
+    for descriptor in run.descriptors:
+        H = 2 * ((descriptor & 0x1F) + 1)
+        mode = (descriptor >> 5) & 1
+        block = (descriptor >> 8) & 0xFF
+        start = (descriptor >> 16) & 0xFFFFFF
+        if block:
+            entries = run.schedules[block - 1][:9 * model.samples_per_pixel(mode)]
+        count = 18 * (H + 2) * model.samples_per_pixel(mode) // 4
+        band = band_from_stream(run.beats[start:start + count], mode, H)
+        assert model.resolve_band(entries, mode, band, H) == run.pixels[first:first + 16 * H]
+        bits.extend(model.band_saturation(entries, mode, band, H))
+        first += 16 * H
+    return bits
+
+
+def write_slice_saturation(run):
+    """slice_NAME_sat.hex: the pixel count, then a 1 for each pixel with a saturated channel."""
+    bits = slice_saturation_bits(run)
+    write_hex("slice_%s_sat.hex" % run.name, 16, [len(bits)] + [int(bit) for bit in bits])
+
+
+def sample_units(code):
+    """Signed value of an FP16 code in units of 2^-24."""
+    exponent = (code >> 10) & 0x1F
+    significand = (code & 0x3FF) | (0x400 if exponent else 0)
+    value = significand << (max(exponent, 1) - 1)
+    return -value if code & 0x8000 else value
+
+
+def nearest_code(units):
+    """Finite FP16 code nearest a value in units of 2^-24."""
+    code = model.float_to_fp16(math.ldexp(units, -24))
+    return (code & 0x8000) | min(code & 0x7FFF, 0x7BFF)
+
+
+# The boundary schedule takes each pixel's own samples 0 to 3 with weights 2047, 1, 1 and 1 and
+# nothing else, so that a channel total is 2047 u0 + u1 + u2 + u3 (units 2^-35) and can be set exactly.
+BOUNDARY_WEIGHTS = (2047, 1, 1, 1)
+
+
+def boundary_entries(mode):
+    samples = model.samples_per_pixel(mode)
+    entries = []
+    for k in range(9 * samples):
+        n = k // samples
+        s = k % samples
+        weight = BOUNDARY_WEIGHTS[s] if n == 4 and s < 4 else 0
+        entries.append(model.make_entry(n, [weight] * 4, [s] * 4))
+    return entries
+
+
+def boundary_codes(total):
+    """Four sample codes whose weighted sum under the boundary schedule is exactly the total."""
+    if total == 0:
+        return [0, 0, 0, 0]
+    for first in range(0x7BFF, 0x77FF, -1):
+        codes = [first | (0x8000 if total < 0 else 0)]
+        rest = total - BOUNDARY_WEIGHTS[0] * sample_units(codes[0])
+        for _ in range(3):
+            codes.append(nearest_code(rest))
+            rest -= sample_units(codes[-1])
+        if rest == 0:
+            return codes
+    raise ValueError("no boundary samples for total %d" % total)
+
+
+def boundary_totals():
+    """Channel totals on both sides of the saturation thresholds, 65504, the tie at 65520 that rounds up
+    to 2^16, and 2^16, in both signs, with offsets that reach the low, sticky and window bits of
+    msr_pack."""
+    unit = 1 << 35
+    totals = []
+    for sign in (1, -1):
+        for base, offsets in ((65504 * unit, (0, 1, -1)),
+                              (65520 * unit, (0, 1, -1, 1 << 10, -(1 << 10), 1 << 38, -(1 << 38), 1 << 20)),
+                              (65536 * unit, (0, -(1 << 29), 1 << 29))):
+            totals.extend(sign * (base + offset) for offset in offsets)
+    return totals
+
+
+def boundary_tile(rng, H, mode, j, totals):
+    """Tile whose band-j pixels take the given channel totals under the boundary schedule, one total in
+    each beat, so that the flag shows each total alone. The total goes to the first or second pixel of
+    a pair in turn, and to each channel in turn; every other channel total is zero."""
+    tile = random_tile(rng, H, mode)
+    targets = [[0] * 4 for _ in range(16 * H)]
+    for index, (first, second, _) in enumerate(pixel_beats(16 * H)):
+        p = second if second is not None and index % 2 else first
+        targets[p][index % 4] = totals[index % len(totals)]
+    for p, channels in enumerate(targets):
+        x, y, _ = model.band_pixel(p)
+        codes = [[0] * 4 for _ in range(4)]
+        for channel, total in enumerate(channels):
+            for s, code in enumerate(boundary_codes(total)):
+                codes[s][channel] = code
+        pixel = tile[y + 1][16 * j + x + 1]
+        for s in range(4):
+            pixel[s] = channels_word(codes[s])
+    return tile
+
+
+def pixel_beats(pixels):
+    """(first pixel, second pixel or None, slot-1 pixel or None) of each beat of a band, as msr_pack forms
+    them; the slot-1 pixel of a single beat is the next lane's, which the beat must not count."""
+    beats = []
+    for group in range(0, pixels, LANES):
+        lane = 0
+        while lane < LANES and group + lane < pixels:
+            p = group + lane
+            neighbour = p + 1 if lane + 1 < LANES and p + 1 < pixels else None
+            if p % 2 == 0 and neighbour is not None:
+                beats.append((p, neighbour, neighbour))
+                lane += 2
+            else:
+                beats.append((p, None, neighbour))
+                lane += 1
+    return beats
+
+
+def slot_saturation_tile(rng, H, mode, j, entries):
+    """A sharpen tile in which some single beat holds a non-saturated pixel while its converter's
+    second slot (the next lane) holds a saturated one, and in which some pair saturates in its
+    second pixel alone."""
+    for _ in range(50):
+        tile = saturation_tile(rng, H, mode, entries, rng.randrange(3))
+        bits = model.band_saturation(entries, mode, model.band_columns(tile, j), H)
+        beats = pixel_beats(16 * H)
+        hidden = any(second is None and slot is not None and bits[slot] and not bits[first]
+                     for first, second, slot in beats)
+        second_only = any(second is not None and bits[second] and not bits[first] for first, second, _ in beats)
+        seen = channel_flags(entries, mode, model.band_columns(tile, j), H)
+        codes = {code for code, _ in seen}
+        special_overflow = any(flags & model.FLAG_OVF and code in (0x7C00, 0xFC00, 0x7E00) for code, flags in seen)
+        if hidden and second_only and special_overflow and {0x7BFF, 0xFBFF} <= codes:
+            return tile
+    raise RuntimeError("no tile with the slot cases")
+
+
+def slice_flag():
+    run = SliceRun("flag")
+    rng = random.Random(108)
+    totals = boundary_totals()
+    for mode, j, H in ((0, 1, 6), (1, 2, 4)):
+        entries = boundary_entries(mode)
+        tile = boundary_tile(rng, H, mode, j, totals)
+        run.tile_entries(tile, H, mode, j, entries, ("boundary", mode), SLICE_CLEAR_HELD)
+        bits = model.band_saturation(entries, mode, model.band_columns(tile, j), H)
+        assert any(bits) and not all(bits)
+        for total in totals:
+            assert model.pack_saturates(total, 0) == (abs(total) >= 65520 << 35)
+
+    # second converter slots, infinities over overflows, with the clear held
+    words = sharpen_pattern(0)
+    entries = schedule(words, 0)
+    run.tile(slot_saturation_tile(rng, 4, 0, 0, entries), 4, 0, 0, words, SLICE_CLEAR_HELD)
+
+    # tiles without saturation: cleared first, then left alone
+    run.tile(random_tile(rng, 2, 0), 2, 0, 3, words, SLICE_CLEAR_HELD)
+    quiet = [total for total in totals if not model.pack_saturates(total, 0)]
+    tile = boundary_tile(rng, 2, 0, 1, quiet)
+    run.tile_entries(tile, 2, 0, 1, boundary_entries(0), ("boundary", 0))
+    assert not any(model.band_saturation(boundary_entries(0), 0, model.band_columns(tile, 1), 2))
+
+    # random clears over saturations at 8x, a reset during a saturating tile, and a last tile that
+    # leaves the flag set for the reset at the end of the run
+    words = model.standard_pattern(1, "lanczos")
+    entries = schedule(words, 1)
+    run.tile(saturation_tile(rng, 2, 1, entries), 2, 1, 2, words, SLICE_CLEAR_RANDOM)
+    run.tile(saturation_tile(rng, 4, 1, entries, 1), 4, 1, 1, words, SLICE_RESET)
+    words = sharpen_pattern(0)
+    entries = schedule(words, 0)
+    run.tile(saturation_tile(rng, 2, 0, entries, 2), 2, 0, 3, words, SLICE_AFTER_RESET)
+    return run
+
+
+# Actions of the sat run after a command entry: read SAT, accesses to the other registers, a clear,
+# a reset of one kind
+RESET_NONE = 0
+RESET_CORE = 1
+RESET_APB = 2
+RESET_BOTH = 3
+
+
+class SaturationRun(TopRun):
+    """A top run whose entries go one at a time, each followed by SAT accesses and resets."""
+
+    def __init__(self, name):
+        super().__init__(name)
+        self.engine = model.SaturationEngine()
+        self.actions = []
+
+    def _command(self, word, beats=(0, 0), gap=0, flags=0):
+        entry = super()._command(word, beats, gap, flags)
+        self.actions.append(None)
+        return entry
+
+    def core_reset(self):
+        memory = list(self.engine.pattern_memory)
+        self.engine = model.SaturationEngine()
+        self.engine.pattern_memory = memory
+        self.next_flags = FLAG_SEGMENT
+
+    def after(self, clear=0, reset=RESET_NONE, others=False, read_back=True):
+        """The actions after the last entry, with the model's SAT value after each."""
+        seen = self.engine.sat_word()
+        status = self.engine.status()
+        if others:
+            # the bench's accesses: ID, an unmapped address, STATUS, PATD0, and a read of SAT with data
+            assert not self.engine.apb_write(ADDR_ID, 0xFFFFFFFF)
+            assert self.engine.apb_write(0x00C, 0xFFFFFFFF)
+            assert not self.engine.apb_write(ADDR_STATUS, 0xFFFFFFF9)
+            assert not self.engine.apb_write(ADDR_PATD, 0xFFFFFFFF)
+            assert self.engine.apb_read(ADDR_PATD) == (0xFFFFFFFF, False)
+            assert self.engine.apb_read(ADDR_ID) == (model.ID_VALUE, False)
+            assert self.engine.apb_read(ADDR_PATW) == (0, False)
+            assert self.engine.apb_read(ADDR_STATUS) == (status, False)
+            assert self.engine.apb_read(0x808) == (0, True)
+            assert self.engine.sat_word() == seen
+        if clear:
+            assert not self.engine.apb_write(ADDR_SAT, 0xFFFFFFF0 | clear)
+        cleared = self.engine.sat_word()
+        if reset in (RESET_CORE, RESET_BOTH):
+            self.core_reset()
+        final = self.engine.sat_word()
+        self.actions[-1] = (seen | (clear << 4) | (cleared << 8) | (reset << 12) | (final << 16) | (int(others) << 20)
+                            | (int(not read_back) << 21) | (status << 24))
+
+    def write(self):
+        super().write()
+        words = [action if action is not None else 0 for action in self.actions]
+        write_hex("top_%s_actions.hex" % self.name, 64, [len(words)] + words)
+
+
+def band_saturation_tile(rng, H, mode, entries, bands):
+    """Random tile in which pixel (16 j + 7, 0) of each listed band takes samples of +-65504 by the
+    sign of their weights, so that those bands saturate and no other."""
+    tile = random_tile(rng, H, mode)
+    for j in bands:
+        x = 16 * j + 7
+        pos = x & 1
+        for entry in entries:
+            n, weights, sample_indices = model.decode_entry(entry)
+            code = 0x7BFF if weights[pos] >= 0 else 0xFBFF
+            tile[n // 3][x + n % 3][sample_indices[pos]] = channels_word([code, code ^ 0x8000, code, 0])
+    saturated = model.tile_saturation(entries, mode, tile, H)
+    assert saturated == [j in bands for j in range(4)], saturated
+    return tile
+
+
+def top_saturation():
+    run = SaturationRun("sat")
+    rng = random.Random(209)
+    load_standard(run, (P_LANCZOS4, P_LANCZOS8))
+    lanczos = {0: schedule(model.standard_pattern(0, "lanczos"), 0), 1: schedule(model.standard_pattern(1, "lanczos"), 1)}
+    quiet = random_tile(rng, 2, 0)
+    assert not any(model.tile_saturation(lanczos[0], 0, quiet, 2))
+
+    def read_after():
+        if run.actions[-1] is None:
+            run.after()
+
+    run.select(P_LANCZOS4, 0)
+    read_after()
+    # 4x: slice 1 alone; ones for the other slices leave its bit; a tile without saturation keeps it
+    run.tile("s1", band_saturation_tile(rng, 2, 0, lanczos[0], (1,)), 2)
+    run.after(clear=0xD)
+    run.tile("quiet", quiet, 2)
+    run.after(clear=0x2)
+    run.tile("quiet", quiet, 2)
+    read_after()
+
+    # a clear of slices 0, 2 and 3 as the last access before slice 0 saturates
+    run.tile("quiet", quiet, 2)
+    run.after(clear=0xD, read_back=False)
+    run.tile("t0", band_saturation_tile(rng, 2, 0, lanczos[0], (0,)), 2)
+    run.after(clear=0x1)
+
+    # 8x: slice 3, the other registers, an APB reset alone; slice 0, a core reset alone
+    run.select(P_LANCZOS8, 1)
+    read_after()
+    run.tile("s3", band_saturation_tile(rng, 2, 1, lanczos[1], (3,)), 2)
+    run.after(others=True, reset=RESET_APB)
+    run.tile("s0", band_saturation_tile(rng, 2, 1, lanczos[1], (0,)), 2)
+    run.after(reset=RESET_CORE)
+
+    # after the core reset: 4x slice 2 and both resets; 8x slices 1 and 2 and a clear of all
+    run.select(P_LANCZOS4, 0)
+    read_after()
+    run.tile("s2", band_saturation_tile(rng, 2, 0, lanczos[0], (2,)), 2)
+    run.after(reset=RESET_BOTH)
+    run.select(P_LANCZOS8, 1)
+    read_after()
+    run.tile("s12", band_saturation_tile(rng, 2, 1, lanczos[1], (1, 2)), 2)
+    run.after(clear=0xF)
+
+    # every slice at once, then a clear of one slice at a time
+    quiet8 = random_tile(rng, 2, 1)
+    assert not any(model.tile_saturation(lanczos[1], 1, quiet8, 2))
+    run.tile("all", band_saturation_tile(rng, 2, 1, lanczos[1], (0, 1, 2, 3)), 2)
+    run.after(clear=0x1)
+    for clear in (0x4, 0x8, 0x2):
+        run.tile("quiet", quiet8, 2)
+        run.after(clear=clear)
+    return run
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for name in os.listdir(CASES):
@@ -1064,11 +1400,14 @@ def main():
             os.remove(os.path.join(CASES, name))
 
     for build in (slice_workload, slice_conflicts, slice_backpressure, slice_flat, slice_edges,
-                  slice_saturation, slice_reset):
-        build().write()
+                  slice_saturation, slice_reset, slice_flag):
+        run = build()
+        run.write()
+        write_slice_saturation(run)
     for build in (top_workload, top_select, top_reject, top_backpressure, top_flat, top_reset_core,
                   top_reset_apb, top_reset_both):
         build().write()
+    top_saturation().write()
     script = top_apb()
     write_hex("top_apb_script.hex", 192, [len(script.steps)] + script.steps)
 
