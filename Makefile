@@ -227,3 +227,6 @@ clean:
 
 # Revisions after the netlist freeze (patched copies under build/rev)
 include eco/revisions.mk
+
+# Revision b1's ECO stage on the routed slice (flow/eco/eco.mk)
+include flow/eco/eco.mk
