@@ -5,6 +5,7 @@
 #   make slice     the slice to GDS;  make top   the top to GDS (after the slice's views)
 #   make views     the slice's hand-off views used by the top
 #   make signoff   every level from a clean build, then the sign-off runs
+#   make handoff   a revision's hand-off views (REV=a)
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= /usr/bin/python3
@@ -168,6 +169,7 @@ signoff:
 	$(MAKE) flat > $(BUILD)/logs/flat.log 2>&1 || status=1; \
 	$(MAKE) figures > $(BUILD)/logs/figures.log 2>&1 || status=1; \
 	$(MAKE) port-arrivals > $(BUILD)/logs/port_arrivals.log 2>&1 || status=1; \
+	$(MAKE) handoff REV=a > $(BUILD)/logs/handoff.log 2>&1 || status=1; \
 	grep -h "^SIGNOFF\|^FAIL\|^worst\|^parasitics\|PASS\|FAIL" $(BUILD)/logs/*.log | sort | uniq -c; \
 	exit $$status
 
@@ -223,10 +225,13 @@ port-arrivals:
 	done; exit $$status
 
 clean:
-	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SLICE_VIEWS) $(BUILD)/signoff $(BUILD)/rev
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SLICE_VIEWS) $(BUILD)/signoff $(BUILD)/rev $(BUILD)/handoff
 
 # Revisions after the netlist freeze (patched copies under build/rev)
 include eco/revisions.mk
+
+# Hand-off views of a revision (flow/handoff.mk)
+include flow/handoff.mk
 
 # Revision b1's ECO stage on the routed slice (flow/eco/eco.mk)
 include flow/eco/eco.mk

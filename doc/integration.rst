@@ -1,0 +1,260 @@
+=============================
+Bilberry-MSR: integration
+=============================
+
+This document is for the chip team that places ``msr_top`` in a render backend. It names the
+views that we hand off for each revision, the ports and their timing budgets, the clock insertion
+delays, the supplies, the scan chains, the resets and the limits that are still open. Ports and
+registers are specified in *Bilberry-MSR: interface*, and the design in *Bilberry-MSR: the plan*.
+
+Every figure names the run or file that it comes from. Sign-off figures are those of the last
+sign-off run of each level, recorded in ``runs/msr_slice/signoff.txt`` (commit d9a0a29) and
+``runs/msr_top/signoff.txt`` (commit aada580).
+
+Hand-off views
+==============
+
+``make handoff REV=a`` builds the views of one revision into ``build/handoff/REV``, one folder for
+each level, with a manifest. The top is the macro that the chip places. The slice's views serve a
+flat analysis or LVS of the top with its four slices. Both levels' views are built from the
+level's final layout and from the level's sign-off run of that layout, whose extraction and final
+netlist we hand off as they are. The build stops if the sign-off run was made on other files.
+
+==========================  ===============================================================
+file in ``LEVEL/``          content
+==========================  ===============================================================
+``LEVEL.gds``               final layout, in the top's with its four slices
+``LEVEL.lef``               abstract with the signal pins, the supply pins on the grid's
+                            highest layer, and every layer that the level uses blocked over
+                            its outline
+``LEVEL_slow.lib``          timing model at SS (0.63 V, 100 C) in the functional mode
+``LEVEL_typical.lib``       timing model at TT (0.70 V, 25 C)
+``LEVEL_fast.lib``          timing model at FF (0.77 V, 0 C)
+``LEVEL.v``                 final netlist without fillers, taps and decaps
+``LEVEL_*.spef``            sign-off's extraction at SS, TT and FF, three equal files since
+                            the kit has one extraction model
+``LEVEL_func.sdc``          constraints of the functional mode, in ps and fF
+``LEVEL_shift.sdc``         constraints of the scan shift mode
+``LEVEL_*.latency``         mean clock arrival at the level's registers for each clock
+``../manifest.json``        each file with its SHA-256 and the inputs it was built from, the
+                            commit and the files changed against it
+==========================  ===============================================================
+
+Each corner's Liberty is written in a session of its own. With several corners loaded, the fast
+model would take the slow clock-to-output. The models are written without the SDC's driver on
+the input ports, since the chip times the drivers of its own nets and a driver on the clock port
+would enter every arc. Their arcs count from the ``clk`` and ``pclk`` pins and carry the clock
+tree's insertion delay. The top's model reads the slices' Liberty, the same views that the top's
+flow and sign-off read.
+
+The SDCs are the project's SDCs of each mode, resolved against the layout and written out. The
+port budgets count from the mean clock arrival at the level's registers, so each SDC names one
+register clock pin as the reference, the one nearest that mean at all three corners.
+
+The LEF, Liberty and SDC files of each revision are committed in ``handoff/REV/LEVEL`` by
+``make handoff-update REV=...``. Their first line says that they are generated. They hold no date
+and no path, and two builds give the same bytes. Sign-off compares the committed files with a
+build.
+
+Instantiation and revisions
+===========================
+
+The chip places one ``msr_top`` in each render backend, as a hard macro of 284.742 x 335.070 um
+(``runs/msr_top/figures.txt``). Its signal pins lie on M4 to M7, ``cmd_*`` and ``smp_*`` on the
+west edge, ``wr_*`` on the east edge, and APB, clocks, resets and scan on the south edge
+(``handoff/a/msr_top/msr_top.lef``). The abstract blocks M1 to M7 over the whole outline, so the
+chip routes across the macro on M8 and M9 only. The cell name and the ports are the same in every
+revision, so the chip's netlist does not change with the revision, only the views that it reads.
+
+All three revisions build from one checkout, and the later ones are ECOs on the routed
+databases (*Bilberry-MSR: the plan*, sections *Levels and revisions* and *Provisions for the
+ECOs*). The ports are the same in all three. The ECOs keep the outline, the pins and their order
+and the clock tree (sign-off configurations of revisions ``b1`` and ``b``).
+
+========  ===========================================  ==========================================
+revision  content                                      state
+========  ===========================================  ==========================================
+``a``     the netlist freeze                           built, with views in ``handoff/a``, the
+                                                       slice at SIGNOFF PASS and the top at
+                                                       SIGNOFF OPEN on one goal (see
+                                                       `Known limits`_)
+``b1``    ``a`` with conflict replay in the slice's    RTL patches with their bench, not built,
+          sequencer                                    no layout and no views yet
+``b``     ``b1`` with the saturation flag in each      RTL patches being written, not built, no
+          slice and the SAT register at the top        layout and no views yet
+========  ===========================================  ==========================================
+
+The revisions differ at the ports and in timing as follows.
+
+- Revision ``b1`` changes only logic inside the slice. Its ECO may change up to 448 cells in the
+  slice and 189 in the top (sign-off configurations of revision ``b1``). The port registers stay,
+  so we expect the port arcs to move little, but no figure exists before the ECO is built.
+- Revision ``b`` puts ``sts_sat`` and ``cfg_sat_clr`` of each slice into use. In revision ``a``
+  the slice's Liberty has no arc on either port (``handoff/a/msr_slice/msr_slice_slow.lib``).
+  In revision ``b`` both will have the arcs of registered ports. At the top, SAT reads the flags.
+- The rate changes only under bank conflicts. Standard patterns have none, and all three
+  revisions resolve 12 cycles a pixel at 4x and 24 at 8x in each slice. In the slice bench's
+  ``conflicts`` run, revision ``a`` takes 18.000 cycles a pixel and revision ``b1`` 15.167
+  (*Bilberry-MSR: the plan*, section *Conflict replay (revision b1)*).
+
+Choose ``a`` if the software uses only conflict-free patterns and needs no
+saturation flag. Choose ``b1`` for patterns with bank conflicts, and ``b`` where software reads
+the saturation flag. A revision's views come from ``make handoff REV=b1`` or ``REV=b`` once its
+layouts and sign-off runs exist.
+
+Ports and timing budgets
+========================
+
+The ports are listed in *Bilberry-MSR: interface*, section *Ports* of the top level. Budgets are
+the external share of the cycle, counted from the clock edge at the mean of the top's registers,
+with a minimum of 0 (``signoff/msr_top.limits.toml`` and the SDCs of both modes).
+
+=============  ==========================================  =====  ================  ===========
+group          ports                                       clock  functional mode   shift mode
+=============  ==========================================  =====  ================  ===========
+color cache    ``cmd_valid``, ``cmd_data``, ``smp_valid``  clk    360 ps            3,000 ps
+               and ``smp_data`` in, ``cmd_ready`` and
+               ``smp_ready`` out
+write path     ``wr_ready`` in, ``wr_valid``, ``wr_data``  clk    450 ps            3,000 ps
+               and ``wr_last`` out
+APB            ``apb_*``                                   pclk   5,000 ps          3,000 ps
+scan data      ``scan_in[18:0]``, ``scan_out[18:0]``       clk    893 ps bound      3,000 ps
+scan data      ``scan_in[19]``, ``scan_out[19]``           pclk   893 ps bound      3,000 ps
+core reset     ``rst_n``                                   none   893 ps bound      10 ns bound
+APB reset      ``presetn``                                 none   10 ns bound       10 ns bound
+scan enable    ``scan_en``                                 none   held at 0         held at 1
+=============  ==========================================  =====  ================  ===========
+
+A budget holds for inputs and outputs alike. A bound is a maximum delay from or to the port
+without clock latency and with no hold check. The scan data ports are static in the functional
+mode, where the tester holds ``scan_in`` and ignores ``scan_out``. The shift mode's budget is 30%
+of the 10 ns shift period. The SDCs assume a ``BUFx2_ASAP7_75t_L`` driving every input and 4 fF
+on every output in both modes.
+
+================  =======  ==========================  ========================
+clock             mode     period                      uncertainty, setup/hold
+================  =======  ==========================  ========================
+``clk``           func     893 ps                      25 ps / 8 ps
+``pclk``          func     10 ns, asynchronous to clk  300 ps / 8 ps
+both              shift    10 ns                       as in func
+================  =======  ==========================  ========================
+
+The SDCs derate cells and nets by 5% early and late, and the SRAM macros by 10%, since the kit
+has a typical view of them only. The paths of the APB crossing are bounded by one core period in
+each direction, with no hold check, since every signal of the crossing passes a two-flop
+synchronizer or is held until the synchronized handshake has sampled it.
+
+Clock insertion delay
+=====================
+
+The insertion delay is the mean clock arrival at the registers from the clock pin, with the SRAMs
+and the slices left out. Sign-off measures it with the SDC's ``BUFx2`` driving the clock port.
+The views and the Liberty leave that driver out, since the chip's own clock driver takes its
+place, so their figures are earlier.
+
+======  ============  =============  ============  =============  ============  ============
+corner  top clk,      top pclk,      top clk,      top pclk,      slice clk,    slice clk,
+        sign-off      sign-off       view          view           sign-off      view
+======  ============  =============  ============  =============  ============  ============
+SS      577.0 ps      228.5 ps       539.5 ps      195.4 ps       312.9 ps      267.0 ps
+TT      433.4 ps      170.8 ps       407.7 ps      151.3 ps       231.2 ps      204.4 ps
+FF      350.7 ps      139.1 ps       331.8 ps      126.4 ps       185.3 ps      168.4 ps
+======  ============  =============  ============  =============  ============  ============
+
+The sign-off columns are the figures ``clock_arrival_clk_func_*`` and ``clock_arrival_pclk_func_*``
+of ``runs/msr_top/signoff.txt`` and ``clock_arrival_clk_func_*`` of ``runs/msr_slice/signoff.txt``.
+The top's view columns come from ``msr_top_*.latency`` of ``make handoff REV=a`` on the layout of
+that sign-off run, and the slice's from ``build/views/msr_slice/msr_slice_*.latency`` of
+``make views``, which the top's clock tree is balanced against. Inside the top the slices'
+registers are clocked 3 ps (SS) to 8 ps (FF) after the top's (``runs/flat_timing.rst``).
+
+The top's clock skew is 69 ps in sign-off (``clock_skew_ns``). Its port registers lie within
+35.6 ps of the mean at SS (``port_skew_ns``), above the plan's 30 ps (see `Known limits`_).
+
+Supplies and IR drop
+====================
+
+Each level has one supply pair, ``VDD`` and ``VSS``. The static IR-drop budget of 3% per rail is
+shared, 1.0% inside a slice and 2.0% in the top's grid (*Bilberry-MSR: the plan*, section *Top*
+under *Floorplan*). The top's grid ends on M7, and its supply pins are its M7 straps, 0.544 um
+wide, one of each rail every 2.7 um (105 of each in ``handoff/a/msr_top/msr_top.lef``). The chip
+grid lands on them from M8. Sign-off feeds the top's analysis at landing points every 21.6 um
+along each strap, so the drop in the chip's grid above those points is not in the figures below.
+
+=========  ================  ==============  ====================  ========================
+level      supply pins       budget          measured              power (TT, workload)
+=========  ================  ==============  ====================  ========================
+slice      M6 straps         1.0%            0.77% (5.4 mV)        78.7 mW
+top        M7 straps         2.0%            1.57% (11.0 mV)       344.4 mW with the slices
+=========  ================  ==============  ====================  ========================
+
+The measured figures are ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of
+``runs/msr_slice/signoff.txt`` and ``runs/msr_top/signoff.txt``. The top's analysis draws the
+slices' power through their M6 pins.
+
+Scan chains
+===========
+
+The design is fully scanned (*Bilberry-MSR: the plan*, section *Scan and clock gating*). In the
+shift mode ``scan_en`` is high and both clocks run at 10 ns. Chain ``4j + i`` runs through
+chain ``i`` of slice ``j`` on ``clk``, chains 16 to 18 through the top's ``clk`` registers, and
+chain 19 through its ``pclk`` registers. The lengths of revision ``a`` are from the scan flush on
+the final layouts (``runs/msr_slice/scan_flush.txt`` and ``runs/msr_top/scan_flush.txt``).
+
+=====================  ======================  ==========  ==============================
+chains                 shift clock             revision a  revisions b1 and b
+=====================  ======================  ==========  ==============================
+0, 4, 8, 12            clk                     1,662       not built
+1, 5, 9, 13            clk                     1,662       not built
+2, 6, 10, 14           clk                     1,661       not built
+3, 7, 11, 15           clk                     1,661       not built
+16 and 17              clk                     1,123       not built
+18                     clk                     1,122       not built
+19                     pclk                    87          not built
+=====================  ======================  ==========  ==============================
+
+The flush passes 13,296 pattern bits through the slice and 8,984 through the top. Revision
+``b1`` removes five flops from one chain of each slice and adds one on the same chain, so we
+expect that chain to be four flops shorter (*Bilberry-MSR: the plan*, section *Conflict replay
+(revision b1)*). Revision ``b`` adds the flag's flop in each slice and the SAT logic at the top.
+The lengths of both revisions are known only once they are built.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, asserted
+asynchronously and released through a synchronizer in their own domain. ``rst_n`` must stay low
+for at least 3 ``pclk`` periods plus 6 ``clk`` cycles, and ``presetn`` for at least 6 ``pclk``
+cycles (*Bilberry-MSR: the plan*, section *Resets*). During a core reset ``cmd_ready``,
+``smp_ready`` and ``wr_valid`` are low and APB accesses end with PSLVERR. The pattern memory keeps
+its contents through a reset, but the schedules are undefined after reset, so software issues a
+SELECT before the first TILE and rewrites a pattern whose write met a core reset
+(*Bilberry-MSR: interface*, section *Meeting requests* of the top level).
+
+SAT register
+============
+
+SAT (address 0x008) reads 0 and ignores writes in revisions ``a`` and ``b1``
+(*Bilberry-MSR: interface*, section *Register map*). From revision ``b`` on it holds the four
+slices' saturation flags, as *Bilberry-MSR: interface*, section *Saturation flag*, specifies.
+
+Known limits
+============
+
+- The plan holds the top's port registers within 30 ps of the mean clock arrival. At SS they
+  reach 35.6 ps, at the reorder buffer's output registers (29.0 ps at TT, 25.3 ps at FF). The
+  port budgets above still hold in sign-off's timing, which counts those registers where they
+  are. The item is pending, and the top's sign-off is SIGNOFF OPEN on it.
+- The levels were signed off one by one. ``make signoff``, which rebuilds both from a clean work
+  area, has not been run end to end since the last changes, and the views in ``handoff/a`` will
+  be renewed from that rebuild.
+- Revisions ``b1`` and ``b`` have no layout, sign-off run or views yet.
+- Flat timing in the shift mode leaves out the registers behind clock gates. Sign-off times them
+  at each level.
+- The SDCs set no clock slew limit. Sign-off holds clock-pin slew to 60 ps at TT (slice 52 ps,
+  top 37 ps).
+- The rate of 12 and 24 cycles a pixel holds for tile heights that are a multiple of three. At
+  other heights a tile's last group is partial, and H = 4 takes 12.375 and 24.75 cycles a pixel,
+  3.1% more (*Bilberry-MSR: the plan*, section *Band order and lane mapping*).
+- The Liberty files carry timing only, in the functional mode. Power is in sign-off's figures
+  above.
