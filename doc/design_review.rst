@@ -81,3 +81,67 @@ SR-4      serious      The core reset state enters the running pclk logic     Th
 ========  ===========  =====================================================  ======================================================
 
 All four second-round cases held for the plan as written.
+
+ECO plan
+========
+
+The plan's section on the ECO provisions was reviewed in the same way before revision ``a``'s
+database became the start of both ECOs.
+
+========  ===========  =====================================================  ======================================================
+ID        severity     failing case                                           fix
+========  ===========  =====================================================  ======================================================
+ER-1      serious      Replay gains nothing with revision ``a``'s             In ``b1`` the schedule read follows the room of the
+                       read-ahead: the read waits for every lane's room,      lanes that keep pace. At a second loss those lanes do
+                       so after a loss at step k the winners find no          not pop and the read in flight fits; a read that
+                       entry for step k + 2 and lose the cycle anyway; a      cannot be pushed is held (the SRAM keeps its output)
+                       forced read lands in a full queue when the lagging     and pushed when the lane pops.
+                       lane loses again.
+ER-2      serious      The scan flops have only QN and odd chains end on      The five flops that revision ``b1`` removes and the
+                       an inverter; a chain that gains an odd number of       one it adds sit on one chain, so its length changes
+                       flops inverts and the flush fails.                     by an even count; any odd change adds an inverter,
+                                                                              counted in the 1%.
+ER-3      serious      One configuration with ``-D rev=b1`` would read        A configuration file for each revision and level
+                       revision ``a``'s database and RTL under ``b1``'s       (``signoff/msr_slice_b1.toml`` and so on) that
+                       name; ``[frozen]`` cannot be switched by a             includes the same locked limits, with its own files,
+                       variable; the ``sts_sat`` and ``cfg_sat_clr``          design description, ``[frozen]`` and count goal;
+                       allowances would hide a flag left tied in ``b``.       revision ``b`` drops the two allowances.
+ER-4      serious      The top's runs, flat timing and hand-off would         Slice views are kept per revision
+                       read whichever slice views were written last.          (``build/views/msr_slice-b1/`` and so on), and each
+                                                                              revision's top configuration names its own.
+ER-5      serious      The top missed its 30 ps port-register bound           A clock-tree step gives ungated port registers far
+                       (35.6 ps at SS); once the tree is frozen the miss      from the mean a leaf buffer of their own, delayed to
+                       stands in every top revision.                          the mean, before revision ``a``'s database is cut.
+========  ===========  =====================================================  ======================================================
+
+Closure of revision a
+=====================
+
+These items came up while revision ``a`` was closed, and each changed the design or its record.
+
+========  ===========  =====================================================  ======================================================
+ID        severity     failing case                                           fix or record
+========  ===========  =====================================================  ======================================================
+CL-1      serious      The reorder buffer's ungated output registers at the   As ER-5: ``balance_port_registers`` in
+                       east end of the spine were clocked 35.6 ps after the   ``flow/scripts/clock_leaves.tcl``.
+                       mean at SS, against the plan's 30 ps.
+CL-2      further      The top placed 4,647 hold buffers. The record said     Record corrected from the layout by
+                       they sat on the input ports; 2,743 sit on scan         ``flow/scripts/cell_accounting.tcl``. No change: the
+                       shift paths (one delay cell each), 1,220 on SRAM and   single cells on the shift paths come from the flow's
+                       slice outputs, 552 on input ports.                     20 ps hold margin, on which the top's worst hold
+                                                                              (+10 ps at FF) rests.
+CL-3      further      The slice meets hold by 1.5 ps at FF, while flat       Record only: the 1.5 ps path starts at the ``ts_data``
+                       timing loses 4 to 6 ps inside a top.                   inputs against a 0 ps budget; inside the top those
+                                                                              inputs have their real driver, and the slice's worst
+                                                                              hold in flat timing is +5.6 ps (``u_lbw``).
+CL-4      further      The plan said free sites are left beside the           The plan now gives the measured room
+                       sequencer and each lane's address stage, but no        (``flow/scripts/eco_sites.tcl``): no site is empty,
+                       script left them.                                      fillers and decaps cover what logic does not, and
+                                                                              logic holds 45% to 51% of the sites there.
+CL-5      further      With three lanes the last group of a band is           Both benches print the rates at H = 4 and H = 8, and
+                       partial when 16 H is not a multiple of three: 12.375   the plan and the README state the miss for such
+                       cycles per pixel at H = 4.                             heights (at most 3.1%).
+CL-6      further      The plan estimated 26,000 cells a slice; the slice     ``make figures`` breaks each level's count into units,
+                       has 44,859 placed.                                     clock tree, hold and repair buffers, ties and taps;
+                                                                              the README gives the corrected sizes.
+========  ===========  =====================================================  ======================================================

@@ -53,8 +53,8 @@ register clock pin as the reference, the one nearest that mean at all three corn
 
 The LEF, Liberty and SDC files of each revision are committed in ``handoff/REV/LEVEL`` by
 ``make handoff-update REV=...``. Their first line says that they are generated. They hold no date
-and no path, and two builds give the same bytes. Sign-off compares the committed files with a
-build.
+and no path, and two builds give the same bytes. Sign-off does not compare them with a build yet: the
+``[[rebuilt]]`` entries that would do so are not in the configurations.
 
 Instantiation and revisions
 ===========================
