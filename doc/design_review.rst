@@ -125,11 +125,11 @@ ID        severity     failing case                                           fi
 CL-1      serious      The reorder buffer's ungated output registers at the   As ER-5: ``balance_port_registers`` in
                        east end of the spine were clocked 35.6 ps after the   ``flow/scripts/clock_leaves.tcl``.
                        mean at SS, against the plan's 30 ps.
-CL-2      further      The top placed 4,647 hold buffers. The record said     Record corrected from the layout by
-                       they sat on the input ports; 2,743 sit on scan         ``flow/scripts/cell_accounting.tcl``. No change: the
-                       shift paths (one delay cell each), 1,220 on SRAM and   single cells on the shift paths come from the flow's
-                       slice outputs, 552 on input ports.                     20 ps hold margin, on which the top's worst hold
-                                                                              (+10 ps at FF) rests.
+CL-2      further      The top places 4,581 hold buffers. The record said     Record corrected from the layout by
+                       they sat on the input ports; 2,739 sit on scan         ``flow/scripts/cell_accounting.tcl``. No change: the
+                       shift paths (one delay cell each), 1,226 on SRAM and   single cells on the shift paths come from the flow's
+                       slice outputs, 567 on input ports.                     20 ps hold margin, on which the top's worst hold
+                                                                              (+9.4 ps at FF) rests.
 CL-3      further      The slice meets hold by 1.5 ps at FF, while flat       Record only: the 1.5 ps path starts at the ``ts_data``
                        timing loses 4 to 6 ps inside a top.                   inputs against a 0 ps budget; inside the top those
                                                                               inputs have their real driver, and the slice's worst

@@ -7,9 +7,10 @@ views that we hand off for each revision, the ports and their timing budgets, th
 delays, the supplies, the scan chains, the resets and the limits that are still open. Ports and
 registers are specified in *Bilberry-MSR: interface*, and the design in *Bilberry-MSR: the plan*.
 
-Every figure names the run or file that it comes from. Sign-off figures are those of the last
-sign-off run of each level, recorded in ``runs/msr_slice/signoff.txt`` (commit d9a0a29) and
-``runs/msr_top/signoff.txt`` (commit aada580).
+Every figure names the run or file that it comes from. Sign-off figures are those of the clean
+rebuild of revision ``a`` (``runs/clean_signoff.rst``), recorded in ``runs/msr_slice/signoff.txt``
+(commit 126c7e6) and ``runs/msr_top/signoff.txt`` (the same layout, signed off again at commit
+326937e).
 
 Hand-off views
 ==============
@@ -74,14 +75,12 @@ and the clock tree (sign-off configurations of revisions ``b1`` and ``b``).
 ========  ===========================================  ==========================================
 revision  content                                      state
 ========  ===========================================  ==========================================
-``a``     the netlist freeze                           built, with views in ``handoff/a``, the
-                                                       slice at SIGNOFF PASS and the top at
-                                                       SIGNOFF OPEN on one goal (see
-                                                       `Known limits`_)
-``b1``    ``a`` with conflict replay in the slice's    RTL patches with their bench, not built,
-          sequencer                                    no layout and no views yet
-``b``     ``b1`` with the saturation flag in each      RTL patches being written, not built, no
-          slice and the SAT register at the top        layout and no views yet
+``a``     the netlist freeze                           built, with views in ``handoff/a``; both
+                                                       levels at SIGNOFF PASS
+``b1``    ``a`` with conflict replay in the slice's    RTL patches with their bench; the ECO is
+          sequencer                                    not done, no layout and no views yet
+``b``     ``b1`` with the saturation flag in each      RTL patches with their benches; the ECO
+          slice and the SAT register at the top        is not done, no layout and no views yet
 ========  ===========================================  ==========================================
 
 The revisions differ at the ports and in timing as follows.
@@ -156,9 +155,9 @@ place, so their figures are earlier.
 corner  top clk,      top pclk,      top clk,      top pclk,      slice clk,    slice clk,
         sign-off      sign-off       view          view           sign-off      view
 ======  ============  =============  ============  =============  ============  ============
-SS      577.0 ps      228.5 ps       539.5 ps      195.4 ps       312.9 ps      267.0 ps
-TT      433.4 ps      170.8 ps       407.7 ps      151.3 ps       231.2 ps      204.4 ps
-FF      350.7 ps      139.1 ps       331.8 ps      126.4 ps       185.3 ps      168.4 ps
+SS      577.5 ps      228.6 ps       540.2 ps      195.2 ps       312.9 ps      267.0 ps
+TT      434.0 ps      170.8 ps       408.4 ps      151.1 ps       231.2 ps      204.4 ps
+FF      351.3 ps      139.2 ps       332.5 ps      126.2 ps       185.3 ps      168.4 ps
 ======  ============  =============  ============  =============  ============  ============
 
 The sign-off columns are the figures ``clock_arrival_clk_func_*`` and ``clock_arrival_pclk_func_*``
@@ -166,10 +165,11 @@ of ``runs/msr_top/signoff.txt`` and ``clock_arrival_clk_func_*`` of ``runs/msr_s
 The top's view columns come from ``msr_top_*.latency`` of ``make handoff REV=a`` on the layout of
 that sign-off run, and the slice's from ``build/views/msr_slice/msr_slice_*.latency`` of
 ``make views``, which the top's clock tree is balanced against. Inside the top the slices'
-registers are clocked 3 ps (SS) to 8 ps (FF) after the top's (``runs/flat_timing.rst``).
+registers are clocked 2 ps (SS) to 7 ps (FF) after the top's (``runs/flat/timing.txt``).
 
-The top's clock skew is 69 ps in sign-off (``clock_skew_ns``). Its port registers lie within
-35.6 ps of the mean at SS (``port_skew_ns``), above the plan's 30 ps (see `Known limits`_).
+The top's clock skew is 62 ps in sign-off (``clock_skew_ns``). Its port registers lie within
+18.4 ps of the mean at SS, 13.1 ps at TT and 11.0 ps at FF (``port_skew_ns``; by port group in
+``runs/msr_top/port_arrivals.txt``), inside the plan's 30 ps.
 
 Supplies and IR drop
 ====================
@@ -184,8 +184,8 @@ along each strap, so the drop in the chip's grid above those points is not in th
 =========  ================  ==============  ====================  ========================
 level      supply pins       budget          measured              power (TT, workload)
 =========  ================  ==============  ====================  ========================
-slice      M6 straps         1.0%            0.77% (5.4 mV)        78.7 mW
-top        M7 straps         2.0%            1.57% (11.0 mV)       344.4 mW with the slices
+slice      M6 straps         1.0%            0.77% (5.4 mV)        78.9 mW
+top        M7 straps         2.0%            1.57% (11.0 mV)       345.3 mW with the slices
 =========  ================  ==============  ====================  ========================
 
 The measured figures are ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` of
@@ -241,13 +241,6 @@ slices' saturation flags, as *Bilberry-MSR: interface*, section *Saturation flag
 Known limits
 ============
 
-- The plan holds the top's port registers within 30 ps of the mean clock arrival. At SS they
-  reach 35.6 ps, at the reorder buffer's output registers (29.0 ps at TT, 25.3 ps at FF). The
-  port budgets above still hold in sign-off's timing, which counts those registers where they
-  are. The item is pending, and the top's sign-off is SIGNOFF OPEN on it.
-- The levels were signed off one by one. ``make signoff``, which rebuilds both from a clean work
-  area, has not been run end to end since the last changes, and the views in ``handoff/a`` will
-  be renewed from that rebuild.
 - Revisions ``b1`` and ``b`` have no layout, sign-off run or views yet.
 - Flat timing in the shift mode leaves out the registers behind clock gates. Sign-off times them
   at each level.

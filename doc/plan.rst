@@ -571,9 +571,18 @@ SRAMs have over 400 ps of setup slack.
 
 The tree builder clusters the registers of a gated group by the leaf buffer's load alone, and at
 the top it once left eight registers of a 135 um row 83 um from their leaf buffer, at 118 ps of
-clock slew against the 60 ps that sign-off allows at TT. After the tree, every register farther
-than 45 um from its leaf buffer is clocked through repeaters laid toward it
-(``flow/scripts/clock_leaves.tcl``).
+clock slew against the 60 ps that sign-off allows at TT. After the tree, registers farther than
+45 um from their leaf buffer move onto a leaf buffer of their own beside them, fed from the net
+that feeds their old one (``flow/scripts/clock_leaves.tcl``).
+
+The port budgets count from the mean clock arrival, and the top's port registers must lie within
+30 ps of it. The tree builder balances ungated leaves against gated ones coarsely, and the
+reorder buffer's ungated output registers at the east end of the spine came out 35.6 ps late at
+SS. After the macro chains, every ungated leaf whose port registers lie more than 10 ps (FF) from
+their mean hands them to a leaf buffer of its own beside them, fed from the nearest free-tree net
+that arrives early enough, with delay buffers in front until they reach the mean. The routed top
+then holds them within 18.4 ps at SS (``runs/top_route.rst``, eighth run). Registers behind a
+clock gate stay on it; the gated ``smp_data`` registers lie within 12 ps of the mean.
 
 Floorplan
 =========

@@ -16,8 +16,9 @@ DR-03     8 / 7 row slots hold the next tile's first rows            ``slice:wor
                                                                      four back-to-back tiles per mode
 DR-04     next command held until schedules are written              ``top:select`` (no gap, each offset, 4x/8x switch)
 DR-05     four-phase crossing, armed after the request is low        ``top:reset_xfer``, ``top:reset_core``
-DR-06     per-lane two-entry schedule queues with own enables        revision ``b1`` bench (not built yet); in revision
-                                                                     ``a`` ``slice:conflicts``
+DR-06     per-lane two-entry schedule queues with own enables        ``slice-b1:conflicts``, ``replay``,
+                                                                     ``replay_backpressure``, ``replay_reset``; in
+                                                                     revision ``a`` ``slice:conflicts``
 DR-07     cumulative rounding, rejection rule                        ``top:flat``, ``slice:flat``, ``top:reject``,
                                                                      model unit tests
 DR-08     LANES = 3 mapping by band order                            synthesis counts at both values (runs/); the slice
@@ -27,7 +28,9 @@ DR-09     every gate enable includes the reset                       ``gatesim``
                                                                      ``tests/xprop`` (all-X start, both levels)
 DR-10     scan ports unregistered in the slice                       scan chain flush in shift mode (``tests/scan``) on
                                                                      the final netlists
-DR-11     ungated clock leaf beside ``msr_pack``                     revision ``b`` bench (not built yet)
+DR-11     ungated clock leaf beside ``msr_pack``                     ``slice-b:flag`` and ``saturation`` (set and clear in
+                                                                     one cycle); the leaf's distance in
+                                                                     ``runs/msr_slice/eco_sites.txt``
 DR-12     budgets from the mean arrival, port registers              ``signoff`` clocks and sdc checks at the top
 DR-13     top grid ends on M7                                        ``signoff`` ir at the top with stated sources
 DR-14     ``px_*`` valid/ready, slices hold finished groups          ``top:backpressure``, ``top:select``
@@ -36,6 +39,21 @@ SR-1      9-bit residue below the 44-bit accumulator                 ``slice:fla
 SR-2      two-entry per-lane schedule queue                          ``slice:conflicts`` (stall absorbs the read in flight)
 SR-3      synchronous reset from two flops, unreset hold regs        ``top:reset_xfer`` (reset in each cycle of a transfer)
 SR-4      core reset state through ``msr_sync2``                     ``top:reset_xfer``, ``top:reset_core``
+ER-1      ``b1`` read follows the lanes that keep pace, held read    ``slice-b1:conflicts`` (rate against revision ``a``),
+                                                                     ``slice-b1:replay``, ``replay_backpressure``,
+                                                                     ``replay_reset`` (second loss with a read in flight)
+ER-2      chain parity kept by the ECO                               scan flush of revision ``b1`` (not run yet)
+ER-3      a configuration for each revision and level                the six sign-off runs (bench, coverage and mutants
+                                                                     of ``b1`` and ``b`` run; layout checks not yet)
+ER-4      slice views for each revision                              flat timing and top sign-off of ``b1`` and ``b``
+                                                                     (not run yet)
+ER-5      port registers balanced in revision ``a``'s tree           the top's ``port_skew_ns`` goal in the clean rebuild
+CL-1      as ER-5                                                    as ER-5
+CL-2      hold buffers counted by where they sit                     ``runs/msr_top/cells.txt`` (``make figures``)
+CL-3      slice hold inside the top                                  ``make flat`` (``runs/flat_timing.rst``)
+CL-4      room for the ECOs measured                                 ``runs/msr_slice/eco_sites.txt`` (``make figures``)
+CL-5      rates at H = 4 and H = 8                                   ``slice:workload``, ``top:workload`` FIGUREs
+CL-6      cells by unit and kind                                     ``runs/msr_*/cells.txt`` (``make figures``)
 ========  =========================================================  =======================================================
 
 Results
@@ -62,12 +80,19 @@ slices' own power drawn through their supply pins. Earlier top runs failed IR at
 with M7 straps every 10.8 um, and hold at FF on the reorder buffer's SRAM inputs; both were
 fixed in the grid and the SRAMs' clock offset. The scan flush passes on the final top netlist
 (DR-10), and flat timing of the top with its slices passes in both modes at SS and FF
-(``runs/flat_timing.rst``). DR-12's own figure, port registers within 30 ps of the mean, is now a
-goal of the top's sign-off configuration and is missed at SS: 35.6 ps at the reorder buffer's
-output registers (29.0 ps at TT, 25.3 ps at FF). It stands in ``signoff/pending``.
+(``runs/flat_timing.rst``). DR-12's own figure, port registers within 30 ps of the mean, is a
+goal of the top's sign-off configuration. It was missed there at SS (35.6 ps at the reorder
+buffer's output registers). The clean rebuild of commit 126c7e6 (``runs/clean_signoff.rst``)
+meets it with the port-register step of the clock tree (ER-5, CL-1): 18.4 ps at SS, 13.1 ps at TT
+and 11.0 ps at FF, and both levels' sign-off runs of that layout give SIGNOFF PASS (the top's
+after its stale pending row was removed).
 
-Not run yet: the revision ``b1`` and ``b`` benches (DR-06, DR-11); those findings stay open until
-their runs exist.
+The revision ``b1`` bench (DR-06, ER-1) passes on the patched RTL with coverage and mutants: the
+conflict workload takes 15.167 cycles a pixel against revision ``a``'s 18.000, and the replay runs
+reach a second loss with a read in flight, back-pressure and a reset during a replay. Revision
+``a``'s RTL under the ``b1`` bench fails its rate and replay checks. The revision ``b`` benches
+(DR-11) pass at both levels; revision ``b1``'s RTL under them fails the saturation runs. Not run
+yet: the ECOs of ``b1`` and ``b`` and their layout checks (ER-2, ER-3, ER-4).
 
 Checks of the project's own, each seen to fail on a bad input:
 
@@ -77,6 +102,14 @@ Checks of the project's own, each seen to fail on a bad input:
   parasitics (52 loaded drivers unannotated).
 - ``flow/scripts/level_figures.tcl`` with a channel limit of 5 um fails both channels of the
   placed top (9.018 um).
+- ``flow/scripts/eco_sites.tcl`` fails on a sequencer, address-stage or pack pattern that matches
+  nothing, and on a lane count that does not divide the address fields.
+- ``flow/scripts/cell_accounting.tcl`` fails on a gate named like a hold buffer, on a cell that no
+  class takes, and on an unplaced instance (scratch copies of the slice's database).
+- ``flow/scripts/port_arrivals.tcl`` failed on a missing view (the wrong name of the typical one)
+  in the clean rebuild.
+- The benches' new rate figures fail on a flipped pixel bit in each measured tile, and the
+  conflict figure on a wrong model cycle count and on a shortened measuring span.
 
 Mutant survivors
 ================

@@ -68,3 +68,24 @@ flat design's registers are mostly the slices', the top's own ports lose that di
 flat timing: the worst setup path is ``wr_ready`` into ``u_rob/wr_valid`` (-69.8 ps at SS), and
 the worst hold paths are the top's ``wr_data`` outputs (-13.6 ps at FF). In shift mode the worst
 hold is ``u_rob/px_ready[3]`` into ``u_slice3/px_ready_q`` (-1.1 ps at FF).
+
+Clean rebuild (commit 126c7e6)
+==============================
+
+``make flat`` on the sign-off runs of the clean rebuild (``clean_signoff.rst``), with the top's
+port-register step of the clock tree in place:
+
+=========  =============  ============  ==================  ==================
+mode       corner         setup (ps)    hold (ps)           clock, top / slice
+                                                            registers (ps)
+=========  =============  ============  ==================  ==================
+func       SS             +35.7         +18.1               618.0 / 620.3
+func       FF             +216.4        +5.6                374.6 / 381.9
+shift      SS             +6287.5       +31.4               629.2 / 612.4 [1]_
+shift      FF             +6462.3       +8.7                378.4 / 375.0 [1]_
+=========  =============  ============  ==================  ==================
+
+The worst hold path at FF is again inside ``u_slice0`` between two of ``u_lbw``'s staging entries
+(+5.6 ps). The slice's own worst hold, +1.5 ps at FF on its ``ts_data`` inputs against a 0 ps
+budget, does not appear here: in the top those inputs are driven by the weight generator's
+registers, and no path into or inside a slice is below +5.6 ps. Excerpts: ``flat/timing.txt``.

@@ -24,6 +24,10 @@ top to GDS, fifth       741c47c    sign-off      +33.3         0             +3.
 top, sixth              - [4]_     sign-off      +11.3         0             +9.0 (FF)     0           0      284.74 x 335.07
 top, seventh            aada580    sign-off      +35.0         0             +10.3 (FF)    0           0      284.74 x 335.07
 flat, top and slices    aada580    sta           +31.8         -             +5.6 (FF)     -           -      -
+top, eighth (dev)       1b37dcb    timing [5]_   +39.4         0             +9.4 (FF)     0           -      284.74 x 335.07
+clean, slice            126c7e6    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+clean, top [6]_         126c7e6    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
+clean, flat             126c7e6    sta           +35.7         -             +5.6 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -36,6 +40,9 @@ flat, top and slices    aada580    sta           +31.8         -             +5.
 .. [3] Stopped before DRC once its failures were read; see ``top_route.rst``.
 
 .. [4] A development form of the clock-leaf split, not committed; see ``top_route.rst``.
+.. [5] Timing, clocks and goals only, on a development copy of the work area.
+.. [6] Failed only on a stale pending row; run again at 326937e on the same layout: SIGNOFF PASS
+   (``clean_signoff.rst``).
 
 Records
 =======
@@ -46,8 +53,9 @@ Records
 - ``slice_route_trial.rst``: the slice routed and a first look by the sign-off command.
 - ``top_placement.rst``: the top's placement with the placed slice's views.
 - ``slice_route.rst``: the slice to GDS and its full sign-off (SIGNOFF PASS).
-- ``top_route.rst``: seven runs of the top to GDS and their sign-off; the seventh passes every
-  check and is open on the port-register goal.
+- ``top_route.rst``: eight runs of the top to GDS and their sign-off; the eighth meets the
+  port-register goal.
+- ``clean_signoff.rst``: the clean ``make signoff`` of revision ``a`` (commit 126c7e6).
 - ``flat_timing.rst``: flat timing of the top with its four slices.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every

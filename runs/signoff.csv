@@ -1,6 +1,11 @@
 name,figure,value
 msr_slice-a,bench_cycles_per_px_4x,12
+msr_slice-a,bench_cycles_per_px_4x_h4,12.375
+msr_slice-a,bench_cycles_per_px_4x_h8,12.094
 msr_slice-a,bench_cycles_per_px_8x,24
+msr_slice-a,bench_cycles_per_px_8x_h4,24.75
+msr_slice-a,bench_cycles_per_px_8x_h8,24.188
+msr_slice-a,bench_cycles_per_px_conflicts,18
 msr_slice-a,bench_lanes,3
 msr_slice-a,cell_area_um2,6658.67
 msr_slice-a,core_area_um2,18298
@@ -9,7 +14,7 @@ msr_slice-a,excepted_endpoints,0
 msr_slice-a,exceptions,2
 msr_slice-a,hold_slack_ns,0.001532
 msr_slice-a,period_ns,0.893
-msr_slice-a,power_mw,78.7494
+msr_slice-a,power_mw,78.8579
 msr_slice-a,setup_slack_ns,0.006711
 msr_slice-a,slice_rate_4x,1
 msr_slice-a,slice_rate_8x,1
@@ -17,20 +22,24 @@ msr_slice-a,synth_cells,40996
 msr_slice-a,timed_endpoints,28282
 msr_slice-a,wire_length_um,292539
 msr_top-a,bench_cycles_per_4px_4x,12
+msr_top-a,bench_cycles_per_4px_4x_h4,12.375
+msr_top-a,bench_cycles_per_4px_4x_h8,12.094
 msr_top-a,bench_cycles_per_4px_8x,24
+msr_top-a,bench_cycles_per_4px_8x_h4,24.75
+msr_top-a,bench_cycles_per_4px_8x_h8,24.188
 msr_top-a,bench_lanes,3
-msr_top-a,cell_area_um2,2837.41
+msr_top-a,cell_area_um2,2832.81
 msr_top-a,core_area_um2,94965.7
 msr_top-a,die_area_um2,95408.5
 msr_top-a,engine_rate_4x,1
 msr_top-a,engine_rate_8x,1
 msr_top-a,excepted_endpoints,1348
 msr_top-a,exceptions,22
-msr_top-a,hold_slack_ns,0.010305
+msr_top-a,hold_slack_ns,0.00941
 msr_top-a,max_delays_ns,10.893
 msr_top-a,period_ns,0.893
-msr_top-a,power_mw,344.436
-msr_top-a,setup_slack_ns,0.034973
+msr_top-a,power_mw,345.276
+msr_top-a,setup_slack_ns,0.03941
 msr_top-a,synth_cells,12422
 msr_top-a,timed_endpoints,17820
-msr_top-a,wire_length_um,246697
+msr_top-a,wire_length_um,246715

@@ -238,3 +238,57 @@ the goal and the item pending, and gives SIGNOFF OPEN.
 
 Excerpts: ``msr_top/signoff.txt``, ``msr_top/timing.txt``, ``msr_top/figures.txt``,
 ``msr_top/scan_flush.txt``, ``msr_top/route.png``.
+
+Eighth run (clean rebuild of commit 126c7e6)
+============================================
+
+The plan holds the top's port registers within 30 ps of the mean clock arrival, and the seventh
+run missed that at SS (35.6 ps). ``flow/scripts/port_arrivals.tcl`` (``make port-arrivals``)
+reads each port group's clock arrival from a sign-off run in the way the clocks check does
+(midway between early and late, against the mean of every register): on the seventh run it gives
+sign-off's 35.6, 29.0 and 25.3 ps exactly (``msr_top/port_arrivals_before.txt``). The late groups
+were all ungated: the reorder buffer's ``out_entry_valid``, ``wr_valid`` and ``out_read_ptr``
+(+35 ps at SS, on ``clknet_leaf_32_clk_regs``, 68 ps after its parent buffer at the east end of
+the spine) and the distributor's ``cmd_*`` and ``smp_valid`` registers (+19 ps). The gated
+``smp_data`` registers, 512 of the 673, sat 13 ps early.
+
+A new step of the clock-tree hook, ``balance_port_registers`` in
+``flow/scripts/clock_leaves.tcl``, runs after the SRAM and slice chains. It finds the port
+registers by timing fan-in and fan-out of the ports, and for each ungated leaf that holds port
+registers more than ``PORT_CLOCK_LIMIT`` (10 ps, FF) from their mean it puts them on a leaf buffer
+of their own beside them, fed from the nearest free-tree net that arrives at least 20 ps before
+the mean, then adds BUFx4 delay buffers in front while each brings them nearer the mean. Feeding
+a leaf buffer beside its driver from a later net, the form tried first, left the east groups
+17 ps late, since the wire to the registers was then on the buffer's output. Registers behind a
+clock gate stay on it.
+
+At the clock-tree step it moved seven groups (32 registers) onto seven leaf buffers with 19 delay
+buffers, each group within 5 ps of the mean at FF. The same layout came out of a development run
+from synthesis (``msr_top_run8``, not committed) and of the clean rebuild.
+
+================================  ==================  ==================
+figure                            seventh run         eighth run
+================================  ==================  ==================
+setup slack, SS (func)            +35.0 ps            +39.4 ps
+hold slack, worst (FF)            +10.3 ps            +9.4 ps
+port registers from the mean, SS  35.6 ps             18.4 ps
+port registers, TT / FF           29.0 / 25.3 ps      13.1 / 11.0 ps
+clock latency (SS), skew          577 ps, 69 ps       578 ps, 62 ps
+clock slew (TT)                   36.6 ps             37.5 ps
+IR drop, worse rail               1.57% (11.0 mV)     1.57% (11.0 mV)
+DRC violations                    0                   0
+placed cells (hold buffers)       18,947 (4,647)      18,899 (4,581)
+power at TT, workload             344.4 mW            345.3 mW
+================================  ==================  ==================
+
+The hold-buffer count of the seventh run is the one that ``flow/scripts/cell_accounting.tcl``
+reads from its layout (4,647, of which 4,543 at the top level of the hierarchy, the figure given
+before). Sign-off of the eighth run gives SIGNOFF PASS, 29 checks passed, with the port-register
+goal met at every corner (``runs/clean_signoff.rst``).
+
+The step balances against the port registers' own mean at FF, which at the clock-tree step lies
+within 1 ps of every register's mean. After routing the two differ by 9 ps at SS (568.1 against
+576.9 ps), since the 512 gated ``smp_data`` registers are early, so every port group now lies
+between 18.3 ps early and 0.7 ps late at SS (``msr_top/port_arrivals.txt``). Balancing against
+every register's mean would centre them; it was not tried, since the goal passes with 11.6 ps to
+spare and the tree is now frozen for the ECOs.
