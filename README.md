@@ -14,7 +14,7 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ## Status
 
-Revision `a` of both levels is closed. `make signoff` was run once from an empty build folder at
+Revision `a` of both levels passes sign-off. `make signoff` was run once from an empty build folder at
 commit 126c7e6 (about 2.5 hours on 8 threads, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
 It rebuilt both levels to GDS, and the slice's sign-off gives SIGNOFF PASS. The top's sign-off
 failed only because `signoff/pending` still held a row for the port-register goal, which that
@@ -34,7 +34,8 @@ Closed:
 - Bit-accurate model (`model/`), self-checking benches of both levels, coverage (slice 100% of
   lines and 99.6% of branches, top 99.7% and 97.7%) and mutants at both levels, in CI.
 - Both levels from one clean `make signoff`: floorplan, scan, clock tree, routing and GDS, every
-  sign-off check in both modes at every corner, the outline goals of the netlist freeze.
+  sign-off check in both modes at every corner, the outline goals of the netlist freeze (the
+  top's verdict from its second sign-off run, as above).
 - The top's port registers within 30 ps of the mean clock arrival at every corner (18.4 ps at SS,
   a clock-tree step that puts the reorder buffer's and the distributor's ungated port registers
   on leaf buffers of their own; [runs/top_route.rst](runs/top_route.rst), eighth run).
@@ -45,6 +46,9 @@ Closed:
   and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
+- SIGNOFF PASS of both levels from a single `make signoff` at one commit: the rebuild at 126c7e6
+  failed the top's run on the stale pending row, and its own port-arrival table stopped on a
+  wrong view name (fixed since). The release run repeats the whole sequence.
 - The ECOs of revisions `b1` and `b` on the routed databases, their sign-off runs, views and
   hand-off, and the release run. The `b1` ECO stage (`flow/eco/`) places its edits (221 cells
   added, 175 removed, before routing), but sign-off's equivalence check still fails on 63
