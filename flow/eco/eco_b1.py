@@ -90,6 +90,7 @@ class Eco:
             if name.startswith(SCOPE) and is_flop(master):
                 a_flops[base_name(name[len(SCOPE):])] = name
         self.register = {}
+        self.renamed = []
         self.new_registers = []
         for name, (master, _) in self.b.cells.items():
             if not is_flop(master):
@@ -98,11 +99,15 @@ class Eco:
             key = ALIASES.get(key, key) if key not in a_flops else key
             if key in a_flops:
                 self.register[name] = a_flops.pop(key)
+                # a kept register takes the b1 name with its type suffix: sign-off's equivalence
+                # check pairs registers by their whole names
+                if self.register[name] != SCOPE + name:
+                    self.renamed.append((self.register[name], SCOPE + name))
             else:
                 self.new_registers.append(name)
         self.removed_registers = sorted(a_flops.values())
-        self.say('registers: %d kept, new %s, removed %s' % (
-            len(self.register), self.new_registers, self.removed_registers))
+        self.say('registers: %d kept, new %s, removed %s, renamed %s' % (
+            len(self.register), self.new_registers, self.removed_registers, self.renamed))
 
     def sources(self, rng):
         """Random register states and inputs, shared by both designs"""
@@ -271,13 +276,22 @@ class Eco:
             self.say('  %s %s' % (kind, target))
         self.a_value, self.b_value = a_value, b_value
         # points that differ only under the verification's patterns join the rebuilt ones
-        for attempt in range(4):
+        self.tainted = set()
+        for attempt in range(6):
             self.build_patch(failing, forced)
+            tainted = len(self.tainted)
             bad = self.verify()
+            readers = self.reading_removed(points)
+            if readers and self.repeat_outputs(points, forced):
+                continue
+            bad |= readers
             if not bad:
                 break
             known = set(str(p[2]) for p in failing)
             extra = [p for p in points if str(p[2]) in bad and str(p[2]) not in known]
+            # a rebuilt cone that reused a net reading a removed register is built again without it
+            if not extra and len(self.tainted) > tainted:
+                continue
             if not extra:
                 raise SystemExit('the edits do not match b1 at %s' % sorted(bad))
             self.say('rebuilt as well: %s' % [p[2] for p in extra])
@@ -285,6 +299,68 @@ class Eco:
         else:
             raise SystemExit('the edits do not match b1')
         self.write_tcl()
+        if self.args.changes:
+            self.write_changes()
+
+    def reading_removed(self, points):
+        """Compare points whose logic still reads a removed register after the edits
+
+        Random patterns can miss the one state where such a register's value shows; its readers
+        are rebuilt from b1 and none of them may stand for a b1 net.
+        """
+        design = self.after
+        frontier = [self.a.cells[r][1]['QN'] for r in self.removed_registers]
+        reached = set(frontier)
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in design.loads.get(net, []):
+                master, pins = design.cells[instance]
+                if master not in design.functions:
+                    continue
+                for p, n in pins.items():
+                    if design.pin_direction(master, p) == 'output' and n not in reached:
+                        reached.add(n)
+                        frontier.append(n)
+        self.tainted |= reached
+        bad = set()
+        for kind, b_net, target in points:
+            if isinstance(target, tuple):
+                net = self.cells_after[target[0]][1][target[1]]
+            else:
+                net = target
+            if net in reached:
+                bad.add(str(target))
+        if bad:
+            self.say('reading a removed register: %s' % sorted(bad))
+        return bad
+
+    def repeat_outputs(self, points, forced):
+        """A net that reads a removed register and repeats a rebuilt output (or its inverse) in
+        revision a is driven from b1's output instead; the cone around it stays"""
+        design = self.after
+        outputs = [(target, b_net) for kind, b_net, target in points if kind == 'OUT']
+        found = False
+        for register in self.removed_registers:
+            for instance, _ in design.loads.get(self.a.cells[register][1]['QN'], []):
+                master, pins = design.cells[instance]
+                if master not in design.functions:
+                    continue
+                for pin, net in pins.items():
+                    if design.pin_direction(master, pin) != 'output' or net in forced:
+                        continue
+                    for target, b_net in outputs:
+                        flip = [f for f in (0, self.mask) if self.a_value[net] == self.a_value[target] ^ f]
+                        if not flip:
+                            continue
+                        value = self.b_value[b_net] ^ flip[0]
+                        b_nets = [n for n in self.b.driver if self.b_value.get(n) == value]
+                        spec = ('b1', b_nets[0]) if b_nets else ('gate', 'INVx1_ASAP7_75t_L', (('A', ('b1', b_net)),))
+                        self.say('rebuilt %s%s: %s from %s' % ('~' if flip[0] else '', target, net, spec))
+                        self.substitute.append((net, spec))
+                        forced[net] = value
+                        found = True
+                        break
+        return found
 
     def build_patch(self, failing, forced):
         # revision a nets by value; removed registers' cones and rebuilt nets' old values are left out
@@ -295,7 +371,7 @@ class Eco:
                 continue
             driver = self.a.driver[net][0]
             master = self.a.cells[driver][0]
-            if net in removed_q or master.startswith(('ICG', 'fakeram')) or 'clknet' in net:
+            if net in removed_q or net in self.tainted or master.startswith(('ICG', 'fakeram')) or 'clknet' in net:
                 continue
             index.setdefault(self.a_value[net], []).append(net)
         # nets after a rebuilt net may not feed the rebuilt nets' drivers (a loop)
@@ -492,6 +568,8 @@ class Eco:
         self.new_cells = [c for c in self.new_cells if c[0] not in dropped]
         for name in removed:
             self.ops.append(('remove', name))
+        for instance, name in self.renamed:
+            self.ops.append(('rename', instance, name))
         self.cells_after = cells
         added = len(self.new_cells) + len(self.new_flops)
         self.say('cells added %d, removed %d (registers %d), sum %d' % (
@@ -537,6 +615,20 @@ class Eco:
                 bad.add(str(net))
         return bad
 
+    def write_changes(self):
+        """Start cells that the edits remove or rename, and registers that join the clock tree,
+        named as sign-off's frozen check prints them"""
+        def printed(name):
+            return name.replace('/', '.', 1)
+        with open(self.args.changes, 'w') as out:
+            for op in self.ops:
+                if op[0] == 'remove':
+                    out.write('removed %s\n' % printed(op[1]))
+                elif op[0] == 'rename':
+                    out.write('renamed %s %s\n' % (printed(op[1]), printed(op[2])))
+                elif op[0] == 'flop':
+                    out.write('added %s\n' % printed(op[1]))
+
     def write_tcl(self):
         with open(self.args.out, 'w') as out:
             out.write('# generated by flow/eco/eco_b1.py\n')
@@ -549,6 +641,8 @@ class Eco:
                     out.write('eco_connect {%s} %s {%s}\n' % op[1:])
                 elif op[0] == 'remove':
                     out.write('eco_remove {%s}\n' % op[1])
+                elif op[0] == 'rename':
+                    out.write('eco_rename {%s} {%s}\n' % op[1:])
 
 
 def main():
@@ -558,6 +652,7 @@ def main():
     parser.add_argument('--platform', required=True)
     parser.add_argument('--out', required=True, help='Tcl file of edits')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--changes', help='list of changed start cells, for the frozen check')
     parser.add_argument('--width', type=int, default=16384)
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()

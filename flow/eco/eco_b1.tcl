@@ -24,7 +24,8 @@ file mkdir $objects $::env(REPORTS_DIR)
 write_verilog $objects/eco_start.v
 exec python3 $eco_dir/eco_b1.py --start $objects/eco_start.v --b1 $::env(ECO_B1_NETLIST) \
   --platform $::env(PLATFORM_DIR) --out $objects/eco_edits.tcl \
-  --report $::env(REPORTS_DIR)/eco_b1_logic.txt >@ stdout 2>@ stderr
+  --report $::env(REPORTS_DIR)/eco_b1_logic.txt --changes $::env(REPORTS_DIR)/eco_b1_cells.txt \
+  >@ stdout 2>@ stderr
 
 # Edited nets lose their wires and are routed again
 set touched [dict create]
@@ -115,6 +116,13 @@ proc eco_remove {instance} {
   odb::dbInst_destroy $inst
 }
 
+# A kept register takes the name that the b1 netlist gives it; its connections stay
+proc eco_rename {instance name} {
+  if { ![[eco_find_inst $instance] rename [eco_escaped $name]] } {
+    utl::error ECO 6 "cannot rename $instance to $name"
+  }
+}
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $objects/eco_edits.tcl
@@ -142,9 +150,55 @@ source $eco_dir/eco_place.tcl
 eco_place $new_cells
 write_db $objects/eco_b1_placed.odb
 
+# Pins that the detailed router finds without an access point (DRT-1231) since the log position
+proc eco_pins_without_access {log start} {
+  set file [open $log r]
+  seek $file $start
+  set text [read $file]
+  close $file
+  return [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+}
+
+# The router can stop on a pin of an untouched net that has lost its access point beside a new
+# cell; that net loses its wires as well and the router runs again
+proc eco_detailed_route {} {
+  global block rerouted
+  set log $::env(LOG_DIR)/eco_b1.log
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set start [file size $log]
+    if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_b1_drc.rpt -verbose 1 \
+                    -droute_end_iter 64} message] } {
+      return
+    }
+    set nets {}
+    foreach {line pin} [eco_pins_without_access $log $start] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if { [llength $nets] == 0 } {
+      error $message
+    }
+    foreach net [lsort -unique $nets] {
+      utl::info ECO 7 "routing [$net getName] again: a pin without access point"
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  utl::error ECO 8 "detailed routing failed after $attempt attempts"
+}
+
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_b1_drc.rpt -verbose 1 -droute_end_iter 64
+eco_detailed_route
 check_placement -verbose
 foreach name $empty {
   set net [$block findNet $name]
