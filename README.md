@@ -50,9 +50,11 @@ Open:
   failed the top's run on the stale pending row, and its own port-arrival table stopped on a
   wrong view name (fixed since). The release run repeats the whole sequence.
 - The ECOs of revisions `b1` and `b` on the routed databases, their sign-off runs, views and
-  hand-off, and the release run. The `b1` ECO stage (`flow/eco/`) places its edits (221 cells
-  added, 175 removed, before routing), but sign-off's equivalence check still fails on 63
-  registers of the lanes' queues and the stage has not been routed.
+  hand-off, and the release run. The `b1` ECO stage (`flow/eco/`) edits and places the slice so
+  that sign-off's equiv and rtl checks pass on the placed database, with 235 cells added and 189
+  removed (424 of the 448 allowed, 22 more for 11 renamed registers), but its routing has not
+  finished (the router stopped on DRT-1231 on an untouched net) and its new logic misses setup by
+  up to 83 ps on placement estimates. The 1% bound leaves almost no room for timing repair.
 - `[[rebuilt]]` entries that compare the committed views in `handoff/` with a build.
 - Flat timing in shift mode leaves out the registers behind clock gates (OpenSTA passes no edge
   through a gate whose test enable is held at 1); sign-off times them at each level.
