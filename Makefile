@@ -149,6 +149,8 @@ power-sources:
 # Every level from a clean build, then sign-off and the project's own checks on the final layouts
 # (the scan flush is called directly: its make targets would write the placed slice's views).
 # The slice's sign-off runs beside the top's flow; the top's sign-off needs the slice's verdict.
+# Each level's hand-off views are built right after its layout, since its sign-off compares the
+# committed views with them.
 # Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -157,9 +159,11 @@ signoff:
 	$(MAKE) views
 	mkdir -p $(BUILD)/logs
 	status=0; \
+	$(MAKE) handoff-level REV=a LEVEL=msr_slice > $(BUILD)/logs/handoff_msr_slice.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/msr_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_msr_slice.log 2>&1 & \
 	slice=$$!; \
 	$(TOP_FLOW) finish > $(BUILD)/logs/top.log 2>&1 || status=1; \
+	$(MAKE) handoff-level REV=a LEVEL=msr_top > $(BUILD)/logs/handoff_msr_top.log 2>&1 || status=1; \
 	wait $$slice || status=1; \
 	tail -3 $(BUILD)/logs/signoff_msr_slice.log; \
 	$(SIGNOFF) run signoff/msr_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_msr_top.log 2>&1 || status=1; \
@@ -169,7 +173,6 @@ signoff:
 	$(MAKE) flat > $(BUILD)/logs/flat.log 2>&1 || status=1; \
 	$(MAKE) figures > $(BUILD)/logs/figures.log 2>&1 || status=1; \
 	$(MAKE) port-arrivals > $(BUILD)/logs/port_arrivals.log 2>&1 || status=1; \
-	$(MAKE) handoff REV=a > $(BUILD)/logs/handoff.log 2>&1 || status=1; \
 	grep -h "^SIGNOFF\|^FAIL\|^worst\|^parasitics\|PASS\|FAIL" $(BUILD)/logs/*.log | sort | uniq -c; \
 	exit $$status
 
@@ -198,20 +201,22 @@ figures:
 	grep -vE "^(OpenROAD|Features|This program|Components)" $(BUILD)/figures/*.txt; \
 	exit $$status
 
-# Flat timing of the top with its four slices, from both levels' sign-off runs: one session for
-# each mode and corner, side by side
-SIGNOFF_SLICE := $(BUILD)/signoff/msr_slice-a
-SIGNOFF_TOP := $(BUILD)/signoff/msr_top-a
+# Flat timing of the top with its four slices, from both levels' sign-off runs of a revision
+# (REV = a, b1 or b): one session for each mode and corner, side by side
+REV ?= a
+SIGNOFF_SLICE = $(BUILD)/signoff/msr_slice-$(REV)
+SIGNOFF_TOP = $(BUILD)/signoff/msr_top-$(REV)
+FLAT_OUT = $(BUILD)/flat/$(REV)
 flat:
-	mkdir -p $(BUILD)/flat
+	mkdir -p $(FLAT_OUT)
 	pids=""; for mode in func shift; do for corner in SS FF; do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(SIGNOFF_TOP) FLAT_SLICE=$(SIGNOFF_SLICE) \
-	  FLAT_REPORT=$(BUILD)/flat/$${mode}_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -no_splash -threads 2 -exit flow/scripts/flat_timing.tcl \
-	    > $(BUILD)/flat/$${mode}_$$corner.log 2>&1 & \
+	    > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -hE "^(parasitics|clock|worst|FAIL)" $(BUILD)/flat/*.log; exit $$status
+	grep -hE "^(parasitics|clock|worst|FAIL)" $(FLAT_OUT)/*.log; exit $$status
 
 # Clock arrival of the top's port registers against their mean, at each corner, from the top's
 # sign-off run

@@ -16,10 +16,12 @@ Hand-off views
 ==============
 
 ``make handoff REV=a`` builds the views of one revision into ``build/handoff/REV``, one folder for
-each level, with a manifest. The top is the macro that the chip places. The slice's views serve a
-flat analysis or LVS of the top with its four slices. Both levels' views are built from the
-level's final layout and from the level's sign-off run of that layout, whose extraction and final
-netlist we hand off as they are. The build stops if the sign-off run was made on other files.
+each level, with a manifest. ``make handoff-level REV=a LEVEL=msr_slice`` builds one level, and
+``LEVEL=msr_top`` the other. The top is the macro that the chip places. The slice's views serve a
+flat analysis or LVS of the top with its four slices. Each level's views are built from its final
+layout alone, so they exist before the level's sign-off run. The hand-off extracts the layout with
+the kit's rules and writes the final netlist in a session of its own. On both layouts of revision
+``a`` that extraction gives the same values as sign-off's, and the netlist is the same file.
 
 ==========================  ===============================================================
 file in ``LEVEL/``          content
@@ -32,13 +34,13 @@ file in ``LEVEL/``          content
 ``LEVEL_typical.lib``       timing model at TT (0.70 V, 25 C)
 ``LEVEL_fast.lib``          timing model at FF (0.77 V, 0 C)
 ``LEVEL.v``                 final netlist without fillers, taps and decaps
-``LEVEL_*.spef``            sign-off's extraction at SS, TT and FF, three equal files since
-                            the kit has one extraction model
+``LEVEL_*.spef``            the hand-off's extraction at SS, TT and FF, three equal files
+                            since the kit has one extraction model
 ``LEVEL_func.sdc``          constraints of the functional mode, in ps and fF
 ``LEVEL_shift.sdc``         constraints of the scan shift mode
 ``LEVEL_*.latency``         mean clock arrival at the level's registers for each clock
-``../manifest.json``        each file with its SHA-256 and the inputs it was built from, the
-                            commit and the files changed against it
+``../manifest.json``        for each level, each file with its SHA-256 and the inputs it was
+                            built from, the commit and the files changed against it
 ==========================  ===============================================================
 
 Each corner's Liberty is written in a session of its own. With several corners loaded, the fast
@@ -53,9 +55,13 @@ port budgets count from the mean clock arrival at the level's registers, so each
 register clock pin as the reference, the one nearest that mean at all three corners.
 
 The LEF, Liberty and SDC files of each revision are committed in ``handoff/REV/LEVEL`` by
-``make handoff-update REV=...``. Their first line says that they are generated. They hold no date
-and no path, and two builds give the same bytes. Sign-off does not compare them with a build yet: the
-``[[rebuilt]]`` entries that would do so are not in the configurations.
+``make handoff-update REV=...``, and those of one level by adding ``LEVEL=...``. Their first line
+says that they are generated. They hold no date and no path, and two builds give the same bytes. The
+``[[rebuilt]]`` entries of a level's sign-off configuration compare the committed files with the
+level's build in ``build/handoff/REV/LEVEL``. The LEF and SDC files must be equal, and each Liberty
+figure must lie within 1% or 0.5 ps of the build's. The level's hand-off is therefore built after
+its layout and before its sign-off run. The committed views of revision ``a`` equal a build from the
+final layouts of the clean rebuild at commit 126c7e6.
 
 Instantiation and revisions
 ===========================

@@ -82,3 +82,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by the flow's own scripts"
+
+
+# The committed hand-off views against the level's build of this layout (make handoff-level),
+# which comes before this run
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice.lef"
+built = "build/handoff/b/msr_slice/msr_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice_slow.lib"
+built = "build/handoff/b/msr_slice/msr_slice_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice_typical.lib"
+built = "build/handoff/b/msr_slice/msr_slice_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice_fast.lib"
+built = "build/handoff/b/msr_slice/msr_slice_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice_func.sdc"
+built = "build/handoff/b/msr_slice/msr_slice_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/b/msr_slice/msr_slice_shift.sdc"
+built = "build/handoff/b/msr_slice/msr_slice_shift.sdc"

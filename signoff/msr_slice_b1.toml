@@ -91,3 +91,30 @@ reason = "reserved for the saturation flag of revision b; unread in revision a"
 what = "constant_output"
 names = ["sts_sat"]
 reason = "reserved for the saturation flag of revision b; 0 in revision a"
+
+
+# The committed hand-off views against the level's build of this layout (make handoff-level),
+# which comes before this run
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice.lef"
+built = "build/handoff/b1/msr_slice/msr_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice_slow.lib"
+built = "build/handoff/b1/msr_slice/msr_slice_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice_typical.lib"
+built = "build/handoff/b1/msr_slice/msr_slice_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice_fast.lib"
+built = "build/handoff/b1/msr_slice/msr_slice_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice_func.sdc"
+built = "build/handoff/b1/msr_slice/msr_slice_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/b1/msr_slice/msr_slice_shift.sdc"
+built = "build/handoff/b1/msr_slice/msr_slice_shift.sdc"

@@ -98,3 +98,29 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan data is used only in shift mode; in functional mode the slices' scan inputs load nothing"
+
+# The committed hand-off views against the level's build of this layout (make handoff-level),
+# which comes before this run
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top.lef"
+built = "build/handoff/$rev/msr_top/msr_top.lef"
+
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top_slow.lib"
+built = "build/handoff/$rev/msr_top/msr_top_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top_typical.lib"
+built = "build/handoff/$rev/msr_top/msr_top_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top_fast.lib"
+built = "build/handoff/$rev/msr_top/msr_top_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top_func.sdc"
+built = "build/handoff/$rev/msr_top/msr_top_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/$rev/msr_top/msr_top_shift.sdc"
+built = "build/handoff/$rev/msr_top/msr_top_shift.sdc"

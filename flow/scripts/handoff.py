@@ -1,8 +1,10 @@
-"""Hand-off views of one revision: python3 flow/scripts/handoff.py [--out DIR] [--jobs N] [--update] REV
+"""Hand-off views of one revision: python3 flow/scripts/handoff.py [--out DIR] [--jobs N] [--level LEVEL] [--update] REV
 
-With --update the built LEF, Liberty and SDC are copied into handoff/REV (committed)."""
+Without --level both levels are built. With --update the built LEF, Liberty and SDC are copied into
+handoff/REV (committed)."""
 import argparse
 import concurrent.futures
+import fcntl
 import glob
 import hashlib
 import json
@@ -46,8 +48,10 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# Read-only: other work in the same checkout may hold the index
 def git(*words):
-    return subprocess.run(["git", "-C", ROOT, *words], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", "--no-optional-locks", "-C", ROOT, *words],
+                          capture_output=True, text=True, check=True).stdout.strip()
 
 
 # Kit libraries of a corner, every threshold voltage; where the kit holds two versions of a family
@@ -89,7 +93,6 @@ class Level:
         self.path = lambda text: os.path.join(ROOT, expand(text))
         self.odb = self.path(config["files"]["odb"])
         self.gds = self.path(config["files"]["gds"])
-        self.run = os.path.join(ROOT, "build", "signoff", expand(config.get("name", name)))
         self.modes = {}
         for mode in config.get("mode", []):
             if len(mode["sdc"]) != 1:
@@ -101,6 +104,11 @@ class Level:
         self.out = os.path.join(out, rev, name)
         self.work = os.path.join(out, rev, "work", name)
         self.logs = os.path.join(out, rev, "logs")
+        # The level's own extraction and netlist, from the extract session
+        self.database = self.odb
+        self.extracted = os.path.join(self.work, f"{name}.spef")
+        self.spef = {corner: self.extracted for corner in CORNERS}
+        self.netlist = os.path.join(self.work, f"{name}.v")
 
     def libraries(self, corner):
         return kit_libraries(corner) + self.macro_libraries(corner)
@@ -119,27 +127,6 @@ class Level:
             if not os.path.exists(library):
                 fail(f"{self.name}: missing Liberty {relative(library)}")
         return found
-
-    # The sign-off run of this layout: its export of the database, extraction and netlist
-    def signoff_run(self):
-        report = os.path.join(self.run, "report.json")
-        if not os.path.exists(report):
-            fail(f"{self.name}: no sign-off run in {relative(self.run)}; run it first or set HANDOFF_PARASITICS=extract")
-        with open(report) as file:
-            recorded = json.load(file)
-        stale = []
-        for name, value in recorded["inputs"].items():
-            if name.startswith("build/") and (not os.path.exists(os.path.join(ROOT, name))
-                                              or digest(os.path.join(ROOT, name)) != value):
-                stale.append(name)
-        if relative(self.odb) not in recorded["inputs"]:
-            stale.append(relative(self.odb))
-        if stale:
-            fail(f"{self.name}: the sign-off run {relative(self.run)} was made on other files: {', '.join(stale)}")
-        for name in ["layout/final.odb", "layout/final.v"] + [f"parasitics/{corner}.spef" for corner in CORNERS]:
-            if not os.path.exists(os.path.join(self.run, name)):
-                fail(f"{self.name}: the sign-off run lacks {name}")
-        return recorded
 
 
 def environment(level, task, corners, **extra):
@@ -209,35 +196,25 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def build(rev, out, jobs, threads, parasitics):
-    levels = [Level(name, rev, out) for name in LEVELS]
+def build(rev, out, names, jobs, threads):
+    levels = [Level(name, rev, out) for name in names]
     for level in levels:
         for path in [level.odb, level.gds] + list(level.modes.values()):
             if not os.path.exists(path):
                 fail(f"{level.name}: missing {relative(path)}")
+        for corner in CORNERS:
+            level.libraries(corner)
         for folder in [level.out, level.work]:
             shutil.rmtree(folder, ignore_errors=True)
             os.makedirs(folder)
         os.makedirs(level.logs, exist_ok=True)
-        level.recorded = None
-        if parasitics == "signoff":
-            level.recorded = level.signoff_run()
-            level.database = os.path.join(level.run, "layout", "final.odb")
-            level.spef = {corner: os.path.join(level.run, "parasitics", f"{corner}.spef") for corner in CORNERS}
-            level.netlist = os.path.join(level.run, "layout", "final.v")
-        else:
-            level.database = level.odb
-            extracted = os.path.join(level.work, f"{level.name}.spef")
-            level.spef = {corner: extracted for corner in CORNERS}
-            level.netlist = os.path.join(level.work, f"{level.name}.v")
 
     # One extraction serves every corner: the kit has a single extraction model
-    if parasitics == "extract":
-        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-            done = list(pool.map(lambda level: session(level, "extract", environment(
-                level, "extract", ["SS"], HANDOFF_NETLIST=level.netlist), threads), levels))
-        if not all(done):
-            fail("extraction failed")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        done = list(pool.map(lambda level: session(level, "extract", environment(
+            level, "extract", ["SS"], HANDOFF_NETLIST=level.netlist), threads), levels))
+    if not all(done):
+        fail("extraction failed")
 
     work = [(level, label, values) for level in levels for label, values in sessions(level)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
@@ -245,16 +222,6 @@ def build(rev, out, jobs, threads, parasitics):
     if not all(done):
         fail("a session failed; see its log")
 
-    manifest = {
-        "revision": rev,
-        "commit": git("rev-parse", "HEAD"),
-        "local_changes": git("status", "--porcelain", "--", "flow", "signoff", "designs", "rtl").splitlines(),
-        "openroad": subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip(),
-        "scripts": {name: digest(os.path.join(ROOT, name)) for name in [SCRIPT, "flow/scripts/handoff.py"]},
-        "kit_libraries": {corner: [{"path": relative(library), "sha256": digest(library)}
-                                   for library in kit_libraries(corner)] for corner in CORNERS},
-        "levels": {},
-    }
     for level in levels:
         for pattern in COMMITTED:
             finish_text(level, pattern.format(level=level.name))
@@ -262,52 +229,90 @@ def build(rev, out, jobs, threads, parasitics):
         copy(level.netlist, os.path.join(level.out, f"{level.name}.v"))
         for corner, role in CORNERS.items():
             copy(level.spef[corner], os.path.join(level.out, f"{level.name}_{role}.spef"))
-        manifest["levels"][level.name] = describe(level, parasitics)
-    with open(os.path.join(out, rev, "manifest.json"), "w") as file:
-        json.dump(manifest, file, indent=1)
-        file.write("\n")
+    record(rev, out, levels)
     for level in levels:
         for role in CORNERS.values():
             with open(os.path.join(level.out, f"{level.name}_{role}.latency")) as file:
                 print(f"{level.name} {role} clock arrival (ps): {' '.join(file.read().split())}")
-    print(f"handoff: revision {rev} in {relative(os.path.join(out, rev))}")
+        print(f"handoff: {level.name} of revision {rev} in {relative(level.out)}")
 
 
-def describe(level, parasitics):
+# The manifest of a revision holds an entry for each level built. A level's build replaces its
+# own entry and keeps the other's while that level's files are unchanged; the levels may be
+# built by two processes at once, hence the lock.
+def record(rev, out, levels):
+    path = os.path.join(out, rev, "manifest.json")
+    folder = os.open(os.path.join(out, rev), os.O_RDONLY)
+    try:
+        fcntl.flock(folder, fcntl.LOCK_EX)
+        kept = {}
+        if os.path.exists(path):
+            with open(path) as file:
+                previous = json.load(file)
+            for name, entry in previous.get("levels", {}).items():
+                if name not in [level.name for level in levels] and current(os.path.join(out, rev, name), entry):
+                    kept[name] = entry
+        for level in levels:
+            kept[level.name] = describe(level)
+        manifest = {"revision": rev, "levels": {name: kept[name] for name in LEVELS if name in kept}}
+        with open(path + ".new", "w") as file:
+            json.dump(manifest, file, indent=1)
+            file.write("\n")
+        os.replace(path + ".new", path)
+    finally:
+        os.close(folder)
+
+
+def current(folder, entry):
+    if "commit" not in entry:
+        return False
+    for name, described in entry.get("files", {}).items():
+        built = os.path.join(folder, name)
+        if not os.path.exists(built) or digest(built) != described["sha256"]:
+            return False
+    return bool(entry.get("files"))
+
+
+def describe(level):
     """The manifest's entry of a level: each file with the inputs that it was built from"""
     def entry(path):
         return {"path": relative(path), "sha256": digest(path)}
 
     layout = [entry(level.odb)]
-    if parasitics == "signoff":
-        layout.append(entry(level.database))
-        source = (f"sign-off run {relative(level.run)} (verdict {level.recorded['verdict']}): its export of the "
-                  "layout, its extraction and its netlist; one extraction model serves every corner")
-    else:
-        source = "extracted in the hand-off's own session with the kit's rules; one SPEF for every corner"
+    spef = {corner: os.path.join(level.out, f"{level.name}_{role}.spef") for corner, role in CORNERS.items()}
     files = {}
 
     def add(name, by, inputs):
         files[name] = {"sha256": digest(os.path.join(level.out, name)), "by": by, "from": inputs}
 
     for corner, role in CORNERS.items():
-        inputs = layout + [entry(level.spef[corner]), entry(level.modes["func"])] + \
+        inputs = layout + [entry(spef[corner]), entry(level.modes["func"])] + \
                  [entry(library) for library in level.macro_libraries(corner)]
         by = f"{SCRIPT} corner {corner}, func SDC without set_driving_cell"
         add(f"{level.name}_{role}.lib", by, inputs)
         add(f"{level.name}_{role}.latency", by, inputs)
-        add(f"{level.name}_{role}.spef", "copy", [entry(level.spef[corner])])
+        add(f"{level.name}_{role}.spef", f"{SCRIPT} extract", layout)
     add(f"{level.name}.lef", f"{SCRIPT} corner SS, write_abstract_lef -bloat_occupied_layers", layout)
     for mode, sdc in level.modes.items():
         add(f"{level.name}_{mode}.sdc", f"{SCRIPT} sdc {mode}, write_sdc with every corner loaded",
-            layout + [entry(level.spef[corner]) for corner in CORNERS] + [entry(sdc)])
+            layout + [entry(spef[corner]) for corner in CORNERS] + [entry(sdc)])
     add(f"{level.name}.gds", "copy", [entry(level.gds)])
-    add(f"{level.name}.v", "copy" if parasitics == "signoff" else f"{SCRIPT} extract", [entry(level.netlist)])
-    return {"configuration": level.configuration, "parasitics": source, "files": files}
+    add(f"{level.name}.v", f"{SCRIPT} extract", layout)
+    return {
+        "configuration": level.configuration,
+        "commit": git("rev-parse", "HEAD"),
+        "local_changes": git("status", "--porcelain", "--", "flow", "signoff", "designs", "rtl").splitlines(),
+        "openroad": subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip(),
+        "scripts": {name: digest(os.path.join(ROOT, name)) for name in [SCRIPT, "flow/scripts/handoff.py"]},
+        "kit_libraries": {corner: [entry(library) for library in kit_libraries(corner)] for corner in CORNERS},
+        "parasitics": "extracted from the final layout in the hand-off's own session with the kit's rules; "
+                      "one SPEF for every corner",
+        "files": files,
+    }
 
 
-def update(rev, out):
-    for name in LEVELS:
+def update(rev, out, names):
+    for name in names:
         built = os.path.join(out, rev, name)
         committed = os.path.join(ROOT, "handoff", rev, name)
         os.makedirs(committed, exist_ok=True)
@@ -320,18 +325,17 @@ def main():
     parser = argparse.ArgumentParser(description="hand-off views of one revision")
     parser.add_argument("rev", help="a, b1 or b")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "handoff"))
+    parser.add_argument("--level", action="append", choices=LEVELS, help="one level only (repeatable); default both")
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side")
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     parser.add_argument("--update", action="store_true", help="copy the built LEF, Liberty and SDC into handoff/REV")
     arguments = parser.parse_args()
-    parasitics = os.environ.get("HANDOFF_PARASITICS", "signoff")
-    if parasitics not in ("signoff", "extract"):
-        fail(f"HANDOFF_PARASITICS={parasitics}: signoff or extract")
+    names = [name for name in LEVELS if name in (arguments.level or LEVELS)]
     out = os.path.abspath(arguments.out)
     if arguments.update:
-        update(arguments.rev, out)
+        update(arguments.rev, out, names)
     else:
-        build(arguments.rev, out, arguments.jobs, arguments.threads, parasitics)
+        build(arguments.rev, out, names, arguments.jobs, arguments.threads)
 
 
 if __name__ == "__main__":

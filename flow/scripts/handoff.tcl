@@ -1,5 +1,5 @@
 # One session of the hand-off views (flow/scripts/handoff.py sets the environment):
-#   HANDOFF_TASK=extract  parasitics and netlist, when no sign-off run gives them
+#   HANDOFF_TASK=extract  parasitics and netlist of the final layout
 #   HANDOFF_TASK=corner   Liberty and clock latency at one corner, and the abstract with HANDOFF_ABSTRACT=1
 #   HANDOFF_TASK=sdc      one mode's SDC resolved against the layout, every corner loaded
 # Liberty needs a session of its own for each corner: with several corners loaded the fast view
