@@ -33,3 +33,31 @@ eco-b1:
 	  $(ECO_FLOW) RUN_SCRIPT=$(ECO_DIR)/eco_b1.tcl RUN_LOG_NAME_STEM=eco_b1 run
 	grep -q "^cells added" $(ECO_REPORTS)/eco_b1.txt
 	$(ECO_FLOW) do-gds
+
+# Views of the b1 slice for the top, and the top of revision b1: revision a's routed top, unchanged,
+# streamed with the b1 slice's GDS
+SLICE_B1_VIEWS := $(ECO_ROOT)/build/views/msr_slice-b1
+TOP_B1_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/b1
+TOP_A_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/base
+
+.PHONY: views-b1 top-b1
+
+views-b1:
+	$(MAKE) --no-print-directory slice-views SLICE_RESULTS=$(ECO_RESULTS) SLICE_VIEWS=$(SLICE_B1_VIEWS) VIEW_STAGE=6_final
+	cp $(ECO_RESULTS)/6_final.gds $(SLICE_B1_VIEWS)/msr_slice.gds
+
+top-b1:
+	mkdir -p $(TOP_B1_RESULTS)
+	cp $(addprefix $(TOP_A_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc) $(TOP_B1_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/msr_top/config.mk \
+	  WORK_HOME=$(ECO_ROOT)/build/msr_top FLOW_VARIANT=b1 SLICE_VIEWS=$(SLICE_B1_VIEWS) do-gds
+
+# Views of the b slice for the top of revision b
+SLICE_B_VIEWS := $(ECO_ROOT)/build/views/msr_slice-b
+SLICE_B_RESULTS := $(ECO_ROOT)/build/msr_slice/results/asap7/msr_slice/b
+
+.PHONY: views-b
+
+views-b:
+	$(MAKE) --no-print-directory slice-views SLICE_RESULTS=$(SLICE_B_RESULTS) SLICE_VIEWS=$(SLICE_B_VIEWS) VIEW_STAGE=6_final
+	cp $(SLICE_B_RESULTS)/6_final.gds $(SLICE_B_VIEWS)/msr_slice.gds

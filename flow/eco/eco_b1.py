@@ -515,14 +515,10 @@ class Eco:
                 cells[instance][1][pin] = q_net
                 self.ops.append(('connect', instance, pin, q_net))
             replaced[name] = old
-        # removed registers leave the chain; their scan input goes on to the next register
-        for register in self.removed_registers:
-            if register in replaced.values():
-                continue
-            pins = self.a.cells[register][1]
-            for instance, pin in scan_loads(pins['QN']):
-                cells[instance][1][pin] = pins['SI']
-                self.ops.append(('connect', instance, pin, pins['SI']))
+        # Registers that b1 no longer reads, and no new register replaces, stay in place with their
+        # chain positions: taking them out would flip the polarity of their chains and count against
+        # the 1% bound. They are listed as unread in the report.
+        self.unread_registers = [r for r in self.removed_registers if r not in replaced.values()]
         for instance, pin, net in self.reconnect:
             cells[instance][1][pin] = net
             self.ops.append(('connect', instance, pin, net))
@@ -532,16 +528,21 @@ class Eco:
                     continue
                 cells[instance][1][pin] = net
                 self.ops.append(('connect', instance, pin, net))
-        for register in self.removed_registers:
+        for register in replaced.values():
             del cells[register]
-        removed = list(self.removed_registers)
-        # dead logic: cells whose outputs lost their last load through the edits
+        removed = list(replaced.values())
+        # Copied cells that nothing reads are dropped. Cells of revision a that the edits leave
+        # without loads stay where they are: removing them would count against the 1% bound and
+        # free no site that the new cells need.
         design = netlist.Design(cells, self.a.liberty)
         outputs_top = netlist.output_ports(self.args.start)
         frontier = [self.a.cells[instance][1][pin] for op in self.ops if op[0] == 'connect'
                     for instance, pin in [(op[1], op[2])] if instance in self.a.cells]
-        for register in self.removed_registers:
+        frontier.extend(pins[pin] for instance, master, connections in self.new_cells
+                        for pins in [dict(connections)] for pin in pins)
+        for register in replaced.values():
             frontier.extend(self.a.cells[register][1].values())
+        self.unloaded = set()
         dropped = set()
         while frontier:
             net = frontier.pop()
@@ -550,6 +551,9 @@ class Eco:
                 continue
             name = source[0]
             if name not in cells or cells[name][0] not in design.functions:
+                continue
+            if not name.startswith(NEW_PREFIX):
+                self.unloaded.add(name)
                 continue
             master, pins = cells.pop(name)
             if any(design.loads.get(n) or n in outputs_top for p, n in pins.items()
@@ -564,6 +568,25 @@ class Eco:
                 if design.pin_direction(master, p) == 'input':
                     design.loads[n] = [(c, q) for c, q in design.loads.get(n, []) if c != name]
                     frontier.append(n)
+        # Unloaded cells that read a replaced register would be left without a driver: they go,
+        # with the unloaded cells after them
+        dead = self.dead_cells(design, cells, outputs_top)
+        orphans = set()
+        frontier = [self.a.cells[r][1]['QN'] for r in replaced.values()]
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in design.loads.get(net, []):
+                if instance in orphans or instance not in cells:
+                    continue
+                # live readers are rebuilt by the next attempt (reading_removed)
+                if instance.startswith(NEW_PREFIX) or instance not in dead:
+                    continue
+                orphans.add(instance)
+                master, pins = cells[instance]
+                frontier.extend(n for p, n in pins.items() if design.pin_direction(master, p) == 'output')
+        for instance in sorted(orphans):
+            del cells[instance]
+            removed.append(instance)
         self.ops = [op for op in self.ops if not (op[0] == 'cell' and op[1] in dropped)]
         self.new_cells = [c for c in self.new_cells if c[0] not in dropped]
         for name in removed:
@@ -573,7 +596,34 @@ class Eco:
         self.cells_after = cells
         added = len(self.new_cells) + len(self.new_flops)
         self.say('cells added %d, removed %d (registers %d), sum %d' % (
-            added, len(removed), len(self.removed_registers), added + len(removed)))
+            added, len(removed), len(replaced), added + len(removed)))
+        self.say('left in place without loads: %d cells; registers no longer read: %s' % (
+            len(self.unloaded), self.unread_registers))
+
+    @staticmethod
+    def dead_cells(design, cells, outputs_top):
+        """Logic cells from which no register, clock gate, macro or output is reached"""
+        live = set()
+        frontier = list(outputs_top)
+        for name, (master, pins) in cells.items():
+            if master not in design.functions:
+                frontier.extend(n for p, n in pins.items() if design.pin_direction(master, p) == 'input')
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = design.driver.get(net)
+            if source is None or source[0] in live:
+                continue
+            name = source[0]
+            master, pins = cells[name]
+            if master not in design.functions:
+                continue
+            live.add(name)
+            frontier.extend(n for p, n in pins.items() if design.pin_direction(master, p) == 'input')
+        return set(name for name, (master, _) in cells.items() if master in design.functions and name not in live)
 
     def verify(self):
         """The edited netlist against b1 at every compare point, from new random states"""
@@ -610,8 +660,16 @@ class Eco:
                 target = (SCOPE + name + '/u_icg', 'ENA')
                 if a_value[self.cells_after[target[0]][1]['ENA']] != b_value[pins['en']]:
                     bad.add(str(target))
+        # a rebuilt output is compared on the net that its loads moved to
+        moved = dict(self.move_loads)
         for port, net in self.ports.items():
-            if port in self.b.driver and net in a_value and a_value[net] != b_value[port]:
+            if port not in self.b.driver:
+                continue
+            if net in moved:
+                net = moved[net]
+                if net not in a_value:
+                    raise SystemExit('rebuilt output %s has no value after the edits' % port)
+            if net in a_value and a_value[net] != b_value[port]:
                 bad.add(str(net))
         return bad
 

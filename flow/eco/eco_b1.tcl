@@ -148,58 +148,53 @@ foreach name [dict keys $touched] {
 
 source $eco_dir/eco_place.tcl
 eco_place $new_cells
-write_db $objects/eco_b1_placed.odb
 
-# Pins that the detailed router finds without an access point (DRT-1231) since the log position
-proc eco_pins_without_access {log start} {
-  set file [open $log r]
-  seek $file $start
-  set text [read $file]
-  close $file
-  return [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+# Setup on placement parasitics, then threshold-voltage swaps of new cells with a margin for the estimate
+source $eco_dir/eco_repair.tcl
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
 }
-
-# The router can stop on a pin of an untouched net that has lost its access point beside a new
-# cell; that net loses its wires as well and the router runs again
-proc eco_detailed_route {} {
-  global block rerouted
-  set log $::env(LOG_DIR)/eco_b1.log
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set start [file size $log]
-    if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_b1_drc.rpt -verbose 1 \
-                    -droute_end_iter 64} message] } {
-      return
-    }
-    set nets {}
-    foreach {line pin} [eco_pins_without_access $log $start] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if { $inst == "NULL" } {
-        continue
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if { [llength $nets] == 0 } {
-      error $message
-    }
-    foreach net [lsort -unique $nets] {
-      utl::info ECO 7 "routing [$net getName] again: a pin without access point"
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-  utl::error ECO 8 "detailed routing failed after $attempt attempts"
+set timing $::env(REPORTS_DIR)/eco_b1_timing.txt
+estimate_parasitics -placement
+set report [open $timing w]
+puts $report "placed, before swaps: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+close $report
+set placement_margin [expr {[info exists ::env(ECO_PLACEMENT_MARGIN)] ? $::env(ECO_PLACEMENT_MARGIN) : 15}]
+set resized [eco_swap_vt $new_names $placement_margin {estimate_parasitics -placement} 0]
+set report [open $timing a]
+puts $report "placed, after swaps: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, start cells swapped [llength $resized]"
+close $report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -format end >> $timing
+write_db $objects/eco_b1_placed.odb
+if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) == "placed" } {
+  exit
 }
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-eco_detailed_route
-check_placement -verbose
+eco_remove_fill
+source $eco_dir/eco_route.tcl
+eco_detailed_route $::env(LOG_DIR)/eco_b1.log $::env(REPORTS_DIR)/eco_b1_drc.rpt
+eco_fill
+
+# Setup on extracted parasitics; the last swaps need no new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_margin [expr {[info exists ::env(ECO_ROUTED_MARGIN)] ? $::env(ECO_ROUTED_MARGIN) : 3}]
+set resized [concat $resized [eco_swap_vt $new_names $routed_margin {} 1]]
+set report [open $timing a]
+puts $report "routed: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, start cells swapped [llength $resized]"
+close $report
+report_checks -path_delay max -group_path_count 20 -digits 1 -format end >> $timing
+report_checks -path_delay min -group_path_count 20 -digits 1 -format end >> $timing
+set list [open $::env(REPORTS_DIR)/eco_b1_resized.txt w]
+foreach name [lsort -unique $resized] {
+  puts $list $name
+}
+close $list
 foreach name $empty {
   set net [$block findNet $name]
   if { $net != "NULL" } {
@@ -209,6 +204,7 @@ foreach name $empty {
 
 set report [open $::env(REPORTS_DIR)/eco_b1.txt w]
 puts $report "cells added [expr {[llength $new_cells] + 1}]"
+puts $report "start cells resized [llength [lsort -unique $resized]]"
 puts $report "nets rerouted $rerouted"
 close $report
 

@@ -1,7 +1,7 @@
 # Placement of ECO cells in free sites beside their logic
 #
 # Existing cells stay where they are. A new cell goes to the nearest stretch of a row that holds
-# only fillers and decaps, those are removed, and the gaps they leave are filled again.
+# only fillers and decaps, and those are removed.
 
 proc eco_is_fill {master} {
   return [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
@@ -77,7 +77,9 @@ proc eco_target {inst placed} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-proc eco_place {new} {
+# A new cell keeps a gap of free sites from the cells beside it: the routed vias on a neighbour's
+# M1 pins, and the pin access the router worked out for it, stay clear of the new cell's shapes.
+proc eco_place {new {gap_sites 1}} {
   global block
   set rows [eco_rows $block]
   lassign [eco_occupancy $block $rows $new] fixed fill
@@ -116,19 +118,23 @@ proc eco_place {new} {
           continue
         }
         lassign [dict get $rows $y] x0 x1 site orient
+        set gap [expr {$gap_sites * $site}]
         set end $x0
         set stretches [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
         lappend stretches [list $x1 $x1]
         foreach stretch $stretches {
           lassign $stretch a b
-          if { $a - $end >= $width } {
+          # free sites between placed cells, less the gap on each side that has a cell
+          set low [expr {$end > $x0 ? $end + $gap : $end}]
+          set high [expr {$a < $x1 ? $a - $gap : $a}]
+          if { $high - $low >= $width } {
             set x [expr {$tx - $width / 2}]
-            set x [expr {max($end, min($x, $a - $width))}]
+            set x [expr {max($low, min($x, $high - $width))}]
             set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
-            if { $x + $width > $a } {
+            if { $x + $width > $high } {
               set x [expr {$x - $site}]
             }
-            if { $x >= $end } {
+            if { $x >= $low } {
               set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
               if { $best_cost == {} || $cost < $best_cost } {
                 set best_cost $cost
@@ -170,5 +176,23 @@ proc eco_place {new} {
     set pending $next
   }
   utl::info ECO 4 "placed [llength $new] cells, removed $removed_fill fill cells"
+}
+
+# Fill goes before detailed routing and comes back after it, as in the flow, which fills the routed
+# block: the router would otherwise check the fill cells' M1 against the vias beside them.
+proc eco_remove_fill {} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [eco_is_fill [$inst getMaster]] } {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  utl::info ECO 9 "removed $count fill cells before routing"
+}
+
+proc eco_fill {} {
   filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
 }

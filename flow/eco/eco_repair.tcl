@@ -1,0 +1,82 @@
+# Setup repair of an ECO by threshold-voltage swaps
+#
+# A swap between the L, R and SL flavours of a cell keeps its footprint and pins, so nothing moves
+# and no wire changes. New cells are swapped first, since they count once however they are sized;
+# a start cell is swapped only when no new cell is left on a failing path, and counts as resized.
+# Clock gates, clock-tree cells and macros are never touched.
+
+proc eco_faster_master {name} {
+  if { [regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster] } {
+    return $faster
+  }
+  return $name
+}
+
+proc eco_swappable {inst} {
+  set master [get_property $inst ref_name]
+  if { [string match ICG* $master] || [string match fakeram* $master] } {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != "" && [string match clknet* [get_full_name $net]] } {
+      return 0
+    }
+  }
+  return [expr {[eco_faster_master $master] != $master}]
+}
+
+# Instances on the setup paths whose slack is below margin (ps), by name
+proc eco_failing_instances {margin} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if { ![$pin is_top_level_port] } {
+        set inst [$pin instance]
+        dict set found [get_full_name $inst] $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Swaps until no setup path is below margin; returns the start cells that were swapped. With
+# start_cells 0 only new cells are swapped (on placement estimates, which read every path worse).
+proc eco_swap_vt {new_names margin estimate start_cells} {
+  set swapped_start {}
+  for {set round 0} {$round < 8} {incr round} {
+    set failing [eco_failing_instances $margin]
+    if { [dict size $failing] == 0 } {
+      break
+    }
+    set new_targets {}
+    set start_targets {}
+    dict for {name inst} $failing {
+      if { ![eco_swappable $inst] } {
+        continue
+      }
+      if { [dict exists $new_names $name] } {
+        lappend new_targets $inst
+      } else {
+        lappend start_targets $inst
+      }
+    }
+    set targets [expr {[llength $new_targets] > 0 || !$start_cells ? $new_targets : $start_targets}]
+    if { [llength $targets] == 0 } {
+      utl::info ECO 30 "setup below $margin ps with no cell left to swap"
+      break
+    }
+    foreach inst $targets {
+      set master [get_property $inst ref_name]
+      replace_cell $inst [lindex [get_lib_cells */[eco_faster_master $master]] 0]
+      if { ![dict exists $new_names [get_full_name $inst]] } {
+        lappend swapped_start [get_full_name $inst]
+      }
+    }
+    eval $estimate
+    utl::info ECO 31 "swap round $round: [llength $targets] cells to SLVT ([llength $new_targets] new),\
+      worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  }
+  return $swapped_start
+}
