@@ -97,10 +97,10 @@ ER-1      serious      Replay gains nothing with revision ``a``'s             In
                        entry for step k + 2 and lose the cycle anyway; a      cannot be pushed is held (the SRAM keeps its output)
                        forced read lands in a full queue when the lagging     and pushed when the lane pops.
                        lane loses again.
-ER-2      serious      The scan flops have only QN and odd chains end on      The five flops that revision ``b1`` removes and the
-                       an inverter; a chain that gains an odd number of       one it adds sit on one chain, so its length changes
-                       flops inverts and the flush fails.                     by an even count; any odd change adds an inverter,
-                                                                              counted in the 1%.
+ER-2      serious      The scan flops have only QN and odd chains end on      In ``b1`` the new flop takes the chain position of a
+                       an inverter; a chain that gains an odd number of       flop that ``b1`` no longer reads, and the other unread
+                       flops inverts and the flush fails.                     flops stay, so no chain changes. Revision ``b`` adds
+                                                                              its flops in pairs to one chain.
 ER-3      serious      One configuration with ``-D rev=b1`` would read        A configuration file for each revision and level
                        revision ``a``'s database and RTL under ``b1``'s       (``signoff/msr_slice_b1.toml`` and so on) that
                        name; ``[frozen]`` cannot be switched by a             includes the same locked limits, with its own files,

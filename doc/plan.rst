@@ -326,13 +326,18 @@ to the revision ``b1`` bench only, so its revision ``a`` figure is from that ben
 revision ``a`` RTL.
 
 The ECO on the routed slice adds one flop, ``u_seq.pending[2]``, on the issue stage's clock gate
-(``u_seq.u_issue_icg``). It removes five, the pair matrix of the serving over several cycles
-(``u_seq.issue_same``) and its step flags (``u_seq.step_final``, ``u_seq.started``). The changed
-logic, synthesized alone with the slice's libraries and clock, adds about 90 cells and removes about
-75 when the pop and push inputs of the existing queue logic are rewired. Rebuilt cone by cone, it
-adds about 135 and removes about 130. With 20 to 30 resized drivers that is 190 to 300 cells, within
-the 448 (1%) that the ECO may change. The five removed flops sit on one scan chain, so with
-``pending[2]`` on the same chain its length changes by an even count and it needs no inverter.
+(``u_seq.u_issue_icg``). It takes the site, clock leaf and scan position of ``u_seq.issue_same[1]``,
+one of the pair flags of the serving over several cycles, so no chain changes its length or
+polarity. The other four flops that revision ``b1`` no longer reads (``issue_same[2]``,
+``issue_same[5]``, ``step_final``, ``started``) stay in place with their chain positions, and so
+does the logic of revision ``a`` that the edit leaves without loads. Removing it would count
+against the 1% and free no site that the new cells need. The stage (``flow/eco/eco_b1.py``)
+copies from the resynthesized ``b1`` netlist only the cones whose values revision ``a`` lacks,
+about 225 cells, and renames 11 kept registers to the names that the ``b1`` netlist gives them.
+The new control terms make the schedule read depend on the bank comparison of the lagging lane,
+so the read address registers lose about 110 ps on placement estimates. The stage recovers it
+by swapping the cells of the failing paths to SLVT, new cells first, which changes neither a
+footprint nor a wire. The figures of the run are in ``runs/eco_b1.rst``.
 
 Sequencer pipeline
 ------------------

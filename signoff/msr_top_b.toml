@@ -17,8 +17,9 @@ gds = "build/msr_top/results/asap7/msr_top/b/6_final.gds"
 [frozen]
 start = "build/msr_top/results/asap7/msr_top/b1/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "revision b is an ECO of revision b1's routed top"
-# except entries (the cells that the ECO adds, removes or moves) follow from the ECO run
+except = ["u_apb.sat_clear[0]$_DFF_P_", "u_apb.sat_clear[1]$_DFF_P_", "u_apb.sat_clear[2]$_DFF_P_", "u_apb.sat_clear[3]$_DFF_P_",
+          "u_slice0_5", "u_slice1_6", "u_slice2_7", "u_slice3_8"]
+reason = "revision b is an ECO of revision b1's routed top; the four SAT clear registers join the register block's clock leaf, and the four tie cells that held the slices' cfg_sat_clr low drive nothing in revision b and are removed"
 
 # At most 1% of revision a's 18,947 placed cells change
 [[goal]]

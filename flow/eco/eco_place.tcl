@@ -7,12 +7,13 @@ proc eco_is_fill {master} {
   return [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
 }
 
-# Rows by their lower edge: x range, site width, orientation
+# Rows by their lower edge, each a list of pieces (macros split a row): x range, site width,
+# orientation
 proc eco_rows {block} {
   set rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
   return $rows
 }
@@ -117,32 +118,41 @@ proc eco_place {new {gap_sites 1}} {
         if { $best_cost != {} && $dy >= $best_cost } {
           continue
         }
-        lassign [dict get $rows $y] x0 x1 site orient
-        set gap [expr {$gap_sites * $site}]
-        set end $x0
-        set stretches [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
-        lappend stretches [list $x1 $x1]
-        foreach stretch $stretches {
-          lassign $stretch a b
-          # free sites between placed cells, less the gap on each side that has a cell
-          set low [expr {$end > $x0 ? $end + $gap : $end}]
-          set high [expr {$a < $x1 ? $a - $gap : $a}]
-          if { $high - $low >= $width } {
-            set x [expr {$tx - $width / 2}]
-            set x [expr {max($low, min($x, $high - $width))}]
-            set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
-            if { $x + $width > $high } {
-              set x [expr {$x - $site}]
-            }
-            if { $x >= $low } {
-              set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
-              if { $best_cost == {} || $cost < $best_cost } {
-                set best_cost $cost
-                set best [list $x $y $orient]
-              }
+        foreach piece [dict get $rows $y] {
+          lassign $piece x0 x1 site orient
+          set gap [expr {$gap_sites * $site}]
+          set end $x0
+          set stretches {}
+          foreach stretch [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}] {
+            lassign $stretch a b
+            if { $b > $x0 && $a < $x1 } {
+              lappend stretches $stretch
             }
           }
-          set end [expr {max($end, $b)}]
+          lappend stretches [list $x1 $x1]
+          foreach stretch $stretches {
+            lassign $stretch a b
+            set a [expr {min($a, $x1)}]
+            # free sites between placed cells, less the gap on each side that has a cell
+            set low [expr {$end > $x0 ? $end + $gap : $end}]
+            set high [expr {$a < $x1 ? $a - $gap : $a}]
+            if { $high - $low >= $width } {
+              set x [expr {$tx - $width / 2}]
+              set x [expr {max($low, min($x, $high - $width))}]
+              set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
+              if { $x + $width > $high } {
+                set x [expr {$x - $site}]
+              }
+              if { $x >= $low } {
+                set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+                if { $best_cost == {} || $cost < $best_cost } {
+                  set best_cost $cost
+                  set best [list $x $y $orient]
+                }
+              }
+            }
+            set end [expr {max($end, $b)}]
+          }
         }
       }
       if { $best == {} } {

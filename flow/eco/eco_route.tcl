@@ -2,8 +2,14 @@
 #
 # Only the nets whose wires the edits destroyed are routed anew; the router keeps the others. It
 # can stop on a pin of an untouched net that lost its access point beside a new cell (DRT-1231),
-# and it can leave violations on untouched nets whose old vias no longer fit the pin access that it
-# works out now. Those nets lose their wires too and the router runs again, for a few rounds.
+# and it can leave violations on untouched nets. Those nets lose their wires too and the router
+# runs again, for a few rounds.
+#
+# The clock nets lose their non-default rule (double spacing) while the router runs and get it
+# back after. Loaded with its wires, revision a's slice gives the router 379 spacing violations
+# (130 on M1, 249 on M2) before any edit, every one of them beside a clock net under the rule,
+# where the route that made those wires ended clean. The wires keep the spacing they were routed
+# with; only new wires beside them are held to the default spacing.
 
 # Pins that the router found without an access point since the log position
 proc eco_pins_without_access {log start} {
@@ -64,6 +70,23 @@ proc eco_reroute {nets reason} {
 }
 
 proc eco_detailed_route {log report {iterations 10} {rounds 4}} {
+  global block
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info ECO 12 "[expr {[llength $rules] / 2}] nets routed without their non-default rule"
+  eco_route_rounds $log $report $iterations $rounds
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
+proc eco_route_rounds {log report iterations rounds} {
   global block
   for {set round 0} {$round < $rounds} {incr round} {
     set start [file size $log]
