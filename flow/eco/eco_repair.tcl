@@ -3,7 +3,7 @@
 # A swap between the L, R and SL flavours of a cell keeps its footprint and pins, so nothing moves
 # and no wire changes. New cells are swapped first, since they count once however they are sized;
 # a start cell is swapped only when no new cell is left on a failing path, and counts as resized.
-# Clock gates, clock-tree cells and macros are never touched.
+# Clock gates, cells that drive a clock network and macros are never touched.
 
 proc eco_faster_master {name} {
   if { [regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster] } {
@@ -12,14 +12,23 @@ proc eco_faster_master {name} {
   return $name
 }
 
-proc eco_swappable {inst} {
+# Nets of the clock networks, by name; a setup path lists the launch clock's buffers too
+proc eco_clock_nets {} {
+  set names [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set names [string map {\\ {}} [$net getName]] 1
+  }
+  return $names
+}
+
+proc eco_swappable {inst clock_nets} {
   set master [get_property $inst ref_name]
   if { [string match ICG* $master] || [string match fakeram* $master] } {
     return 0
   }
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if { $net != "" && [string match clknet* [get_full_name $net]] } {
+    if { $net != "" && [dict exists $clock_nets [string map {\\ {}} [get_full_name $net]]] } {
       return 0
     }
   }
@@ -44,6 +53,7 @@ proc eco_failing_instances {margin} {
 # Swaps until no setup path is below margin; returns the start cells that were swapped. With
 # start_cells 0 only new cells are swapped (on placement estimates, which read every path worse).
 proc eco_swap_vt {new_names margin estimate start_cells} {
+  set clock_nets [eco_clock_nets]
   set swapped_start {}
   for {set round 0} {$round < 8} {incr round} {
     set failing [eco_failing_instances $margin]
@@ -53,7 +63,7 @@ proc eco_swap_vt {new_names margin estimate start_cells} {
     set new_targets {}
     set start_targets {}
     dict for {name inst} $failing {
-      if { ![eco_swappable $inst] } {
+      if { ![eco_swappable $inst $clock_nets] } {
         continue
       }
       if { [dict exists $new_names $name] } {
