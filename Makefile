@@ -146,35 +146,17 @@ pictures:
 power-sources:
 	cp $(TOP_WORK)/reports/asap7/msr_top/base/power_sources.toml signoff/msr_top.power.toml
 
-# Every level from a clean build, then sign-off and the project's own checks on the final layouts
-# (the scan flush is called directly: its make targets would write the placed slice's views).
-# The slice's sign-off runs beside the top's flow; the top's sign-off needs the slice's verdict.
-# Each level's hand-off views are built right after its layout, since its sign-off compares the
-# committed views with them.
-# Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from this run.
+# Every level and revision from a clean build, then the six sign-off runs and the project's own
+# checks on every final layout (flow/release.mk). Every stage whose inputs exist runs, and the
+# target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run;
+# SIGNOFF_ARGS="--release --record" is the release run.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
-	mkdir -p $(BUILD)/logs
-	status=0; \
-	$(MAKE) handoff-level REV=a LEVEL=msr_slice > $(BUILD)/logs/handoff_msr_slice.log 2>&1 || status=1; \
-	$(SIGNOFF) run signoff/msr_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_msr_slice.log 2>&1 & \
-	slice=$$!; \
-	$(TOP_FLOW) finish > $(BUILD)/logs/top.log 2>&1 || status=1; \
-	$(MAKE) handoff-level REV=a LEVEL=msr_top > $(BUILD)/logs/handoff_msr_top.log 2>&1 || status=1; \
-	wait $$slice || status=1; \
-	tail -3 $(BUILD)/logs/signoff_msr_slice.log; \
-	$(SIGNOFF) run signoff/msr_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_msr_top.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/logs/signoff_msr_top.log; \
-	$(FLUSH) $(SLICE_RESULTS)/6_final.odb $(BUILD)/scan/msr_slice > $(BUILD)/logs/scan_flush_slice.log 2>&1 || status=1; \
-	$(FLUSH) $(TOP_RESULTS)/6_final.odb $(BUILD)/scan/msr_top > $(BUILD)/logs/scan_flush_top.log 2>&1 || status=1; \
-	$(MAKE) flat > $(BUILD)/logs/flat.log 2>&1 || status=1; \
-	$(MAKE) figures > $(BUILD)/logs/figures.log 2>&1 || status=1; \
-	$(MAKE) port-arrivals > $(BUILD)/logs/port_arrivals.log 2>&1 || status=1; \
-	grep -h "^SIGNOFF\|^FAIL\|^worst\|^parasitics\|PASS\|FAIL" $(BUILD)/logs/*.log | sort | uniq -c; \
-	exit $$status
+	status=0; $(MAKE) -k -j $(RELEASE_JOBS) release-stages || status=1; \
+	grep -H "^SIGNOFF" $(BUILD)/logs/signoff-*.log; \
+	grep -hE "^(parasitics|worst|FAIL)" $(BUILD)/logs/flat-*.log $(BUILD)/logs/scan-*.log; \
+	ls $(BUILD)/stages; exit $$status
 
 # Outline, utilization, partition channels and Vt mix of both final layouts
 OPENROAD_SCRIPT := openroad -exit -no_init -threads $(THREADS)
@@ -230,7 +212,8 @@ port-arrivals:
 	done; exit $$status
 
 clean:
-	rm -rf $(SLICE_WORK) $(TOP_WORK) $(SLICE_VIEWS) $(BUILD)/signoff $(BUILD)/rev $(BUILD)/handoff
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(BUILD)/views $(BUILD)/signoff $(BUILD)/rev $(BUILD)/handoff \
+	  $(BUILD)/stages $(BUILD)/logs $(BUILD)/flat $(BUILD)/scan $(BUILD)/figures
 
 # Revisions after the netlist freeze (patched copies under build/rev)
 include eco/revisions.mk
@@ -238,5 +221,8 @@ include eco/revisions.mk
 # Hand-off views of a revision (flow/handoff.mk)
 include flow/handoff.mk
 
-# Revision b1's ECO stage on the routed slice (flow/eco/eco.mk)
+# ECO stages on the routed levels (flow/eco/) and the whole build (flow/release.mk)
 include flow/eco/eco.mk
+include flow/eco/eco_b.mk
+include flow/eco/eco_top.mk
+include flow/release.mk

@@ -15,8 +15,8 @@ gds = "build/msr_slice/results/asap7/msr_slice/b/6_final.gds"
 [frozen]
 start = "build/msr_slice/results/asap7/msr_slice/b1/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "revision b is an ECO of revision b1's routed slice"
-# except entries (the cells and clock sinks that the ECO adds, removes or moves) follow from the ECO run
+reason = "revision b is an ECO of revision b1's routed slice: msr_pack's stage_select becomes two binary bits in place of three one-hot bits (the resynthesized encoding), the saturation flag and the sat_clear port register join an ungated clock leaf, and the tie cell that held sts_sat low goes"
+except = ["u_pack.g_slot*.stage_select*", "u_pack.sat_flag$_SDFF_PP0_", "sat_clear$_DFF_P_", "_12__5"]
 
 # At most 1% of revision a's 44,859 placed cells change
 [[goal]]

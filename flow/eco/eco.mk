@@ -47,7 +47,7 @@ views-b1:
 	cp $(ECO_RESULTS)/6_final.gds $(SLICE_B1_VIEWS)/msr_slice.gds
 
 top-b1:
-	mkdir -p $(TOP_B1_RESULTS)
+	mkdir -p $(TOP_B1_RESULTS) $(subst /results/,/logs/,$(TOP_B1_RESULTS)) $(subst /results/,/reports/,$(TOP_B1_RESULTS))
 	cp $(addprefix $(TOP_A_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc) $(TOP_B1_RESULTS)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/msr_top/config.mk \
 	  WORK_HOME=$(ECO_ROOT)/build/msr_top FLOW_VARIANT=b1 SLICE_VIEWS=$(SLICE_B1_VIEWS) do-gds

@@ -21,6 +21,7 @@ SCOPE = 'u_seq/'
 SEQ_MODULE = 'msr_seq$msr_slice.u_seq'
 NEW_PREFIX = SCOPE + 'eco_b1_'
 SCAN_FLOP = 'SDFHx1_ASAP7_75t_L'
+TIE_LOW = 'TIELOx1_ASAP7_75t_L'
 RARE = 128
 
 # Registers that Yosys names after another wire of the same value in revision a
@@ -587,6 +588,23 @@ class Eco:
         for instance in sorted(orphans):
             del cells[instance]
             removed.append(instance)
+        # Inputs that still read a replaced register belong to logic that only unread registers
+        # take in; they are tied low, since that value is never used and no input may float
+        design = netlist.Design(cells, self.a.liberty)
+        floating = []
+        for register in replaced.values():
+            net = self.a.cells[register][1]['QN']
+            if net not in design.driver:
+                floating.extend(design.loads.get(net, []))
+        if floating:
+            tie, tie_net = NEW_PREFIX + 'tie', NEW_PREFIX + 'tie_low'
+            cells[tie] = (TIE_LOW, {'L': tie_net})
+            self.new_cells.append((tie, TIE_LOW, {'L': tie_net}))
+            self.ops.append(('cell', tie, TIE_LOW, [('L', tie_net)]))
+            for instance, pin in floating:
+                cells[instance][1][pin] = tie_net
+                self.ops.append(('connect', instance, pin, tie_net))
+            self.say('tied low: %s' % sorted('%s/%s' % load for load in floating))
         self.ops = [op for op in self.ops if not (op[0] == 'cell' and op[1] in dropped)]
         self.new_cells = [c for c in self.new_cells if c[0] not in dropped]
         for name in removed:

@@ -30,6 +30,7 @@ exec python3 $eco_dir/eco_b1.py --start $objects/eco_start.v --b1 $::env(ECO_B1_
 # Edited nets lose their wires and are routed again
 set touched [dict create]
 set new_cells {}
+set new_flops {}
 
 proc touch {net} {
   global touched
@@ -38,31 +39,42 @@ proc touch {net} {
   }
 }
 
-# The database escapes the brackets of flattened names; the netlist does not
+# The database escapes brackets and some slashes of flattened names (clknet_4_12__leaf_u_seq\/issue_gclk);
+# the netlist escapes none. Objects are found by their names without the escapes.
 proc eco_escaped {name} {
   return [string map {\[ \\[ \] \\]} $name]
 }
 
+proc eco_plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+set plain_nets [dict create]
+foreach net [$block getNets] {
+  dict set plain_nets [eco_plain [$net getName]] $net
+}
+set plain_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set plain_insts [eco_plain [$inst getName]] $inst
+}
+
 proc eco_find_inst {name} {
-  global block
-  set inst [$block findInst [eco_escaped $name]]
-  if { $inst == "NULL" } {
-    set inst [$block findInst $name]
-  }
-  if { $inst == "NULL" } {
+  global plain_insts
+  set plain [eco_plain $name]
+  if { ![dict exists $plain_insts $plain] } {
     utl::error ECO 5 "no instance $name"
   }
-  return $inst
+  return [dict get $plain_insts $plain]
 }
 
 proc eco_net {name} {
-  global block
-  set net [$block findNet [eco_escaped $name]]
-  if { $net == "NULL" } {
-    set net [$block findNet $name]
-  }
-  if { $net == "NULL" } {
+  global block plain_nets
+  set plain [eco_plain $name]
+  if { [dict exists $plain_nets $plain] } {
+    set net [dict get $plain_nets $plain]
+  } else {
     set net [odb::dbNet_create $block [eco_escaped $name]]
+    dict set plain_nets $plain $net
   }
   touch $net
   return $net
@@ -88,8 +100,9 @@ proc eco_cell {name master connections} {
 
 # A new register takes the site, clock leaf and scan position of a removed one
 proc eco_flop {name master connections old} {
-  global block
+  global block new_flops
   set inst [eco_instance $name $master]
+  lappend new_flops $inst
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect [eco_net $net]
   }
@@ -108,11 +121,12 @@ proc eco_connect {instance pin net} {
 }
 
 proc eco_remove {instance} {
-  global block
+  global block plain_insts
   set inst [eco_find_inst $instance]
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
+  dict unset plain_insts [eco_plain $instance]
   odb::dbInst_destroy $inst
 }
 
@@ -180,19 +194,51 @@ source $eco_dir/eco_route.tcl
 eco_detailed_route $::env(LOG_DIR)/eco_b1.log $::env(REPORTS_DIR)/eco_b1_drc.rpt
 eco_fill
 
-# Setup on extracted parasitics; the last swaps need no new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_margin [expr {[info exists ::env(ECO_ROUTED_MARGIN)] ? $::env(ECO_ROUTED_MARGIN) : 3}]
-set resized [concat $resized [eco_swap_vt $new_names $routed_margin {} 1]]
-set report [open $timing a]
-puts $report "routed: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, start cells swapped [llength $resized]"
-close $report
-report_checks -path_delay max -group_path_count 20 -digits 1 -format end >> $timing
-report_checks -path_delay min -group_path_count 20 -digits 1 -format end >> $timing
+# Setup on extracted parasitics, in a session of its own (extraction drops the router's patches);
+# the swaps need no new wires
+write_db $objects/eco_b1_routed.odb
+set names [open $objects/eco_b1_new.txt w]
+foreach inst [concat $new_cells $new_flops] {
+  puts $names [eco_plain [$inst getName]]
+}
+close $names
+set ::env(ECO_SWAP_ODB) $objects/eco_b1_routed.odb
+set ::env(ECO_SWAP_SDC) [file rootname $start].sdc
+set ::env(ECO_SWAP_NEW) $objects/eco_b1_new.txt
+set ::env(ECO_SWAP_MARGIN) [expr {[info exists ::env(ECO_ROUTED_MARGIN)] ? $::env(ECO_ROUTED_MARGIN) : 3}]
+set ::env(ECO_SWAP_OUT) $objects/eco_b1_swaps.txt
+set ::env(ECO_SWAP_REPORT) $::env(REPORTS_DIR)/eco_b1_routed_timing.txt
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $eco_dir/eco_swap.tcl \
+  > $::env(LOG_DIR)/eco_b1_swap.log 2>@1
+
+foreach inst [concat $new_cells $new_flops] {
+  dict set plain_insts [eco_plain [$inst getName]] $inst
+}
+set file [open $objects/eco_b1_swaps.txt r]
+foreach line [split [string trim [read $file]] \n] {
+  if { $line == "" } {
+    continue
+  }
+  lassign $line name master
+  set inst [eco_find_inst $name]
+  if { ![$inst swapMaster [$db findMaster $master]] } {
+    utl::error ECO 14 "cannot swap $name to $master"
+  }
+  if { ![dict exists $new_names [$inst getName]] } {
+    lappend resized [$inst getName]
+  }
+}
+close $file
+set resized [lsort -unique $resized]
+
+set added_names {}
+foreach inst [concat $new_cells $new_flops] {
+  lappend added_names [$inst getName]
+}
+eco_write_boxes $::env(REPORTS_DIR)/eco_b1_boxes.txt $added_names $resized
 set list [open $::env(REPORTS_DIR)/eco_b1_resized.txt w]
-foreach name [lsort -unique $resized] {
-  puts $list $name
+foreach name $resized {
+  puts $list [eco_plain $name]
 }
 close $list
 foreach name $empty {
@@ -203,8 +249,8 @@ foreach name $empty {
 }
 
 set report [open $::env(REPORTS_DIR)/eco_b1.txt w]
-puts $report "cells added [expr {[llength $new_cells] + 1}]"
-puts $report "start cells resized [llength [lsort -unique $resized]]"
+puts $report "cells added [expr {[llength $new_cells] + [llength $new_flops]}]"
+puts $report "start cells resized [llength $resized]"
 puts $report "nets rerouted $rerouted"
 close $report
 

@@ -205,4 +205,25 @@ proc eco_remove_fill {} {
 proc eco_fill {} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
+  global_connect
+}
+
+# Outlines of the ECO's cells in um, for the picture of the change (flow/eco/eco_image.py)
+proc eco_write_boxes {file added resized} {
+  global block
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set out [open $file w]
+  foreach {kind names} [list added $added resized $resized] {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        utl::error ECO 13 "no instance $name for the picture"
+      }
+      set box [$inst getBBox]
+      puts $out [format "%s %.3f %.3f %.3f %.3f %s" $kind [expr {[$box xMin] / double($units)}] \
+        [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] \
+        [expr {[$box yMax] / double($units)}] $name]
+    }
+  }
+  close $out
 }

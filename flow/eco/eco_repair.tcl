@@ -50,6 +50,9 @@ proc eco_failing_instances {margin} {
   return $found
 }
 
+# Every swap made, instance to its new master
+set eco_swaps [dict create]
+
 # Swaps until no setup path is below margin; returns the start cells that were swapped. With
 # start_cells 0 only new cells are swapped (on placement estimates, which read every path worse).
 proc eco_swap_vt {new_names margin estimate start_cells} {
@@ -78,8 +81,9 @@ proc eco_swap_vt {new_names margin estimate start_cells} {
       break
     }
     foreach inst $targets {
-      set master [get_property $inst ref_name]
-      replace_cell $inst [lindex [get_lib_cells */[eco_faster_master $master]] 0]
+      set master [eco_faster_master [get_property $inst ref_name]]
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set ::eco_swaps [get_full_name $inst] $master
       if { ![dict exists $new_names [get_full_name $inst]] } {
         lappend swapped_start [get_full_name $inst]
       }

@@ -1,0 +1,83 @@
+# Every level and revision from a clean build, included by the Makefile (make signoff)
+#
+# Revision a's flows, the ECO stages of b1 and b, each level's hand-off views right after its
+# layout (its sign-off compares the committed views with them), the six sign-off runs, and the
+# project's own checks on every final layout. Stages are files in build/stages, each with its log
+# in build/logs, and make runs up to RELEASE_JOBS of them side by side (flows and ECO stages on
+# THREADS threads, sign-off runs on SIGNOFF_THREADS). A stage that fails leaves
+# no file, so the stages after it do not run; make goes on with the others (-k) and fails at the end.
+
+RELEASE_JOBS ?= 3
+SIGNOFF_THREADS ?= 4
+STAGES := $(BUILD)/stages
+LOGS := $(BUILD)/logs
+SLICE_ROOT := $(SLICE_WORK)/results/asap7/msr_slice
+TOP_ROOT := $(TOP_WORK)/results/asap7/msr_top
+
+# $(call run_stage,COMMAND): the command's output goes to the stage's log
+define run_stage
+	@mkdir -p $(STAGES) $(LOGS)
+	@echo "$$(date -u +%H:%M:%S) $(notdir $@) started"
+	@( $(1) ) > $(LOGS)/$(notdir $@).log 2>&1 || { echo "$$(date -u +%H:%M:%S) $(notdir $@) FAILED"; exit 1; }
+	@echo "$$(date -u +%H:%M:%S) $(notdir $@) done"
+	@touch $@
+endef
+
+.PHONY: release-stages
+.SECONDARY:
+
+release-stages: $(addprefix $(STAGES)/,signoff-slice-a signoff-top-a signoff-slice-b1 signoff-top-b1 \
+  signoff-slice-b signoff-top-b flat-a flat-b1 flat-b scan-a scan-b1 scan-b figures port-arrivals)
+
+# Revision a
+$(STAGES)/slice-a:
+	$(call run_stage,$(MAKE) views)
+
+$(STAGES)/top-a: $(STAGES)/slice-a
+	$(call run_stage,$(TOP_FLOW) finish)
+
+# Revision b1: the slice's ECO, its views, and revision a's top streamed with them
+$(STAGES)/slice-b1: $(STAGES)/slice-a
+	$(call run_stage,$(MAKE) eco-b1 ECO_THREADS=$(THREADS) && $(MAKE) views-b1)
+
+$(STAGES)/top-b1: $(STAGES)/top-a $(STAGES)/slice-b1
+	$(call run_stage,$(MAKE) top-b1)
+
+# Revision b: both levels' ECOs on revision b1
+$(STAGES)/slice-b: $(STAGES)/slice-b1
+	$(call run_stage,$(MAKE) eco-b ECO_THREADS=$(THREADS) && $(MAKE) views-b)
+
+$(STAGES)/top-b: $(STAGES)/top-b1 $(STAGES)/slice-b
+	$(call run_stage,$(MAKE) eco-top-b ECO_TOP_START=b1 ECO_TOP_THREADS=$(THREADS) \
+	  ECO_TOP_VIEWS=$(BUILD)/views/msr_slice-b)
+
+# Hand-off views of each level and revision, then its sign-off; a top's sign-off reads its slice's
+$(STAGES)/handoff-slice-%: $(STAGES)/slice-%
+	$(call run_stage,$(MAKE) handoff-level REV=$* LEVEL=msr_slice)
+
+$(STAGES)/handoff-top-%: $(STAGES)/top-%
+	$(call run_stage,$(MAKE) handoff-level REV=$* LEVEL=msr_top)
+
+config_of = signoff/$(1)$(if $(filter a,$(2)),,_$(2)).toml
+
+$(STAGES)/signoff-slice-%: $(STAGES)/handoff-slice-%
+	$(call run_stage,$(SIGNOFF) run $(call config_of,msr_slice,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+
+$(STAGES)/signoff-top-%: $(STAGES)/handoff-top-% $(STAGES)/signoff-slice-%
+	$(call run_stage,$(SIGNOFF) run $(call config_of,msr_top,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+
+# The project's own checks on the final layouts of each revision
+$(STAGES)/flat-%: $(STAGES)/signoff-slice-% $(STAGES)/signoff-top-%
+	$(call run_stage,$(MAKE) flat REV=$*)
+
+variant_of = $(if $(filter a,$(1)),base,$(1))
+
+$(STAGES)/scan-%: $(STAGES)/slice-% $(STAGES)/top-%
+	$(call run_stage,$(FLUSH) $(SLICE_ROOT)/$(call variant_of,$*)/6_final.odb $(BUILD)/scan/msr_slice-$* && \
+	  $(FLUSH) $(TOP_ROOT)/$(call variant_of,$*)/6_final.odb $(BUILD)/scan/msr_top-$*)
+
+$(STAGES)/figures: $(STAGES)/slice-a $(STAGES)/top-a
+	$(call run_stage,$(MAKE) figures)
+
+$(STAGES)/port-arrivals: $(STAGES)/signoff-top-a
+	$(call run_stage,$(MAKE) port-arrivals REV=a)
