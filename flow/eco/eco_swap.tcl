@@ -15,7 +15,15 @@ read_db $::env(ECO_SWAP_ODB)
 read_sdc $::env(ECO_SWAP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# One extraction, read into each corner: extract_parasitics alone annotated one corner and left
+# the slow one with no wire load (+41 ps where sign-off found -94 ps)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(ECO_SWAP_OUT)].spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 source [file dirname [file normalize [info script]]]/eco_repair.tcl
 set new_names [dict create]
