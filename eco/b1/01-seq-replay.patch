@@ -320,25 +320,40 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -788,4 +841,21 @@
+@@ -788,4 +841,36 @@
      end
    end
  
 +  // Replay checks
 +  // Every lane takes every read, so a lagging lane holds exactly one entry more than a lane that keeps pace: the
-+  // lag never exceeds one step, and no queue holds more than two entries or pops when empty.
++  // lag never exceeds one step, and no queue holds more than two entries or pops when empty. The checks start
++  // with the first reset, since a gate-level run of the top begins from random register states; the flag has
++  // no load in the logic, so synthesis removes it.
++  logic checks_on;
++
++  initial checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      checks_on <= 1'b1;
++    end
++  end
++
 +  for (genvar l = 0; l < LANES; l++) begin : g_check
-+    assert property (@(posedge clk) disable iff (rst)
++    assert property (@(posedge clk) disable iff (rst || !checks_on)
 +      ({1'b0, lane_count[l]} + {2'b0, pending[0]}) == ({1'b0, lane_count[0]} + {2'b0, pending[l]}));
-+    assert property (@(posedge clk) disable iff (rst) (lane_count[l] != 2'd3) && !(lane_pop[l] && (lane_count[l] == 2'd0)));
++    assert property (@(posedge clk) disable iff (rst || !checks_on)
++      (lane_count[l] != 2'd3) && !(lane_pop[l] && (lane_count[l] == 2'd0)));
 +
 +    // two lanes never read one bank in the same cycle
 +    for (genvar m = 0; m < l; m++) begin : g_pair
-+      assert property (@(posedge clk) disable iff (rst) !(served[m] && served[l] && (issue_bank[m] == issue_bank[l])));
++      assert property (@(posedge clk) disable iff (rst || !checks_on)
++        !(served[m] && served[l] && (issue_bank[m] == issue_bank[l])));
 +    end
 +  end
 +
 +  // a held read keeps the schedule SRAM's output until it is pushed
-+  assert property (@(posedge clk) disable iff (rst) !$past(read_hold) || $past(rst) || (sched_data == $past(sched_data)));
++  assert property (@(posedge clk) disable iff (rst || !checks_on)
++    !$past(read_hold) || $past(rst) || (sched_data == $past(sched_data)));
 +
  endmodule
