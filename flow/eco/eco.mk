@@ -34,11 +34,13 @@ eco-b1:
 	grep -q "^cells added" $(ECO_REPORTS)/eco_b1.txt
 	$(ECO_FLOW) do-gds
 
-# Views of the b1 slice for the top, and the top of revision b1: revision a's routed top, unchanged,
-# streamed with the b1 slice's GDS
+# Views of the b1 slice for the top, and the top of revision b1: revision a's routed top, read with
+# the b1 slice's abstract and streamed with its GDS (flow/eco/top_b1.tcl)
 SLICE_B1_VIEWS := $(ECO_ROOT)/build/views/msr_slice-b1
 TOP_B1_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/b1
 TOP_A_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/base
+TOP_B1_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/msr_top/config.mk \
+  WORK_HOME=$(ECO_ROOT)/build/msr_top FLOW_VARIANT=b1 SLICE_VIEWS=$(SLICE_B1_VIEWS)
 
 .PHONY: views-b1 top-b1
 
@@ -48,9 +50,9 @@ views-b1:
 
 top-b1:
 	mkdir -p $(TOP_B1_RESULTS) $(subst /results/,/logs/,$(TOP_B1_RESULTS)) $(subst /results/,/reports/,$(TOP_B1_RESULTS))
-	cp $(addprefix $(TOP_A_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc) $(TOP_B1_RESULTS)/
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/msr_top/config.mk \
-	  WORK_HOME=$(ECO_ROOT)/build/msr_top FLOW_VARIANT=b1 SLICE_VIEWS=$(SLICE_B1_VIEWS) do-gds
+	cp $(addprefix $(TOP_A_RESULTS)/,6_final.sdc 1_2_yosys.v 1_2_yosys.sdc) $(TOP_B1_RESULTS)/
+	TOP_B1_START_DEF=$(TOP_A_RESULTS)/6_final.def $(TOP_B1_FLOW) RUN_SCRIPT=$(ECO_DIR)/top_b1.tcl RUN_LOG_NAME_STEM=top_b1 run
+	$(TOP_B1_FLOW) do-gds
 
 # Views of the b slice for the top of revision b
 SLICE_B_VIEWS := $(ECO_ROOT)/build/views/msr_slice-b
