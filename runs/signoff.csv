@@ -21,6 +21,30 @@ msr_slice-a,slice_rate_8x,1
 msr_slice-a,synth_cells,40996
 msr_slice-a,timed_endpoints,28282
 msr_slice-a,wire_length_um,292539
+msr_slice-b1,bench_cycles_per_px_4x,12
+msr_slice-b1,bench_cycles_per_px_4x_h4,12.375
+msr_slice-b1,bench_cycles_per_px_4x_h8,12.094
+msr_slice-b1,bench_cycles_per_px_8x,24
+msr_slice-b1,bench_cycles_per_px_8x_h4,24.75
+msr_slice-b1,bench_cycles_per_px_8x_h8,24.188
+msr_slice-b1,bench_cycles_per_px_conflicts,15.167
+msr_slice-b1,bench_cycles_per_px_replay,14
+msr_slice-b1,bench_lanes,3
+msr_slice-b1,cell_area_um2,6679.35
+msr_slice-b1,core_area_um2,18298
+msr_slice-b1,die_area_um2,18887
+msr_slice-b1,eco_cells,272
+msr_slice-b1,excepted_endpoints,0
+msr_slice-b1,exceptions,2
+msr_slice-b1,hold_slack_ns,0.002086
+msr_slice-b1,period_ns,0.893
+msr_slice-b1,power_mw,78.8811
+msr_slice-b1,setup_slack_ns,0.006848
+msr_slice-b1,slice_rate_4x,1
+msr_slice-b1,slice_rate_8x,1
+msr_slice-b1,synth_cells,41147
+msr_slice-b1,timed_endpoints,28282
+msr_slice-b1,wire_length_um,295363
 msr_top-a,bench_cycles_per_4px_4x,12
 msr_top-a,bench_cycles_per_4px_4x_h4,12.375
 msr_top-a,bench_cycles_per_4px_4x_h8,12.094

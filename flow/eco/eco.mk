@@ -35,7 +35,7 @@ eco-b1:
 	$(ECO_FLOW) do-gds
 
 # Views of the b1 slice for the top, and the top of revision b1: revision a's routed top, read with
-# the b1 slice's abstract and streamed with its GDS (flow/eco/top_b1.tcl)
+# the b1 slice's abstract and streamed with its GDS (flow/eco/top_abstract.tcl)
 SLICE_B1_VIEWS := $(ECO_ROOT)/build/views/msr_slice-b1
 TOP_B1_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/b1
 TOP_A_RESULTS := $(ECO_ROOT)/build/msr_top/results/asap7/msr_top/base
@@ -51,7 +51,7 @@ views-b1:
 top-b1:
 	mkdir -p $(TOP_B1_RESULTS) $(subst /results/,/logs/,$(TOP_B1_RESULTS)) $(subst /results/,/reports/,$(TOP_B1_RESULTS))
 	cp $(addprefix $(TOP_A_RESULTS)/,6_final.sdc 1_2_yosys.v 1_2_yosys.sdc) $(TOP_B1_RESULTS)/
-	TOP_B1_START_DEF=$(TOP_A_RESULTS)/6_final.def $(TOP_B1_FLOW) RUN_SCRIPT=$(ECO_DIR)/top_b1.tcl RUN_LOG_NAME_STEM=top_b1 run
+	TOP_ABSTRACT_DEF=$(TOP_A_RESULTS)/6_final.def $(TOP_B1_FLOW) RUN_SCRIPT=$(ECO_DIR)/top_abstract.tcl RUN_LOG_NAME_STEM=top_abstract run
 	$(TOP_B1_FLOW) do-gds
 
 # Views of the b slice for the top of revision b

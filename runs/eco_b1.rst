@@ -1,0 +1,91 @@
+=====================================
+Revision b1: the conflict replay ECO
+=====================================
+
+Revision ``b1`` changes only the sequencer (``u_seq``). The ECO stage (``make eco-b1``,
+``flow/eco/eco_b1.tcl``) starts from revision ``a``'s routed slice of the clean rebuild at commit
+126c7e6 and from the ``b1`` RTL synthesized by the slice's flow. ``flow/eco/eco_b1.py`` simulates
+both netlists from the same register states, finds the 58 of 871 compare points (register inputs,
+clock gate enables and sequencer outputs) whose values differ, and copies the ``b1`` cones that
+drive them down to nets whose values revision ``a`` already has. Sign-off's ``equiv`` check proves
+the result. The figures below are from the stage run at commit b80bef2 and sign-off run
+``msr_slice-b1`` on its database, which gives SIGNOFF PASS (``runs/msr_slice_b1/signoff.txt``).
+
+The change by unit
+==================
+
+The new logic is all in ``u_seq``; the 18 resized cells are swaps to SLVT on the read-address
+paths of ``u_seq`` and ``u_sched`` (see Timing).
+
+=====================================  =====  =======  =======  =====
+change                                 added  removed  resized  moved
+=====================================  =====  =======  =======  =====
+replay logic copied from ``b1``          224        0        0      0
+``pending[2]`` in ``issue_same[1]``'s      1        1        0      0
+place
+unloaded cells that read                   0        5        0      0
+``issue_same[1]``
+tie for one input of unloaded logic        1        0        0      0
+registers renamed to ``b1``'s names       11       11        0      0
+setup swaps to SLVT after routing          0        0       18      0
+total (sign-off's frozen figures)        237       17       18      0
+=====================================  =====  =======  =======  =====
+
+The count of 272 (sign-off's ``eco_cells`` goal, at most 448) is 0.61% of revision ``a``'s 44,859
+cells. Sign-off counts 555 nets routed again: the 419 nets that the edits touched and those whose
+wires changed in the router's search and repair.
+
+Four registers that ``b1`` no longer reads (``issue_same[2]``, ``issue_same[5]``,
+``step_final``, ``started``) stay in place with their scan positions, and so do the 61 cells of
+revision ``a`` whose loads the edit moved to new logic. Removing them counted 178 cells in an
+earlier run of the stage and freed no site that the new cells needed. ``pending[2]`` takes the
+site, clock leaf (``clknet_4_12__leaf_u_seq/issue_gclk``) and scan position of
+``issue_same[1]``, so no chain changes its length or polarity. Eleven kept registers are renamed
+to the names the ``b1`` netlist gives them (``read_flags_q`` and the queue positions gain an
+enable, so Yosys names them ``$_DFFE_PN_``), since sign-off pairs registers by their whole names.
+Each rename counts once as removed and once as added.
+
+The picture shows the added cells in red over revision ``a``'s routing
+(``runs/msr_slice_b1/eco.png``, ``flow/eco/eco_image.py``). Most sit in the sequencer at the top
+edge, between the schedule SRAM and the banks' address registers.
+
+Timing
+======
+
+The replay terms make the schedule read depend on the lagging lane's bank comparison, so the path
+from the group registers through the new load and room terms into ``sched_addr`` grew. On
+placement estimates the worst setup slack went from -7.0 ps (revision ``a``, same estimate) to
+-110.4 ps. Swapping the new cells on failing paths to SLVT recovered 19 ps before routing. After
+routing, a session of its own extracts the layout, reads the extraction into both corners and
+swaps cells on paths below +3 ps, new cells first and then start cells, none that drives a clock
+net. Its figures equal sign-off's: -93.9 ps before the swaps, +4.5 ps after 18 swaps, hold +1.8 ps
+at FF. Two earlier runs of the stage were discarded: one had also swapped eight clock-tree
+buffers, and in the other the extraction had annotated one corner only, which read +41 ps where
+sign-off found -94 ps.
+
+=====================  ==============  ==============  ======================================
+run                    setup SS (ps)   hold FF (ps)    source
+=====================  ==============  ==============  ======================================
+revision ``a``         +6.7            +1.5            sign-off, clean rebuild at 126c7e6
+``b1``, no swaps       -93.9           +1.8            sign-off of the previous stage run
+``b1``, 18 swaps       +6.8            +2.1            sign-off ``msr_slice-b1``
+=====================  ==============  ==============  ======================================
+
+Power at TT on the workload stays at 78.9 mW. The scan flush passes on the final netlist with the
+chain lengths of revision ``a`` (``runs/msr_slice_b1/scan_flush.txt``).
+
+Routing
+=======
+
+The router reported 379 spacing violations on revision ``a``'s unmodified slice (a run of the
+router on the start database alone, 130 on M1 and 249 on M2), every one beside a clock net under
+the double-spacing rule, and kept them through every pass, while the route that made those wires
+ended clean. The stage now routes with the clock nets' rule taken off and puts it back after; the
+wires keep the spacing they were routed with. With that, the ECO routes clean in four passes (717,
+37, 31 and 0 violations).
+
+Three other faults were found by sign-off runs on earlier databases of the stage and are fixed:
+the new flop's clock pin sat on a new net that had the printed name of its leaf (the database
+escapes the slash in ``clknet_4_12__leaf_u_seq\/issue_gclk``), fill and new cells had no supply
+connection, and an extraction before the final write dropped every patch of the router (15,199
+minimum-area and 2,793 corner-spacing violations in sign-off's routing check).
