@@ -21,6 +21,30 @@ msr_slice-a,slice_rate_8x,1
 msr_slice-a,synth_cells,40996
 msr_slice-a,timed_endpoints,28282
 msr_slice-a,wire_length_um,292539
+msr_slice-b,bench_cycles_per_px_4x,12
+msr_slice-b,bench_cycles_per_px_4x_h4,12.375
+msr_slice-b,bench_cycles_per_px_4x_h8,12.094
+msr_slice-b,bench_cycles_per_px_8x,24
+msr_slice-b,bench_cycles_per_px_8x_h4,24.75
+msr_slice-b,bench_cycles_per_px_8x_h8,24.188
+msr_slice-b,bench_cycles_per_px_conflicts,15.167
+msr_slice-b,bench_cycles_per_px_replay,14
+msr_slice-b,bench_lanes,3
+msr_slice-b,cell_area_um2,6687.88
+msr_slice-b,core_area_um2,18298
+msr_slice-b,die_area_um2,18887
+msr_slice-b,eco_cells,168
+msr_slice-b,excepted_endpoints,0
+msr_slice-b,exceptions,2
+msr_slice-b,hold_slack_ns,0.001728
+msr_slice-b,period_ns,0.893
+msr_slice-b,power_mw,78.8884
+msr_slice-b,setup_slack_ns,0.006959
+msr_slice-b,slice_rate_4x,1
+msr_slice-b,slice_rate_8x,1
+msr_slice-b,synth_cells,41676
+msr_slice-b,timed_endpoints,28260
+msr_slice-b,wire_length_um,297282
 msr_slice-b1,bench_cycles_per_px_4x,12
 msr_slice-b1,bench_cycles_per_px_4x_h4,12.375
 msr_slice-b1,bench_cycles_per_px_4x_h8,12.094
