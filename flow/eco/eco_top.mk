@@ -26,14 +26,15 @@ eco-top-b-synth: rev-b
 	$(ECO_TOP_FLOW) VERILOG_FILES="$$(python3 $(ECO_TOP_ROOT)/flow/msr_top/synth_files.py $(ECO_TOP_ROOT) \
 	  designs/msr_top_b.json designs/msr_slice_b.json)" synth
 
-# The stage reads the b netlist for the new registers' names; the database is read again with the b
-# slice's abstract (flow/eco/top_abstract.tcl), and the GDS is merged by the flow from the DEF
+# The start is read with the b slice's abstract first (flow/eco/top_abstract.tcl); the stage reads
+# the b netlist for the new registers' names, and the GDS is merged by the flow from the DEF
 eco-top-b:
 	test -f $(ECO_TOP_RESULTS)/1_2_yosys.v || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(ECO_TOP_DIR)/eco_top.mk eco-top-b-synth
-	ECO_START=$(ECO_TOP_WORK)/results/asap7/msr_top/$(ECO_TOP_START)/6_final.odb \
-	  ECO_B_NETLIST=$(ECO_TOP_RESULTS)/1_2_yosys.v \
+	TOP_ABSTRACT_DEF=$(ECO_TOP_WORK)/results/asap7/msr_top/$(ECO_TOP_START)/6_final.def \
+	  TOP_ABSTRACT_ODB=$(ECO_TOP_RESULTS)/eco_start.odb \
+	  $(ECO_TOP_FLOW) RUN_SCRIPT=$(ECO_TOP_DIR)/top_abstract.tcl RUN_LOG_NAME_STEM=top_abstract run
+	cp $(ECO_TOP_WORK)/results/asap7/msr_top/$(ECO_TOP_START)/6_final.sdc $(ECO_TOP_RESULTS)/eco_start.sdc
+	ECO_START=$(ECO_TOP_RESULTS)/eco_start.odb ECO_B_NETLIST=$(ECO_TOP_RESULTS)/1_2_yosys.v \
 	  $(ECO_TOP_FLOW) RUN_SCRIPT=$(ECO_TOP_DIR)/eco_top_b.tcl RUN_LOG_NAME_STEM=eco_top_b run
 	grep -q "^cells added" $(ECO_TOP_REPORTS)/eco_top_b.txt
-	TOP_ABSTRACT_DEF=$(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_FLOW) RUN_SCRIPT=$(ECO_TOP_DIR)/top_abstract.tcl \
-	  RUN_LOG_NAME_STEM=top_abstract run
 	$(ECO_TOP_FLOW) do-gds

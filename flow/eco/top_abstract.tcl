@@ -4,6 +4,8 @@
 # slice's LEF differs from one revision to the next in its obstructions (the ECOs' cells and
 # threshold-voltage swaps). The database is read anew from the DEF (TOP_ABSTRACT_DEF) with the
 # slice's LEF that the flow's SLICE_VIEWS name, so that the top's checks see the slice it places.
+# Revision b's ECO starts from such a copy of revision b1's top, since the ECO's routing leaves
+# wires that a DEF does not carry back.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_lef $::env(TECH_LEF)
@@ -12,8 +14,18 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(TOP_ABSTRACT_DEF)
+
+# A DEF carries no connection rules: those of the top's grid (flow/msr_top/pdn.tcl) tie the supply
+# pins of cells that an ECO added
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+# TOP_ABSTRACT_ODB names the database alone (an ECO's start); else the level's final files
+if { [info exists ::env(TOP_ABSTRACT_ODB)] } {
+  write_db $::env(TOP_ABSTRACT_ODB)
+} else {
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+}
