@@ -83,20 +83,21 @@ revision  content                                      state
 ========  ===========================================  ==========================================
 ``a``     the netlist freeze                           built, with views in ``handoff/a``; both
                                                        levels at SIGNOFF PASS
-``b1``    ``a`` with conflict replay in the slice's    RTL patches with their bench; the ECO is
-          sequencer                                    not done, no layout and no views yet
-``b``     ``b1`` with the saturation flag in each      RTL patches with their benches; the ECO
-          slice and the SAT register at the top        is not done, no layout and no views yet
+``b1``    ``a`` with conflict replay in the slice's    ECO of the slice (272 cells), top layout
+          sequencer                                    of ``a``; views in ``handoff/b1``
+``b``     ``b1`` with the saturation flag in each      ECOs of the slice (168 cells) and the top
+          slice and the SAT register at the top        (26 cells); views in ``handoff/b``
 ========  ===========================================  ==========================================
 
 The revisions differ at the ports and in timing as follows.
 
-- Revision ``b1`` changes only logic inside the slice. Its ECO may change up to 448 cells in the
-  slice and 189 in the top (sign-off configurations of revision ``b1``). The port registers stay,
-  so we expect the port arcs to move little, but no figure exists before the ECO is built.
+- Revision ``b1`` changes only logic inside the slice. Its ECO changed 272 of the slice's cells
+  and none of the top's (``runs/eco_b1.rst``). The port registers stay, and the slice's sign-off
+  figures are within a few ps of revision ``a``'s (setup +6.8 ps, hold +2.1 ps).
 - Revision ``b`` puts ``sts_sat`` and ``cfg_sat_clr`` of each slice into use. In revision ``a``
   the slice's Liberty has no arc on either port (``handoff/a/msr_slice/msr_slice_slow.lib``).
-  In revision ``b`` both will have the arcs of registered ports. At the top, SAT reads the flags.
+  In revision ``b`` both have the arcs of registered ports (``handoff/b/msr_slice``). At the top,
+  SAT reads the flags and a write of ones pulses the named slices' ``cfg_sat_clr``.
 - The rate changes only under bank conflicts. Standard patterns have none, and all three
   revisions resolve 12 cycles a pixel at 4x and 24 at 8x in each slice. In the slice bench's
   ``conflicts`` run, revision ``a`` takes 18.000 cycles a pixel and revision ``b1`` 15.167
@@ -207,23 +208,26 @@ chain ``i`` of slice ``j`` on ``clk``, chains 16 to 18 through the top's ``clk``
 chain 19 through its ``pclk`` registers. The lengths of revision ``a`` are from the scan flush on
 the final layouts (``runs/msr_slice/scan_flush.txt`` and ``runs/msr_top/scan_flush.txt``).
 
-=====================  ======================  ==========  ==============================
-chains                 shift clock             revision a  revisions b1 and b
-=====================  ======================  ==========  ==============================
-0, 4, 8, 12            clk                     1,662       not built
-1, 5, 9, 13            clk                     1,662       not built
-2, 6, 10, 14           clk                     1,661       not built
-3, 7, 11, 15           clk                     1,661       not built
-16 and 17              clk                     1,123       not built
-18                     clk                     1,122       not built
-19                     pclk                    87          not built
-=====================  ======================  ==========  ==============================
+=====================  ============  ==========  ===========  ==========
+chains                 shift clock   revision a  revision b1  revision b
+=====================  ============  ==========  ===========  ==========
+0, 4, 8, 12            clk           1,662       1,662        1,662
+1, 5, 9, 13            clk           1,662       1,662        1,660
+2, 6, 10, 14           clk           1,661       1,661        1,661
+3, 7, 11, 15           clk           1,661       1,661        1,657
+16                     clk           1,123       1,123        1,123
+17                     clk           1,123       1,123        1,127
+18                     clk           1,122       1,122        1,122
+19                     pclk          87          87           87
+=====================  ============  ==========  ===========  ==========
 
-The flush passes 13,296 pattern bits through the slice and 8,984 through the top. Revision
-``b1`` removes five flops from one chain of each slice and adds one on the same chain, so we
-expect that chain to be four flops shorter (*Bilberry-MSR: the plan*, section *Conflict replay
-(revision b1)*). Revision ``b`` adds the flag's flop in each slice and the SAT logic at the top.
-The lengths of both revisions are known only once they are built.
+The flush passes 13,296 pattern bits through the slice in every revision, 8,984 through the top
+of revisions ``a`` and ``b1`` and 9,016 through the top of revision ``b``. In revision ``b1`` the
+new flop of each slice takes the chain position of a flop that ``b1`` no longer reads, so no
+chain changes. In revision ``b`` the slice's two new flops join chain 0 as a pair, and eight
+re-encoded select registers leave chains 0, 1 and 3; the top's four SAT clear registers join chain
+17 together. Every change is even, so each chain keeps its polarity (``runs/msr_slice_b1/``,
+``runs/msr_slice_b/`` and ``runs/eco_b.rst``).
 
 Resets
 ======

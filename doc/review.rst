@@ -42,11 +42,13 @@ SR-4      core reset state through ``msr_sync2``                     ``top:reset
 ER-1      ``b1`` read follows the lanes that keep pace, held read    ``slice-b1:conflicts`` (rate against revision ``a``),
                                                                      ``slice-b1:replay``, ``replay_backpressure``,
                                                                      ``replay_reset`` (second loss with a read in flight)
-ER-2      chain parity kept by the ECO                               scan flush of revision ``b1`` (not run yet)
-ER-3      a configuration for each revision and level                the six sign-off runs (bench, coverage and mutants
-                                                                     of ``b1`` and ``b`` run; layout checks not yet)
-ER-4      slice views for each revision                              flat timing and top sign-off of ``b1`` and ``b``
-                                                                     (not run yet)
+ER-2      chain parity kept by the ECO                               scan flush of the ``b1`` and ``b`` slices and tops
+                                                                     (``runs/msr_slice_b1/``, ``runs/msr_slice_b/``)
+ER-3      a configuration for each revision and level                the six sign-off runs; the four of ``b1`` and ``b``
+                                                                     are level by level so far (``runs/eco_b1.rst``,
+                                                                     ``runs/eco_b.rst``)
+ER-4      slice views for each revision                              top sign-off of ``b1`` and ``b`` with their slices'
+                                                                     views; flat timing of ``b1`` and ``b``
 ER-5      port registers balanced in revision ``a``'s tree           the top's ``port_skew_ns`` goal in the clean rebuild
 CL-1      as ER-5                                                    as ER-5
 CL-2      hold buffers counted by where they sit                     ``runs/msr_top/cells.txt`` (``make figures``)
@@ -92,9 +94,16 @@ conflict workload takes 15.167 cycles a pixel against revision ``a``'s 18.000, a
 reach a second loss with a read in flight, back-pressure and a reset during a replay. Revision
 ``a``'s RTL under the ``b1`` bench fails its rate and replay checks. The revision ``b`` benches
 (DR-11) pass at both levels; revision ``b1``'s RTL under them fails the saturation runs. Not run
-yet: the ECOs of ``b1`` and ``b`` and their layout checks (ER-2, ER-3, ER-4).
+The ECO stages of ``b1`` and ``b`` ran on the clean rebuild's databases, and the slices of both
+revisions give SIGNOFF PASS level by level, with the scan flush passing on their final netlists
+(ER-2, ER-3; ``runs/eco_b1.rst``, ``runs/eco_b.rst``). The top sign-off runs and flat timing of
+the ECO revisions (ER-4) are recorded there as far as they were run.
 
 Checks of the project's own, each seen to fail on a bad input:
+
+- ``flow/eco/frozen_except.py`` stops on a line of the ECO's list that it cannot read, and on an
+  empty list; ``flow/eco/eco_boxes.py`` stops when two DEFs show no added or resized cell (tried
+  on one DEF given twice).
 
 - ``tests/scan/flush.py`` with ``FLUSH_BREAK=1`` ties the first scan input of the netlist low;
   the flush then fails (1,705 of 13,296 bits wrong on the final slice netlist).

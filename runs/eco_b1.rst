@@ -89,3 +89,20 @@ the new flop's clock pin sat on a new net that had the printed name of its leaf 
 escapes the slash in ``clknet_4_12__leaf_u_seq\/issue_gclk``), fill and new cells had no supply
 connection, and an extraction before the final write dropped every patch of the router (15,199
 minimum-area and 2,793 corner-spacing violations in sign-off's routing check).
+
+Top of revision b1
+==================
+
+Revision ``b1`` changes nothing at the top. ``make top-b1`` reads revision ``a``'s routed top from
+its DEF with the ``b1`` slice's LEF (``flow/eco/top_abstract.tcl``) and merges its GDS with the
+``b1`` slice's. A byte copy of revision ``a``'s database does not serve: sign-off's frozen check
+refuses a start that is the final layout itself, and its macros check found the slice's LEF in that
+database to differ from the ``b1`` slice's in its obstructions (the new cells and the swaps). On
+the database read from the DEF, frozen finds no change (0 of 189 cells) and macros passes.
+
+Sign-off of ``msr_top-b1`` on it gives SIGNOFF PASS (``runs/msr_top_b1/signoff.txt``): setup
++39.4 ps at SS and hold +9.4 ps at FF as in revision ``a``, with the ``b1`` slices' views, 0 cells
+changed. A first full run had failed only its ``levels`` check, which it made before the slice's
+run of the same GDS had finished; the run was repeated once the slice's had passed. Flat timing
+of revision ``b1`` passes in both modes (``runs/flat_timing.rst``), and the scan flush passes on
+the top's netlist with revision ``a``'s chain lengths.

@@ -89,3 +89,24 @@ The worst hold path at FF is again inside ``u_slice0`` between two of ``u_lbw``'
 (+5.6 ps). The slice's own worst hold, +1.5 ps at FF on its ``ts_data`` inputs against a 0 ps
 budget, does not appear here: in the top those inputs are driven by the weight generator's
 registers, and no path into or inside a slice is below +5.6 ps. Excerpts: ``flat/timing.txt``.
+
+Revision b1
+===========
+
+``make flat REV=b1`` reads the sign-off runs of ``msr_slice-b1`` and ``msr_top-b1`` (the top's
+first full run, whose only failure was its ``levels`` check started before the slice's run had
+finished). Flat timing passes in both modes at both corners (``runs/flat/b1_timing.txt``):
+
+=========  =============  ============  ============
+mode       corner         setup (ps)    hold (ps)
+=========  =============  ============  ============
+func       SS             +15.9         +18.1
+func       FF             +216.6        +5.6
+shift      SS             +6287.5       +31.4
+shift      FF             +6462.3       +8.7
+=========  =============  ============  ============
+
+Setup at SS is 19.8 ps lower than revision ``a``'s (+35.7 ps in the clean rebuild). The worst
+path runs inside a slice from ``u_seq/issue_valid`` into bank 1's SRAM, through the serve requests
+that the ECO drives anew; it ends on an SRAM pin, so it rests on the SRAM's typical-only view and
+is an estimate. Hold is as in revision ``a``.

@@ -28,6 +28,11 @@ top, eighth (dev)       1b37dcb    timing [5]_   +39.4         0             +9.
 clean, slice            126c7e6    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
 clean, top [6]_         126c7e6    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
 clean, flat             126c7e6    sta           +35.7         -             +5.6 (FF)     -           -      -
+b1 slice ECO, no swap   982d94c    sign-off [7]_ -93.9         -338.8        +1.8 (FF)     -           0      137.43 x 137.43
+b1 slice ECO            b80bef2    sign-off      +6.8          0             +2.1 (FF)     -           0      137.43 x 137.43
+b slice ECO             b80bef2    sign-off      +7.0          0             +1.7 (FF)     -           0      137.43 x 137.43
+b1 top                  481743b    sign-off      +39.4         0             +9.4 (FF)     -           0      284.74 x 335.07
+b top ECO               933126a    stopped [8]_  -             -             -             -           -      284.74 x 335.07
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -43,6 +48,10 @@ clean, flat             126c7e6    sta           +35.7         -             +5.
 .. [5] Timing, clocks and goals only, on a development copy of the work area.
 .. [6] Failed only on a stale pending row; run again at 326937e on the same layout: SIGNOFF PASS
    (``clean_signoff.rst``).
+.. [7] Setup failed on the new read-address paths; the stage since swaps cells on them after
+   routing (``eco_b1.rst``).
+.. [8] Stopped once routing, lvs and parasitics had failed on 47 open clock nets; slack passed
+   (``eco_b.rst``).
 
 Records
 =======
@@ -57,6 +66,8 @@ Records
   port-register goal.
 - ``clean_signoff.rst``: the clean ``make signoff`` of revision ``a`` (commit 126c7e6).
 - ``flat_timing.rst``: flat timing of the top with its four slices.
+- ``eco_b1.rst``: the conflict replay ECO of the slice (revision ``b1``) and the top of ``b1``.
+- ``eco_b.rst``: the saturation flag ECOs of the slice and the top (revision ``b``).
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every
 check and figure), ``*/timing.txt`` (worst paths by mode and corner), ``*/figures.txt`` (outline,

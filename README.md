@@ -21,41 +21,62 @@ failed only because `signoff/pending` still held a row for the port-register goa
 build meets (18.4 ps at SS against the plan's 30 ps); the row was removed (commit 326937e) and the
 top's sign-off, run again on the same layout, gives SIGNOFF PASS. Flat timing of the top with its
 four slices passes in both modes at SS and FF, the scan flush passes on both final netlists, and
-the outline, channel and Vt figures are within their limits. `signoff/pending` is empty. The
-figures below come from that build.
+the outline, channel and Vt figures are within their limits. `signoff/pending` is empty.
 
-Revisions `b1` (conflict replay) and `b` (saturation flag) exist as RTL patches in `eco/` with
-their benches, coverage and mutants, which pass in CI; their ECOs on the routed databases are not
-done (see Open).
+Revisions `b1` (conflict replay) and `b` (saturation flag) are built by scripted ECO stages on the
+routed databases of the clean rebuild (`flow/eco/`), level by level, and signed off level by level
+on those databases (table below; records [runs/eco_b1.rst](runs/eco_b1.rst) and
+[runs/eco_b.rst](runs/eco_b.rst)). Their hand-off views are committed in `handoff/b1` and
+`handoff/b`. The release run, one `make signoff` that rebuilds every level and revision from an
+empty build folder (`flow/release.mk`), has not been run yet.
+
+| revision, level | ECO cells (limit) | setup SS | hold FF | scan flush | sign-off |
+|---|---|---|---|---|---|
+| `b1` slice | 272 of 448: 237 added, 17 removed, 18 resized | +6.8 ps | +2.1 ps | passes, chains as in `a` | SIGNOFF PASS |
+| `b1` top | 0 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | passes | SIGNOFF PASS |
+| `b` slice | 168 of 448: 143 added, 25 removed | +7.0 ps | +1.7 ps | passes | SIGNOFF PASS |
+| `b` top | 26 of 189: 22 added, 4 removed | not judged | not judged | passes | FAIL: 47 clock nets open after the ECO's routing |
+
+The slice figures come from the ECO stages at commit b80bef2 and the sign-off runs with the RTL of
+commit d4e0759 (`runs/msr_slice_b1/`, `runs/msr_slice_b/`); the `b1` top's from `make top-b1` at
+commit 481743b (`runs/msr_top_b1/`), the `b` top's from `make eco-top-b` at commit 933126a (`runs/msr_top_b/`).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
-  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)); frozen at commit d8547fa.
-- Bit-accurate model (`model/`), self-checking benches of both levels, coverage (slice 100% of
-  lines and 99.6% of branches, top 99.7% and 97.7%) and mutants at both levels, in CI.
-- Both levels from one clean `make signoff`: floorplan, scan, clock tree, routing and GDS, every
-  sign-off check in both modes at every corner, the outline goals of the netlist freeze (the
-  top's verdict from its second sign-off run, as above).
+  ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)); frozen at commit d8547fa. Revisions
+  `b1` and `b` are patches in `eco/`, applied to a copy by `make rev-b1` and `make rev-b`.
+- Bit-accurate model (`model/`), self-checking benches of both levels and of every revision,
+  coverage (slice 100% of lines and 99.6% of branches, top 99.7% and 97.7%) and mutants, in CI.
+- Both levels of revision `a` from one clean `make signoff`: floorplan, scan, clock tree, routing
+  and GDS, every sign-off check in both modes at every corner, the outline goals of the netlist
+  freeze (the top's verdict from its second sign-off run, as above).
 - The top's port registers within 30 ps of the mean clock arrival at every corner (18.4 ps at SS,
-  a clock-tree step that puts the reorder buffer's and the distributor's ungated port registers
-  on leaf buffers of their own; [runs/top_route.rst](runs/top_route.rst), eighth run).
+  [runs/top_route.rst](runs/top_route.rst), eighth run).
+- Revision `b1` at both levels: SIGNOFF PASS of `msr_slice-b1` and `msr_top-b1`, flat timing in
+  both modes at SS and FF (+15.9 ps setup at SS, +5.6 ps hold at FF,
+  [runs/flat_timing.rst](runs/flat_timing.rst)), scan flush on both final netlists. Revision `b`'s
+  slice: SIGNOFF PASS of `msr_slice-b` and its scan flush.
+- The ECOs of revisions `b1` and `b` at both levels within 1% of the cells, with the clock tree,
+  SRAM placement, pins and outline kept (sign-off's frozen check), new flops on existing clock
+  leaves and in existing scan chains, and equivalence with each revision's RTL proved by sign-off.
 - Flat timing of the top with its slices ([runs/flat_timing.rst](runs/flat_timing.rst)), scan
-  chain flush in `shift` mode on both final netlists (`tests/scan/`), the four-state reset
+  chain flush in `shift` mode on every final netlist (`tests/scan/`), the four-state reset
   simulation of both levels (`tests/xprop/`).
-- Hand-off views of revision `a` (`make handoff`, LEF, Liberty and SDC committed in `handoff/a`)
-  and the integration notes ([doc/integration.rst](doc/integration.rst)).
+- Hand-off views of all three revisions (`make handoff-level`, LEF, Liberty and SDC committed in
+  `handoff/`), compared with a rebuild by every sign-off configuration (`[[rebuilt]]`), and the
+  integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- SIGNOFF PASS of both levels from a single `make signoff` at one commit: the rebuild at 126c7e6
-  failed the top's run on the stale pending row, and its own port-arrival table stopped on a
-  wrong view name (fixed since). The release run repeats the whole sequence.
-- The ECOs of revisions `b1` and `b` on the routed databases, their sign-off runs, views and
-  hand-off, and the release run. The `b1` ECO stage (`flow/eco/`) edits and places the slice so
-  that sign-off's equiv and rtl checks pass on the placed database, with 235 cells added and 189
-  removed (424 of the 448 allowed, 22 more for 11 renamed registers), but its routing has not
-  finished (the router stopped on DRT-1231 on an untouched net) and its new logic misses setup by
-  up to 83 ps on placement estimates. The 1% bound leaves almost no room for timing repair.
-- `[[rebuilt]]` entries that compare the committed views in `handoff/` with a build.
+- The release run: SIGNOFF PASS of all six configurations (`signoff run --release`) from a single
+  `make signoff` at one commit, with flat timing, scan flush and figures. `make signoff` now runs
+  every stage of every revision (`flow/release.mk`); it has not been run end to end. Revision `a`'s
+  two verdicts still come from two commits on one layout, and the ECO revisions' from level-by-level
+  runs.
+- The top of revision `b`: its ECO stage (26 of 189 cells) passes equivalence, frozen and slack,
+  but leaves 47 clock leaf nets open that it releases for rerouting, so routing, lvs and
+  parasitics fail; a second attempt with the slice's routing step kept 10 shorts on M2
+  ([runs/eco_b.rst](runs/eco_b.rst)). Flat timing and the hand-off check of revision `b` wait for
+  it; the committed `handoff/b/msr_top` views come from the failing layout.
 - Flat timing in shift mode leaves out the registers behind clock gates (OpenSTA passes no edge
   through a gate whose test enable is held at 1); sign-off times them at each level.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
@@ -63,6 +84,8 @@ Open:
 - The cell estimates of the plan are off by a factor of 1.7 (see Cell counts).
 - The SDCs set no clock-path slew limit, so no clock slew measurement of the project's own is
   needed; sign-off's clocks check holds clock-pin slew to 60 ps at TT.
+- Revision `b1`'s ECO leaves four registers that `b1` no longer reads, and 64 cells of revision
+  `a` whose loads moved to new logic, in place without function (runs/eco_b1.rst gives why).
 
 ## Targets
 
@@ -122,14 +145,17 @@ the slice's views, and the top's synthesis with its early sign-off. It took 35 m
 clone with an empty HOME, on a machine that was also running a layout flow.
 
 `make slice`, `make views` and `make top` are the flows to GDS (about 40 and 55 minutes on 8
-threads). `make signoff` rebuilds both levels from a clean work area and runs the sign-off command
-on each level, the slice's beside the top's flow, then the project's own checks on the final
-layouts: the scan flush, flat timing (`make flat`), the outline, utilization, channel, Vt, cell
-and ECO-room figures (`make figures`), the port registers' clock arrivals (`make port-arrivals`)
-and the hand-off views (`make handoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It
-took 2.5 hours at commit 126c7e6. `make pictures` draws the routed levels for `runs/`,
-`make power-sources` regenerates the top's IR feed points, and `make cases` regenerates the bench
-vectors in `tests/cases/` from the model.
+threads). `make eco-b1`, `make eco-b` and `make eco-top-b` are the ECO stages of revisions `b1` and
+`b` on the routed databases, `make top-b1` the top of `b1`, and `make views-b1` and `make views-b`
+the slice views of each revision. `make signoff` rebuilds every level and revision from a clean
+work area as a graph of stages (`flow/release.mk`, up to `RELEASE_JOBS` = 3 side by side): revision
+`a`'s flows, the ECO stages, each level's hand-off views, the six sign-off runs and the project's
+own checks on every final layout (scan flush, flat timing for each revision with `make flat REV=...`,
+figures, port-register arrivals). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_ARGS="--release --record"` is the release run. In this form it has not been run end to end;
+the earlier form, revision `a` alone, took 2.5 hours at commit 126c7e6. `make pictures` draws the
+routed levels for `runs/`, `make power-sources` regenerates the top's IR feed points, and
+`make cases` regenerates the bench vectors in `tests/cases/` from the model.
 
 Tools the project needs: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
