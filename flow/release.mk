@@ -14,6 +14,11 @@ LOGS := $(BUILD)/logs
 SLICE_ROOT := $(SLICE_WORK)/results/asap7/msr_slice
 TOP_ROOT := $(TOP_WORK)/results/asap7/msr_top
 
+# A stage's own make runs serially, without this one's -j and -k (STAGE_MAKE): the flow's make reads
+# some files that a step writes as a side effect, and run in parallel it stops on them at once
+# ('No rule to make target 2_1_floorplan.sdc'). A stage's parallelism is its tools' threads.
+STAGE_MAKE = $(MAKE) -j1 --no-keep-going
+
 # $(call run_stage,COMMAND): the command's output goes to the stage's log
 define run_stage
 	@mkdir -p $(STAGES) $(LOGS)
@@ -31,32 +36,32 @@ release-stages: $(addprefix $(STAGES)/,signoff-slice-a signoff-top-a signoff-sli
 
 # Revision a
 $(STAGES)/slice-a:
-	$(call run_stage,$(MAKE) views)
+	$(call run_stage,$(STAGE_MAKE) views)
 
 $(STAGES)/top-a: $(STAGES)/slice-a
-	$(call run_stage,$(TOP_FLOW) finish)
+	$(call run_stage,$(TOP_FLOW) -j1 --no-keep-going finish)
 
 # Revision b1: the slice's ECO, its views, and revision a's top streamed with them
 $(STAGES)/slice-b1: $(STAGES)/slice-a
-	$(call run_stage,$(MAKE) eco-b1 ECO_THREADS=$(THREADS) && $(MAKE) views-b1)
+	$(call run_stage,$(STAGE_MAKE) eco-b1 ECO_THREADS=$(THREADS) && $(STAGE_MAKE) views-b1)
 
 $(STAGES)/top-b1: $(STAGES)/top-a $(STAGES)/slice-b1
-	$(call run_stage,$(MAKE) top-b1)
+	$(call run_stage,$(STAGE_MAKE) top-b1)
 
 # Revision b: both levels' ECOs on revision b1
 $(STAGES)/slice-b: $(STAGES)/slice-b1
-	$(call run_stage,$(MAKE) eco-b ECO_THREADS=$(THREADS) && $(MAKE) views-b)
+	$(call run_stage,$(STAGE_MAKE) eco-b ECO_THREADS=$(THREADS) && $(STAGE_MAKE) views-b)
 
 $(STAGES)/top-b: $(STAGES)/top-b1 $(STAGES)/slice-b
-	$(call run_stage,$(MAKE) eco-top-b ECO_TOP_START=b1 ECO_TOP_THREADS=$(THREADS) \
+	$(call run_stage,$(STAGE_MAKE) eco-top-b ECO_TOP_START=b1 ECO_TOP_THREADS=$(THREADS) \
 	  ECO_TOP_VIEWS=$(BUILD)/views/msr_slice-b)
 
 # Hand-off views of each level and revision, then its sign-off; a top's sign-off reads its slice's
 $(STAGES)/handoff-slice-%: $(STAGES)/slice-%
-	$(call run_stage,$(MAKE) handoff-level REV=$* LEVEL=msr_slice)
+	$(call run_stage,$(STAGE_MAKE) handoff-level REV=$* LEVEL=msr_slice)
 
 $(STAGES)/handoff-top-%: $(STAGES)/top-%
-	$(call run_stage,$(MAKE) handoff-level REV=$* LEVEL=msr_top)
+	$(call run_stage,$(STAGE_MAKE) handoff-level REV=$* LEVEL=msr_top)
 
 config_of = signoff/$(1)$(if $(filter a,$(2)),,_$(2)).toml
 
@@ -68,7 +73,7 @@ $(STAGES)/signoff-top-%: $(STAGES)/handoff-top-% $(STAGES)/signoff-slice-%
 
 # The project's own checks on the final layouts of each revision
 $(STAGES)/flat-%: $(STAGES)/signoff-slice-% $(STAGES)/signoff-top-%
-	$(call run_stage,$(MAKE) flat REV=$*)
+	$(call run_stage,$(STAGE_MAKE) flat REV=$*)
 
 variant_of = $(if $(filter a,$(1)),base,$(1))
 
@@ -77,7 +82,7 @@ $(STAGES)/scan-%: $(STAGES)/slice-% $(STAGES)/top-%
 	  $(FLUSH) $(TOP_ROOT)/$(call variant_of,$*)/6_final.odb $(BUILD)/scan/msr_top-$*)
 
 $(STAGES)/figures: $(STAGES)/slice-a $(STAGES)/top-a
-	$(call run_stage,$(MAKE) figures)
+	$(call run_stage,$(STAGE_MAKE) figures)
 
 $(STAGES)/port-arrivals: $(STAGES)/signoff-top-a
-	$(call run_stage,$(MAKE) port-arrivals REV=a)
+	$(call run_stage,$(STAGE_MAKE) port-arrivals REV=a)
