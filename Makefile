@@ -149,7 +149,8 @@ power-sources:
 # Every level and revision from a clean build, then the six sign-off runs and the project's own
 # checks on every final layout (flow/release.mk). Every stage whose inputs exist runs, and the
 # target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run;
-# SIGNOFF_ARGS="--release --record" is the release run.
+# SIGNOFF_ARGS=--release is the release run, whose record check compares its figures with the
+# committed runs/signoff.csv (sign-off refuses --record together with --release).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean

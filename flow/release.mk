@@ -3,8 +3,9 @@
 # Revision a's flows, the ECO stages of b1 and b, each level's hand-off views right after its
 # layout (its sign-off compares the committed views with them), the six sign-off runs, and the
 # project's own checks on every final layout. Stages are files in build/stages, each with its log
-# in build/logs, and make runs up to RELEASE_JOBS of them side by side (flows and ECO stages on
-# THREADS threads, sign-off runs on SIGNOFF_THREADS). A stage that fails leaves
+# in build/logs, and make runs up to RELEASE_JOBS of them side by side (the flows on their
+# configurations' 8 threads, the ECO stages on 4, sign-off runs on SIGNOFF_THREADS, the other tools
+# on THREADS). A stage that fails leaves
 # no file, so the stages after it do not run; make goes on with the others (-k) and fails at the end.
 
 RELEASE_JOBS ?= 3
@@ -41,19 +42,22 @@ $(STAGES)/slice-a:
 $(STAGES)/top-a: $(STAGES)/slice-a
 	$(call run_stage,$(TOP_FLOW) -j1 --no-keep-going finish)
 
+# The ECO stages run on their own pinned thread count (ECO_THREADS and ECO_TOP_THREADS, 4), not on
+# THREADS: their routing, and so their repair, changes with the thread count.
+
 # Revision b1: the slice's ECO, its views, and revision a's top streamed with them
 $(STAGES)/slice-b1: $(STAGES)/slice-a
-	$(call run_stage,$(STAGE_MAKE) eco-b1 ECO_THREADS=$(THREADS) && $(STAGE_MAKE) views-b1)
+	$(call run_stage,$(STAGE_MAKE) eco-b1 && $(STAGE_MAKE) views-b1)
 
 $(STAGES)/top-b1: $(STAGES)/top-a $(STAGES)/slice-b1
 	$(call run_stage,$(STAGE_MAKE) top-b1)
 
 # Revision b: both levels' ECOs on revision b1
 $(STAGES)/slice-b: $(STAGES)/slice-b1
-	$(call run_stage,$(STAGE_MAKE) eco-b ECO_THREADS=$(THREADS) && $(STAGE_MAKE) views-b)
+	$(call run_stage,$(STAGE_MAKE) eco-b && $(STAGE_MAKE) views-b)
 
 $(STAGES)/top-b: $(STAGES)/top-b1 $(STAGES)/slice-b
-	$(call run_stage,$(STAGE_MAKE) eco-top-b ECO_TOP_START=b1 ECO_TOP_THREADS=$(THREADS) \
+	$(call run_stage,$(STAGE_MAKE) eco-top-b ECO_TOP_START=b1 \
 	  ECO_TOP_VIEWS=$(BUILD)/views/msr_slice-b)
 
 # Hand-off views of each level and revision, then its sign-off; a top's sign-off reads its slice's

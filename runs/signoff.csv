@@ -30,21 +30,21 @@ msr_slice-b,bench_cycles_per_px_8x_h8,24.188
 msr_slice-b,bench_cycles_per_px_conflicts,15.167
 msr_slice-b,bench_cycles_per_px_replay,14
 msr_slice-b,bench_lanes,3
-msr_slice-b,cell_area_um2,6687.88
+msr_slice-b,cell_area_um2,6687.54
 msr_slice-b,core_area_um2,18298
 msr_slice-b,die_area_um2,18887
-msr_slice-b,eco_cells,168
+msr_slice-b,eco_cells,161
 msr_slice-b,excepted_endpoints,0
 msr_slice-b,exceptions,2
-msr_slice-b,hold_slack_ns,0.001728
+msr_slice-b,hold_slack_ns,0.001617
 msr_slice-b,period_ns,0.893
-msr_slice-b,power_mw,78.8884
-msr_slice-b,setup_slack_ns,0.006959
+msr_slice-b,power_mw,78.885
+msr_slice-b,setup_slack_ns,0.006945
 msr_slice-b,slice_rate_4x,1
 msr_slice-b,slice_rate_8x,1
-msr_slice-b,synth_cells,41676
+msr_slice-b,synth_cells,41492
 msr_slice-b,timed_endpoints,28260
-msr_slice-b,wire_length_um,297282
+msr_slice-b,wire_length_um,296677
 msr_slice-b1,bench_cycles_per_px_4x,12
 msr_slice-b1,bench_cycles_per_px_4x_h4,12.375
 msr_slice-b1,bench_cycles_per_px_4x_h8,12.094
@@ -54,21 +54,21 @@ msr_slice-b1,bench_cycles_per_px_8x_h8,24.188
 msr_slice-b1,bench_cycles_per_px_conflicts,15.167
 msr_slice-b1,bench_cycles_per_px_replay,14
 msr_slice-b1,bench_lanes,3
-msr_slice-b1,cell_area_um2,6679.35
+msr_slice-b1,cell_area_um2,6679.59
 msr_slice-b1,core_area_um2,18298
 msr_slice-b1,die_area_um2,18887
-msr_slice-b1,eco_cells,272
+msr_slice-b1,eco_cells,260
 msr_slice-b1,excepted_endpoints,0
 msr_slice-b1,exceptions,2
-msr_slice-b1,hold_slack_ns,0.002086
+msr_slice-b1,hold_slack_ns,0.00162
 msr_slice-b1,period_ns,0.893
-msr_slice-b1,power_mw,78.8811
-msr_slice-b1,setup_slack_ns,0.006848
+msr_slice-b1,power_mw,78.8763
+msr_slice-b1,setup_slack_ns,0.006655
 msr_slice-b1,slice_rate_4x,1
 msr_slice-b1,slice_rate_8x,1
-msr_slice-b1,synth_cells,41147
+msr_slice-b1,synth_cells,41137
 msr_slice-b1,timed_endpoints,28282
-msr_slice-b1,wire_length_um,295363
+msr_slice-b1,wire_length_um,294990
 msr_top-a,bench_cycles_per_4px_4x,12
 msr_top-a,bench_cycles_per_4px_4x_h4,12.375
 msr_top-a,bench_cycles_per_4px_4x_h8,12.094
@@ -109,7 +109,7 @@ msr_top-b1,exceptions,22
 msr_top-b1,hold_slack_ns,0.00941
 msr_top-b1,max_delays_ns,10.893
 msr_top-b1,period_ns,0.893
-msr_top-b1,power_mw,345.368
+msr_top-b1,power_mw,345.349
 msr_top-b1,setup_slack_ns,0.03941
 msr_top-b1,synth_cells,12422
 msr_top-b1,timed_endpoints,17820

@@ -94,6 +94,23 @@ def read_revision(path, liberty):
     return cells
 
 
+def correlated_bits(rng, width, plan, chunk=256):
+    """Random bits whose density follows one plan of chunks for every net of a simulation, so that
+    many bits of a word are all ones or all zeros together (a saturated FP16 code, a sum above the
+    largest finite one): with a density chosen for each net alone, as netlist.random_bits does,
+    such words hardly occur, and a start net that differs from the new one only there was reused"""
+    value = 0
+    for index, start in enumerate(range(0, width, chunk)):
+        kind = plan[index % len(plan)]
+        word = rng.getrandbits(chunk)
+        for _ in range({1: 1, 2: 2, 5: 3}.get(kind, 0)):
+            word &= rng.getrandbits(chunk)
+        for _ in range({3: 1, 4: 2, 6: 3}.get(kind, 0)):
+            word |= rng.getrandbits(chunk)
+        value |= word << start
+    return value & ((1 << width) - 1)
+
+
 class Eco:
     def __init__(self, args):
         self.args = args
@@ -104,6 +121,7 @@ class Eco:
         self.inputs = input_ports(args.start)
         self.outputs = netlist.output_ports(args.start)
         self.width = args.width
+        self.plan = None
         self.mask = (1 << self.width) - 1
         self.map_registers()
         self.trace_chains()
@@ -183,16 +201,25 @@ class Eco:
         return bool(targets) and all(pin == 'SI' or (is_repeater(cells[i][0]) and self.only_scan(cells[i][1]['Y'], cells, loads))
                                      for i, pin in targets)
 
+    def bits(self, rng):
+        if self.plan is None:
+            return netlist.random_bits(rng, self.width)
+        return correlated_bits(rng, self.width, self.plan)
+
+    def new_plan(self, rng):
+        """A density plan for one simulation (see correlated_bits)"""
+        return [rng.randrange(7) for _ in range(0, self.width, 256)]
+
     def random_state(self, design, rng):
         sources = {}
         for name, (master, pins) in design.cells.items():
             if is_flop(master) or master.startswith('fakeram'):
                 for pin, net in pins.items():
                     if design.pin_direction(master, pin) == 'output':
-                        sources[net] = netlist.random_bits(rng, self.width)
+                        sources[net] = self.bits(rng)
         for net in list(design.loads):
             if net not in design.driver and net not in sources:
-                sources[net] = netlist.random_bits(rng, self.width)
+                sources[net] = self.bits(rng)
         return sources
 
     def b_sources(self, cells, a_value, rng, states=None):
@@ -205,7 +232,7 @@ class Eco:
                 elif name in cells:
                     sources[pins['QN']] = a_value[cells[name][1]['QN']]
                 else:
-                    sources[pins['QN']] = netlist.random_bits(rng, self.width)
+                    sources[pins['QN']] = self.bits(rng)
         self.outside = []
         for net in self.b.loads:
             if net in self.b.driver or net in sources or net.startswith(("1'", "2'")):
@@ -213,7 +240,7 @@ class Eco:
             if net in a_value:
                 sources[net] = a_value[net]
             else:
-                sources[net] = netlist.random_bits(rng, self.width)
+                sources[net] = self.bits(rng)
                 self.outside.append(net)
         return sources
 
@@ -221,6 +248,7 @@ class Eco:
         """Values from states that one load of the stage registers can reach: removed and new
         registers hold what their inputs gave them one cycle before, from the same state"""
         rng = random.Random(seed)
+        self.plan = self.new_plan(rng)
         sources = self.random_state(self.a, rng)
         a_value = self.a.simulate(sources, self.width, rng)
         b_value = self.b.simulate(self.b_sources(self.a.cells, a_value, rng), self.width, rng)
@@ -588,8 +616,9 @@ class Eco:
         design = netlist.Design(self.cells_after, self.liberty)
         bad_points = set()
         bad_nets = set()
-        for seed in (7, 8, 9):
+        for seed in (7, 8, 9, 10, 11, 12):
             rng = random.Random(self.args.seed + seed)
+            self.plan = self.new_plan(rng) if seed >= 10 else None
             a_value = design.simulate(self.random_state(design, rng), self.width, rng)
             b_value = self.b.simulate(self.b_sources(design.cells, a_value, rng), self.width, rng)
             for kind, b_net, target in points:

@@ -386,6 +386,15 @@ proc eco_check_drivers {} {
 
 source $eco_dir/eco_place.tcl
 eco_place $new_cells
+
+# New cells on paths that miss setup at placement are sized up and placed again (eco_repair.tcl)
+source $eco_dir/eco_repair.tcl
+set placement_margin [expr {[info exists ::env(ECO_PLACEMENT_MARGIN)] ? $::env(ECO_PLACEMENT_MARGIN) : 15}]
+lassign [eco_size_new $new_cells $placement_margin] sized_added sized_moved
+set new_cells [concat $new_cells $sized_added]
+incr added [llength $sized_added]
+eco_place $sized_moved
+
 eco_stitch $new_registers
 eco_check_drivers
 

@@ -163,8 +163,14 @@ foreach name [dict keys $touched] {
 source $eco_dir/eco_place.tcl
 eco_place $new_cells
 
-# Setup on placement parasitics, then threshold-voltage swaps of new cells with a margin for the estimate
+# Setup on placement parasitics: the new logic is sized and buffered, the cells that changed are
+# placed again, then threshold-voltage swaps of new cells with a margin for the estimate
 source $eco_dir/eco_repair.tcl
+set placement_margin [expr {[info exists ::env(ECO_PLACEMENT_MARGIN)] ? $::env(ECO_PLACEMENT_MARGIN) : 15}]
+lassign [eco_size_new $new_cells $placement_margin] sized_added sized_moved
+set new_cells [concat $new_cells $sized_added]
+eco_place $sized_moved
+eco_unroute_cells $sized_moved
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -175,7 +181,6 @@ set report [open $timing w]
 puts $report "placed, before swaps: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
   worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 close $report
-set placement_margin [expr {[info exists ::env(ECO_PLACEMENT_MARGIN)] ? $::env(ECO_PLACEMENT_MARGIN) : 15}]
 set resized [eco_swap_vt $new_names $placement_margin {estimate_parasitics -placement} 0]
 set report [open $timing a]
 puts $report "placed, after swaps: worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\

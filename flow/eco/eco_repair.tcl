@@ -94,3 +94,66 @@ proc eco_swap_vt {new_names margin estimate start_cells} {
   }
   return $swapped_start
 }
+
+# Gate sizing of an ECO's new logic on placement parasitics, ahead of the swaps. Every other cell is
+# held (dont_touch), so that only new cells change size. Buffering stays off: with the start's cells
+# held it stopped on a net of the start (RSZ-3006, no buffer before the loads of u_seq/_2183_).
+# Returns the cells that the repair added (none expected), and those together with the new cells
+# whose width changed, which leave their sites for eco_place.
+proc eco_size_new {new_cells margin} {
+  global block
+  set new [dict create]
+  foreach inst $new_cells {
+    dict set new [$inst getName] 1
+  }
+  set widths [dict create]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set widths $name [[$inst getMaster] getWidth]
+    if { ![dict exists $new $name] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set added {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $widths $name] } {
+      lappend added $inst
+      lappend moved $inst
+    } elseif { [dict exists $new $name] && [[$inst getMaster] getWidth] != [dict get $widths $name] } {
+      lappend moved $inst
+    }
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus NONE
+  }
+  utl::info ECO 32 "sizing: [llength $added] cells added, [expr {[llength $moved] - [llength $added]}] new cells resized"
+  return [list $added $moved]
+}
+
+# Nets of cells that moved or came in lose their wires (inside the incremental global route)
+proc eco_unroute_cells {cells} {
+  global rerouted
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      touch $net
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+}

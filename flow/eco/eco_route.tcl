@@ -69,6 +69,26 @@ proc eco_reroute {nets reason} {
   }
 }
 
+# The detailed router routes only nets that have guides. A start read from a DEF has none, and the
+# incremental global route gives guides only to the nets that the edits created or connected anew:
+# a net that merely lost its wires, even with a pin disconnected and connected again, kept none, and
+# the router left it open (sign-off's lvs: 11 nets open on the top of revision b). Nets without
+# guides therefore keep their wires; the router's own repair passes may still move them.
+proc eco_reroute_guided {nets reason} {
+  set guided {}
+  foreach net $nets {
+    if { [llength [$net getGuides]] > 0 } {
+      lappend guided $net
+    } else {
+      utl::info ECO 17 "[$net getName] keeps its wires: it has no guides"
+    }
+  }
+  if { [llength $guided] == 0 } {
+    utl::error ECO 18 "no net named by the router can be routed again ($reason)"
+  }
+  eco_reroute $guided $reason
+}
+
 proc eco_detailed_route {log report {iterations 10} {rounds 4}} {
   global block
   set rules {}
@@ -107,18 +127,20 @@ proc eco_route_rounds {log report iterations rounds} {
       if { [llength $nets] == 0 } {
         error $message
       }
-      eco_reroute [lsort -unique $nets] "a pin without access point"
+      eco_reroute_guided [lsort -unique $nets] "a pin without access point"
       continue
     }
     set count [eco_violation_count $report]
     if { $count == 0 } {
       return
     }
+    # each round's report is kept, since the next round writes the report afresh
+    file copy -force $report $report.round$round
     set nets [eco_violation_nets $report]
     if { [llength $nets] == 0 } {
       utl::error ECO 10 "$count violations left on no signal net; see $report"
     }
-    eco_reroute $nets "a violation after round $round"
+    eco_reroute_guided $nets "a violation after round $round"
   }
   utl::error ECO 8 "detailed routing left violations after $rounds rounds"
 }

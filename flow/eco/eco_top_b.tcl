@@ -2,7 +2,8 @@
 #
 # Run through the flow's run target with FLOW_VARIANT=b, ECO_START (the start's 6_final.odb and .sdc
 # beside it) and ECO_B_NETLIST (the resynthesized b netlist). Clock tree, placement and routing of
-# the start stay; only the edited nets and the nets whose wires cross a new cell are routed again.
+# the start stay; only the edited nets, and the nets that the router names in a violation or a pin
+# without access, are routed again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -191,10 +192,9 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $objects/eco_edits.tcl
 
-# Placement in free sites beside the logic. eco_place.tcl keeps one row for each height, and the
-# top's rows beside the spine's SRAMs come in four pieces, so its search misses the sites around
-# the register block; this one searches every piece. Fill under a new cell gives way, and the gaps
-# are filled again. A target is the mean of the cells on the cell's signal nets, without the
+# Placement in free sites beside the logic, as for the slice (eco_place.tcl) but with targets of its
+# own. The search covers every piece of a row (the top's rows beside the spine's SRAMs come in four
+# pieces). Fill under a new cell gives way; the fill goes before routing and comes back after. A target is the mean of the cells on the cell's signal nets, without the
 # slices (a slice counts by its centre, 70 um from its pins); on a clock net only the leaf buffer
 # counts, so that a new register stays near the leaf that clocks it.
 
@@ -270,8 +270,74 @@ proc eco_target {inst placed} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# Nearest free stretch to the target: {cost x y orient}
-proc eco_site {rows fixed ys height width tx ty} {
+# x ranges, by row, of the M1 and M2 wiring (and vias from those layers) of routed nets that the
+# edits leave alone. A new cell stays off them: the scan flop has pins and obstructions on M2, and
+# such wires would have to be routed again, but the router routes only nets with guides, which a
+# start read from its DEF has only for the nets that the edits created or connected anew.
+proc eco_wire_stretches {ys height} {
+  global block touched
+  set first [lindex $ys 0]
+  set wires [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        set low [expr {max(0, ([$shape yMin] - $first) / $height)}]
+        set high [expr {([$shape yMax] - $first + $height - 1) / $height}]
+        for {set i $low} {$i < $high} {incr i} {
+          dict lappend wires [expr {$first + $i * $height}] [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+  }
+  foreach y [dict keys $wires] {
+    dict set wires $y [lsort -integer -index 0 [dict get $wires $y]]
+  }
+  return $wires
+}
+
+# 1 if no cell of row y lies over x0 to x1
+proc eco_row_clear {fixed y x0 x1} {
+  if { ![dict exists $fixed $y] } {
+    return 1
+  }
+  foreach stretch [dict get $fixed $y] {
+    lassign $stretch a b
+    if { $a >= $x1 } {
+      return 1
+    }
+    if { $b > $x0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest free stretch to the target: {cost x y orient}. A new cell keeps one free site from the
+# cells beside it in its row, and the rows above and below it hold no cell over its width and one
+# site either side: the router keeps the pin access that it worked out for the start's cells, and
+# an access via on M2 of a cell in the next row reaches over the row's edge, where the first runs
+# of this stage shorted it with the new scan flops' M2 pins and obstructions, in every round.
+proc eco_site {rows fixed wires ys height width tx ty} {
   set best {}
   foreach y $ys {
     set dy [expr {abs($y + $height / 2 - $ty)}]
@@ -291,26 +357,51 @@ proc eco_site {rows fixed ys height width tx ty} {
         if { $a >= $x1 } {
           break
         }
-        lappend gaps [list $end $a]
+        lappend gaps [list [expr {$end > $x0 ? $end + $site : $end}] [expr {$a - $site}]]
         set end [expr {max($end, $b)}]
       }
-      lappend gaps [list $end $x1]
+      lappend gaps [list [expr {$end > $x0 ? $end + $site : $end}] $x1]
       foreach gap $gaps {
         lassign $gap g0 g1
         if { $g1 - $g0 < $width } {
           continue
         }
+        # sites of the gap from the one nearest the target outwards, while they could still win
         set x [expr {max($g0, min($tx - $width / 2, $g1 - $width))}]
         set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
         if { $x + $width > $g1 } {
           set x [expr {$x - $site}]
         }
-        if { $x < $g0 } {
-          continue
-        }
-        set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
-        if { $best == {} || $cost < [lindex $best 0] } {
-          set best [list $cost $x $y $orient]
+        set left $x
+        set right [expr {$x + $site}]
+        while { $left >= $g0 || $right + $width <= $g1 } {
+          set candidates {}
+          if { $left >= $g0 } {
+            lappend candidates $left
+            set left [expr {$left - $site}]
+          }
+          if { $right + $width <= $g1 } {
+            lappend candidates $right
+            set right [expr {$right + $site}]
+          }
+          set any 0
+          foreach x $candidates {
+            set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
+            if { $best != {} && $cost >= [lindex $best 0] } {
+              continue
+            }
+            set any 1
+            set c0 [expr {$x - $site}]
+            set c1 [expr {$x + $width + $site}]
+            if { [eco_row_clear $fixed [expr {$y - $height}] $c0 $c1] && \
+                 [eco_row_clear $fixed [expr {$y + $height}] $c0 $c1] && \
+                 [eco_row_clear $wires $y $x [expr {$x + $width}]] } {
+              set best [list $cost $x $y $orient]
+            }
+          }
+          if { !$any } {
+            break
+          }
         }
       }
     }
@@ -324,6 +415,7 @@ proc eco_place_cells {new} {
   set ys [lsort -integer [dict keys $rows]]
   set height [expr {[lindex $ys 1] - [lindex $ys 0]}]
   lassign [eco_occupancy $block $ys $new] fixed fill
+  set wires [eco_wire_stretches $ys $height]
   set placed [dict create]
   foreach inst [$block getInsts] {
     if { [lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] ni {NONE UNPLACED} } {
@@ -342,7 +434,7 @@ proc eco_place_cells {new} {
         continue
       }
       set width [[$inst getMaster] getWidth]
-      set best [eco_site $rows $fixed $ys $height $width {*}$target]
+      set best [eco_site $rows $fixed $wires $ys $height $width {*}$target]
       if { $best == {} } {
         utl::error ECO 2 "no free site for [$inst getName]"
       }
@@ -374,12 +466,11 @@ proc eco_place_cells {new} {
     set pending $next
   }
   utl::info ECO 4 "placed [llength $new] cells, removed $removed_fill fill cells"
-  filler_placement $::env(FILL_CELLS)
 }
 
 eco_place_cells $new_cells
 set chain_next [eco_stitch $new_flops]
-# new cells and the fill put back around them take the supply nets
+# new cells take the supply nets
 global_connect
 
 # Edited nets lose their wires; nets left without pins go after routing, since the incremental
@@ -400,6 +491,63 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
+source $eco_dir/eco_route.tcl
+
+# Check of the placement: no untouched net has M1 or M2 wiring, or a via from those layers, over a
+# new cell (eco_site keeps the cells off them).
+proc eco_wires_over {cells} {
+  global block touched
+  set boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set nets {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    set over 0
+    $paths begin [$net getWire]
+    while { !$over && [$paths getNextPath $path] } {
+      while { !$over && [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box a0 b0 a1 b1
+          if { [$shape xMin] < $a1 && [$shape xMax] > $a0 && [$shape yMin] < $b1 && [$shape yMax] > $b0 } {
+            set over 1
+            break
+          }
+        }
+      }
+    }
+    if { $over } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set over [eco_wires_over $new_cells]
+if { [llength $over] > 0 } {
+  utl::error ECO 19 "[llength $over] untouched nets have M1 or M2 wiring over a new cell:\
+    [join [lmap net $over {$net getName}] {, }]"
+}
+
 write_db $objects/eco_top_b_placed.odb
 
 # Timing at placement, with placement parasitics on the edited nets
@@ -422,237 +570,24 @@ if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) == "placed" } {
   exit
 }
 
-# Pins that the detailed router found without an access point (DRT-1231) since the log position
-proc eco_pins_without_access {log start} {
-  set file [open $log r]
-  seek $file $start
-  set text [read $file]
-  close $file
-  return [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-}
-
-# The detailed router checks the whole block: on the start database alone it finds 241 spacing
-# violations between clock trunks and the supply rails at its first iteration, and with the edits
-# it rerouted 140 nets that the ECO does not touch and left 253 violations after 64 iterations.
-# Every other routed net therefore becomes a special net while it runs, with its shapes as special
-# wires that the router must route around. Its own wires are detached meanwhile, since the router
-# erases the wires of special nets when it ends, and attached again afterwards. The router reads
-# the guides of special nets too and stops on them (DRT-0218); they are kept aside for the next ECO.
-set guides [dict create]
-set wires [dict create]
-
-# Shapes of a routed net as {layer-or-via box}; a via is given by its cut layer
-proc eco_wire_shapes {net} {
-  set shapes {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
-  $paths begin [$net getWire]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via $via {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc eco_hold {net shapes} {
-  global guides wires
-  set saved {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-      [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set guides [$net getName] $saved
-  $net clearGuides
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if { [lindex $shape 0] == "via" } {
-      odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
-    } else {
-      odb::dbSBox_create $swire {*}$shape NONE
-    }
-  }
-  set wire [$net getWire]
-  $wire detach
-  dict set wires [$net getName] $wire
-  $net setSpecial
-}
-
-proc eco_release {net} {
-  global guides wires
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  [dict get $wires [$net getName]] attach $net
-  foreach item [dict get $guides [$net getName]] {
-    lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-}
-
-# A held net with M1 or M2 wiring over a new cell would cover the cell's pins: it is routed again
-# instead
-proc eco_hold_routed {} {
-  global block touched new_cells rerouted
-  set boxes {}
-  foreach cell $new_cells {
-    set box [$cell getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set held {}
-  set freed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]] } {
-      continue
-    }
-    set shapes [eco_wire_shapes $net]
-    set over 0
-    foreach shape $shapes {
-      if { [lindex $shape 0] == "via" || [[lindex $shape 0] getName] ni {M1 M2} } {
-        continue
-      }
-      lassign $shape layer x0 y0 x1 y1
-      foreach box $boxes {
-        lassign $box a0 b0 a1 b1
-        if { $x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0 } {
-          set over 1
-          break
-        }
-      }
-      if { $over } {
-        break
-      }
-    }
-    if { $over } {
-      utl::info ECO 15 "routing [$net getName] again: its wires cross a new cell"
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-      incr freed
-    } else {
-      eco_hold $net $shapes
-      lappend held $net
-    }
-  }
-  utl::info ECO 13 "[llength $held] routed nets held while routing, $freed routed again"
-  return $held
-}
-
-# Held nets that the router names, by a pin without an access point (DRT-1231) or in a violation
-# that it leaves, must be routed again: they are released and lose their wires, and the router
-# runs again. A second run in one session stopped once with DRT-0053, so that eco_hold_routed
-# frees the nets that cross new cells before the first.
-proc eco_named_nets {log start drc} {
-  global block
-  set nets {}
-  foreach {line pin} [eco_pins_without_access $log $start] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if { $inst == "NULL" } {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if { [file exists $drc] } {
-    set file [open $drc r]
-    set text [read $file]
-    close $file
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        set net [$block findNet [string map {\\/ /} $name]]
-      }
-      if { $net != "NULL" } {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-proc eco_violations {drc} {
-  if { ![file exists $drc] } {
-    return 0
-  }
-  set file [open $drc r]
-  set text [read $file]
-  close $file
-  return [llength [regexp -all -inline {violation type} $text]]
-}
-
-proc eco_detailed_route {held} {
-  global block rerouted
-  set log $::env(LOG_DIR)/eco_top_b.log
-  set drc $::env(REPORTS_DIR)/eco_top_b_drc.rpt
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    # The router writes new access points when it ends, and with nets held it crashed on the
-    # ones already in the database (dbITerm::setAccessPoint); those go first
-    foreach access_point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $access_point
-    }
-    set start [file size $log]
-    file delete -force $drc
-    set failed [catch {detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64} message]
-    set violations [eco_violations $drc]
-    if { !$failed && $violations == 0 } {
-      return $held
-    }
-    set nets {}
-    foreach net [eco_named_nets $log $start $drc] {
-      if { [lsearch -exact $held $net] >= 0 } {
-        lappend nets $net
-      }
-    }
-    if { [llength $nets] == 0 } {
-      if { $failed } {
-        error $message
-      }
-      utl::error ECO 16 "$violations routing violations left on nets that are not held"
-    }
-    foreach net $nets {
-      utl::info ECO 7 "routing [$net getName] again: the router names it"
-      eco_release $net
-      set held [lsearch -all -inline -exact -not $held $net]
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  utl::error ECO 8 "detailed routing failed after $attempt attempts"
-}
-
+# The start was routed before its fill went in: the fill goes for the routing and comes back after.
+# Only the edited nets have lost their wires; the shared routing stage (eco_route.tcl) routes them,
+# and routes again the untouched nets that the router names in a pin without access or a violation.
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-set held [eco_hold_routed]
-set held [eco_detailed_route $held]
-foreach net $held {
-  eco_release $net
-}
-# every net routed in the start keeps its wires
-foreach name [dict keys $wires] {
-  if { [[$block findNet $name] getWire] == "NULL" } {
-    utl::error ECO 14 "$name lost its wires"
+
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if { [eco_is_fill [$inst getMaster]] } {
+    odb::dbInst_destroy $inst
+    incr fill_removed
   }
 }
+utl::info ECO 9 "removed $fill_removed fill cells before routing"
+eco_detailed_route $::env(LOG_DIR)/eco_top_b.log $reports/eco_top_b_drc.rpt
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+global_connect
 foreach name $empty {
   set net [$block findNet $name]
   if { $net != "NULL" } {
