@@ -83,17 +83,17 @@ revision  content                                      state
 ========  ===========================================  ==========================================
 ``a``     the netlist freeze                           built, with views in ``handoff/a``; both
                                                        levels at SIGNOFF PASS
-``b1``    ``a`` with conflict replay in the slice's    ECO of the slice (272 cells), top layout
+``b1``    ``a`` with conflict replay in the slice's    ECO of the slice (260 cells), top layout
           sequencer                                    of ``a``; views in ``handoff/b1``
-``b``     ``b1`` with the saturation flag in each      ECOs of the slice (168 cells) and the top
+``b``     ``b1`` with the saturation flag in each      ECOs of the slice (161 cells) and the top
           slice and the SAT register at the top        (26 cells); views in ``handoff/b``
 ========  ===========================================  ==========================================
 
 The revisions differ at the ports and in timing as follows.
 
-- Revision ``b1`` changes only logic inside the slice. Its ECO changed 272 of the slice's cells
+- Revision ``b1`` changes only logic inside the slice. Its ECO changed 260 of the slice's cells
   and none of the top's (``runs/eco_b1.rst``). The port registers stay, and the slice's sign-off
-  figures are within a few ps of revision ``a``'s (setup +6.8 ps, hold +2.1 ps).
+  figures are within a few ps of revision ``a``'s (setup +6.7 ps, hold +1.6 ps).
 - Revision ``b`` puts ``sts_sat`` and ``cfg_sat_clr`` of each slice into use. In revision ``a``
   the slice's Liberty has no arc on either port (``handoff/a/msr_slice/msr_slice_slow.lib``).
   In revision ``b`` both have the arcs of registered ports (``handoff/b/msr_slice``). At the top,

@@ -44,8 +44,9 @@ ER-1      ``b1`` read follows the lanes that keep pace, held read    ``slice-b1:
                                                                      ``replay_reset`` (second loss with a read in flight)
 ER-2      chain parity kept by the ECO                               scan flush of the ``b1`` and ``b`` slices and tops
                                                                      (``runs/msr_slice_b1/``, ``runs/msr_slice_b/``)
-ER-3      a configuration for each revision and level                the six sign-off runs; the four of ``b1`` and ``b``
-                                                                     are level by level so far (``runs/eco_b1.rst``,
+ER-3      a configuration for each revision and level                the six sign-off runs: revision ``a``'s from one
+                                                                     ``make signoff`` (``runs/release.rst``), the four of
+                                                                     ``b1`` and ``b`` level by level (``runs/eco_b1.rst``,
                                                                      ``runs/eco_b.rst``)
 ER-4      slice views for each revision                              top sign-off of ``b1`` and ``b`` with their slices'
                                                                      views; flat timing of ``b1`` and ``b``
@@ -94,10 +95,11 @@ conflict workload takes 15.167 cycles a pixel against revision ``a``'s 18.000, a
 reach a second loss with a read in flight, back-pressure and a reset during a replay. Revision
 ``a``'s RTL under the ``b1`` bench fails its rate and replay checks. The revision ``b`` benches
 (DR-11) pass at both levels; revision ``b1``'s RTL under them fails the saturation runs. Not run
-The ECO stages of ``b1`` and ``b`` ran on the clean rebuild's databases, and the slices of both
-revisions give SIGNOFF PASS level by level, with the scan flush passing on their final netlists
-(ER-2, ER-3; ``runs/eco_b1.rst``, ``runs/eco_b.rst``). The top sign-off runs and flat timing of
-the ECO revisions (ER-4) are recorded there as far as they were run.
+The ECO stages of ``b1`` and ``b`` ran on the databases of revision ``a`` that the clean rebuild
+and the release run built alike, and their sign-off runs, level by level, are recorded in
+``runs/eco_b1.rst`` and ``runs/eco_b.rst`` with the scan flush of every final netlist (ER-2,
+ER-3) and the top sign-off runs and flat timing of each revision with its slices' views (ER-4).
+The release run at cfb9856 closed revision ``a`` from one build (``runs/release.rst``).
 
 Checks of the project's own, each seen to fail on a bad input:
 
@@ -119,6 +121,19 @@ Checks of the project's own, each seen to fail on a bad input:
   in the clean rebuild.
 - The benches' new rate figures fail on a flipped pixel bit in each measured tile, and the
   conflict figure on a wrong model cycle count and on a shortened measuring span.
+- The top's ECO stage (``flow/eco/eco_top_b.tcl``) stops when an untouched net's M1 or M2 wiring
+  lies over a new cell. ``tests/eco/wires_over_fails.tcl`` runs that check on the stage's placed
+  database: it finds no net over ``u_apb/sat_clear[0]`` where the stage put it, and 10 nets once
+  the register is moved onto the site of ``u_apb/_1439_``.
+
+Weaknesses of the project's own checks, found in this work:
+
+- ``flow/eco/eco_b.py`` reuses a start net where random simulation finds it equal to the new
+  netlist's net, and checks its edits by simulation only. On the rebuilt ``b1`` slice it reused a
+  net that differs on rare words and reported no difference; sign-off's ``equiv``, ``rtl`` and
+  ``gatesim`` checks failed the result (``runs/eco_b.rst``). The patterns now share one density
+  plan across nets; the simulation remains no proof, and sign-off's ``equiv`` is the check that
+  binds.
 
 Mutant survivors
 ================

@@ -93,20 +93,38 @@ registers, and no path into or inside a slice is below +5.6 ps. Excerpts: ``flat
 Revision b1
 ===========
 
-``make flat REV=b1`` reads the sign-off runs of ``msr_slice-b1`` and ``msr_top-b1`` (the top's
-first full run, whose only failure was its ``levels`` check started before the slice's run had
-finished). Flat timing passes in both modes at both corners (``runs/flat/b1_timing.txt``):
+``make flat REV=b1`` reads the sign-off runs of ``msr_slice-b1`` and ``msr_top-b1`` on the ``b1``
+databases built with the sizing step of the slice's ECO (``runs/eco_b1.rst``). Flat timing passes
+in both modes at both corners (``runs/flat/b1_timing.txt``):
 
 =========  =============  ============  ============
 mode       corner         setup (ps)    hold (ps)
 =========  =============  ============  ============
-func       SS             +15.9         +18.1
-func       FF             +216.6        +5.6
+func       SS             +25.1         +18.1
+func       FF             +215.7        +3.8
 shift      SS             +6287.5       +31.4
 shift      FF             +6462.3       +8.7
 =========  =============  ============  ============
 
-Setup at SS is 19.8 ps lower than revision ``a``'s (+35.7 ps in the clean rebuild). The worst
-path runs inside a slice from ``u_seq/issue_valid`` into bank 1's SRAM, through the serve requests
-that the ECO drives anew; it ends on an SRAM pin, so it rests on the SRAM's typical-only view and
-is an estimate. Hold is as in revision ``a``.
+Setup at SS is 10.6 ps lower than revision ``a``'s (+35.7 ps in the clean rebuild); the earlier
+``b1`` database, whose ECO had no sizing step, gave +15.9 ps. The worst hold path at FF lies inside
+``u_slice1``'s sequencer, from ``issue_active[1]`` to ``tap_idle[1]`` (+3.8 ps), the path that is
+also the slice's own worst hold path in its sign-off (+1.6 ps, ``runs/msr_slice_b1/timing.txt``).
+
+Revision b
+==========
+
+``make flat REV=b`` reads the sign-off runs of ``msr_slice-b`` and ``msr_top-b``
+(``runs/eco_b.rst``). Flat timing passes in both modes at both corners
+(``runs/flat/b_timing.txt``):
+
+=========  =============  ============  ============
+mode       corner         setup (ps)    hold (ps)
+=========  =============  ============  ============
+func       SS             +25.1         +18.2
+func       FF             +214.8        +3.8
+shift      SS             +6286.8       +31.5
+shift      FF             +6462.0       +8.7
+=========  =============  ============  ============
+
+The worst hold path at FF is revision ``b1``'s, inside ``u_slice1``'s sequencer (+3.8 ps).

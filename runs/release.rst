@@ -67,7 +67,9 @@ on the failing path.
 Changes since: the ECO stages now size up new cells on failing paths at placement
 (``eco_size_new`` in ``flow/eco/eco_repair.tcl``), the release runs them on their own pinned 4
 threads, and revisions ``b1`` and ``b`` of both levels were built again level by level from this
-commit's netlists (``runs/eco_b1.rst``, ``runs/eco_b.rst``). The sign-off runs of ``msr_slice-b``,
+commit's netlists with the scripts of commit 43d3f2c (``runs/eco_b1.rst``, ``runs/eco_b.rst``):
+all four configurations give SIGNOFF PASS there, and flat timing and the scan flush pass for both
+revisions. The next release run starts from those scripts. The sign-off runs of ``msr_slice-b``,
 ``msr_top-b1`` and ``msr_top-b`` of this release run were not made, since they would have judged
 databases built from the failing ``b1`` slice and, for ``msr_top-b``, the routing step that leaves
 clock nets open.

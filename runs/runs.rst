@@ -28,11 +28,22 @@ top, eighth (dev)       1b37dcb    timing [5]_   +39.4         0             +9.
 clean, slice            126c7e6    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
 clean, top [6]_         126c7e6    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
 clean, flat             126c7e6    sta           +35.7         -             +5.6 (FF)     -           -      -
-b1 slice ECO, no swap   982d94c    sign-off [7]_ -93.9         -338.8        +1.8 (FF)     -           0      137.43 x 137.43
+b1 slice no swap [7]_   982d94c    sign-off      -93.9         -338.8        +1.8 (FF)     -           0      137.43 x 137.43
 b1 slice ECO            b80bef2    sign-off      +6.8          0             +2.1 (FF)     -           0      137.43 x 137.43
 b slice ECO             b80bef2    sign-off      +7.0          0             +1.7 (FF)     -           0      137.43 x 137.43
 b1 top                  481743b    sign-off      +39.4         0             +9.4 (FF)     -           0      284.74 x 335.07
 b top ECO               933126a    stopped [8]_  -             -             -             -           -      284.74 x 335.07
+release [9]_, slice a   cfb9856    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+release, top a          cfb9856    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
+release, flat a         cfb9856    sta           +35.7         -             +5.6 (FF)     -           -      -
+release b1 slice [10]_  cfb9856    sign-off      -10.9         -10.9         +1.3 (FF)     -           0      137.43 x 137.43
+b1 slice ECO, sized     43d3f2c    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+b1 top                  43d3f2c    sign-off      +39.4         0             +9.4 (FF)     -           0      284.74 x 335.07
+flat, b1                43d3f2c    sta           +25.1         -             +3.8 (FF)     -           -      -
+b slice ECO, first      - [11]_    sign-off      +6.9          0             +1.6 (FF)     -           0      137.43 x 137.43
+b slice ECO             43d3f2c    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+b top ECO               43d3f2c    sign-off      +39.0         0             +9.3 (FF)     -           0      284.74 x 335.07
+flat, b                 43d3f2c    sta           +25.1         -             +3.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -52,6 +63,12 @@ b top ECO               933126a    stopped [8]_  -             -             -  
    routing (``eco_b1.rst``).
 .. [8] Stopped once routing, lvs and parasitics had failed on 47 open clock nets; slack passed
    (``eco_b.rst``).
+.. [9] ``make signoff`` from an empty build folder at cfb9856, its sign-off stages run with
+   ``--release`` (``release.rst``); its layouts equal those of the clean rebuild at 126c7e6.
+.. [10] The ``b1`` netlist had changed since the recorded ECO; rebuilt, ``rebuilt`` and ``record``
+   failed too (``release.rst``).
+.. [11] Equivalence, rtl and gate-level simulation failed on the flag's next state; the stage's
+   random patterns had let it reuse a start net that differs only on rare words (``eco_b.rst``).
 
 Records
 =======
@@ -68,6 +85,7 @@ Records
 - ``flat_timing.rst``: flat timing of the top with its four slices.
 - ``eco_b1.rst``: the conflict replay ECO of the slice (revision ``b1``) and the top of ``b1``.
 - ``eco_b.rst``: the saturation flag ECOs of the slice and the top (revision ``b``).
+- ``release.rst``: the release runs of ``make signoff``.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every
 check and figure), ``*/timing.txt`` (worst paths by mode and corner), ``*/figures.txt`` (outline,

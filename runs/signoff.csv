@@ -30,7 +30,7 @@ msr_slice-b,bench_cycles_per_px_8x_h8,24.188
 msr_slice-b,bench_cycles_per_px_conflicts,15.167
 msr_slice-b,bench_cycles_per_px_replay,14
 msr_slice-b,bench_lanes,3
-msr_slice-b,cell_area_um2,6687.54
+msr_slice-b,cell_area_um2,6687.53
 msr_slice-b,core_area_um2,18298
 msr_slice-b,die_area_um2,18887
 msr_slice-b,eco_cells,161
@@ -38,13 +38,13 @@ msr_slice-b,excepted_endpoints,0
 msr_slice-b,exceptions,2
 msr_slice-b,hold_slack_ns,0.001617
 msr_slice-b,period_ns,0.893
-msr_slice-b,power_mw,78.885
-msr_slice-b,setup_slack_ns,0.006945
+msr_slice-b,power_mw,78.8851
+msr_slice-b,setup_slack_ns,0.004289
 msr_slice-b,slice_rate_4x,1
 msr_slice-b,slice_rate_8x,1
 msr_slice-b,synth_cells,41492
 msr_slice-b,timed_endpoints,28260
-msr_slice-b,wire_length_um,296677
+msr_slice-b,wire_length_um,296635
 msr_slice-b1,bench_cycles_per_px_4x,12
 msr_slice-b1,bench_cycles_per_px_4x_h4,12.375
 msr_slice-b1,bench_cycles_per_px_4x_h8,12.094
@@ -91,6 +91,29 @@ msr_top-a,setup_slack_ns,0.03941
 msr_top-a,synth_cells,12422
 msr_top-a,timed_endpoints,17820
 msr_top-a,wire_length_um,246715
+msr_top-b,bench_cycles_per_4px_4x,12
+msr_top-b,bench_cycles_per_4px_4x_h4,12.375
+msr_top-b,bench_cycles_per_4px_4x_h8,12.094
+msr_top-b,bench_cycles_per_4px_8x,24
+msr_top-b,bench_cycles_per_4px_8x_h4,24.75
+msr_top-b,bench_cycles_per_4px_8x_h8,24.188
+msr_top-b,bench_lanes,3
+msr_top-b,cell_area_um2,2836.09
+msr_top-b,core_area_um2,94965.7
+msr_top-b,die_area_um2,95408.5
+msr_top-b,eco_cells,26
+msr_top-b,engine_rate_4x,1
+msr_top-b,engine_rate_8x,1
+msr_top-b,excepted_endpoints,1364
+msr_top-b,exceptions,22
+msr_top-b,hold_slack_ns,0.00934
+msr_top-b,max_delays_ns,10.893
+msr_top-b,period_ns,0.893
+msr_top-b,power_mw,345.394
+msr_top-b,setup_slack_ns,0.038958
+msr_top-b,synth_cells,12444
+msr_top-b,timed_endpoints,17844
+msr_top-b,wire_length_um,247811
 msr_top-b1,bench_cycles_per_4px_4x,12
 msr_top-b1,bench_cycles_per_4px_4x_h4,12.375
 msr_top-b1,bench_cycles_per_4px_4x_h8,12.094

@@ -14,32 +14,34 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ## Status
 
-Revision `a` of both levels passes sign-off. `make signoff` was run once from an empty build folder at
-commit 126c7e6 (about 2.5 hours on 8 threads, [runs/clean_signoff.rst](runs/clean_signoff.rst)).
-It rebuilt both levels to GDS, and the slice's sign-off gives SIGNOFF PASS. The top's sign-off
-failed only because `signoff/pending` still held a row for the port-register goal, which that
-build meets (18.4 ps at SS against the plan's 30 ps); the row was removed (commit 326937e) and the
-top's sign-off, run again on the same layout, gives SIGNOFF PASS. Flat timing of the top with its
-four slices passes in both modes at SS and FF, the scan flush passes on both final netlists, and
-the outline, channel and Vt figures are within their limits. `signoff/pending` is empty.
+Revision `a` of both levels is closed. A `make signoff` from an empty build folder at commit
+cfb9856 rebuilt both levels to GDS, and the sign-off runs of that build (run with `--release`,
+[runs/release.rst](runs/release.rst)) give SIGNOFF PASS for `msr_slice-a` and `msr_top-a`, with
+their goals, levels and record checks; flat timing of the top with its four slices passes in both
+modes at SS and FF, the scan flush passes on both final netlists, and the outline, channel and Vt
+figures are within their limits. Those layouts equal, byte for byte, the ones of the earlier clean
+rebuild at commit 126c7e6. `signoff/pending` is empty.
 
 Revisions `b1` (conflict replay) and `b` (saturation flag) are built by scripted ECO stages on the
-routed databases of the clean rebuild (`flow/eco/`), level by level, and signed off level by level
-on those databases (table below; records [runs/eco_b1.rst](runs/eco_b1.rst) and
-[runs/eco_b.rst](runs/eco_b.rst)). Their hand-off views are committed in `handoff/b1` and
-`handoff/b`. The release run, one `make signoff` that rebuilds every level and revision from an
-empty build folder (`flow/release.mk`), has not been run yet.
+routed databases (`flow/eco/`) and signed off level by level in the development build, from the
+scripts and netlists of commit 43d3f2c (table below; records [runs/eco_b1.rst](runs/eco_b1.rst)
+and [runs/eco_b.rst](runs/eco_b.rst)). The release run at cfb9856 could not rebuild the `b1`
+slice that had been signed off before: its netlist had changed since that ECO ran, and on the new
+one the ECO missed setup by 10.9 ps. The ECO stages now size up new cells on failing paths and run
+on a pinned thread count, and every `b1` and `b` database was built again with them. Release 1.0,
+one `make signoff SIGNOFF_ARGS=--release` with all six verdicts from one build, is still to be run.
 
 | revision, level | ECO cells (limit) | setup SS | hold FF | scan flush | sign-off |
 |---|---|---|---|---|---|
-| `b1` slice | 272 of 448: 237 added, 17 removed, 18 resized | +6.8 ps | +2.1 ps | passes, chains as in `a` | SIGNOFF PASS |
+| `b1` slice | 260 of 448: 232 added, 17 removed, 11 resized | +6.7 ps | +1.6 ps | passes, chains as in `a` | SIGNOFF PASS |
 | `b1` top | 0 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | passes | SIGNOFF PASS |
-| `b` slice | 168 of 448: 143 added, 25 removed | +7.0 ps | +1.7 ps | passes | SIGNOFF PASS |
-| `b` top | 26 of 189: 22 added, 4 removed | not judged | not judged | passes | FAIL: 47 clock nets open after the ECO's routing |
+| `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
+| `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | passes, chain 17 1,127 | SIGNOFF PASS |
 
-The slice figures come from the ECO stages at commit b80bef2 and the sign-off runs with the RTL of
-commit d4e0759 (`runs/msr_slice_b1/`, `runs/msr_slice_b/`); the `b1` top's from `make top-b1` at
-commit 481743b (`runs/msr_top_b1/`), the `b` top's from `make eco-top-b` at commit 933126a (`runs/msr_top_b/`).
+Flat timing of the top with its slices: revision `b1` +25.1 ps setup at SS and +3.8 ps hold at FF,
+revision `b` +25.1 ps and +3.8 ps ([runs/flat_timing.rst](runs/flat_timing.rst)). These figures come from the
+ECO stages and sign-off runs of commit 43d3f2c in the development build (`runs/msr_slice_b1/`,
+`runs/msr_top_b1/`, `runs/msr_slice_b/`, `runs/msr_top_b/`).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
@@ -47,36 +49,24 @@ Closed:
   `b1` and `b` are patches in `eco/`, applied to a copy by `make rev-b1` and `make rev-b`.
 - Bit-accurate model (`model/`), self-checking benches of both levels and of every revision,
   coverage (slice 100% of lines and 99.6% of branches, top 99.7% and 97.7%) and mutants, in CI.
-- Both levels of revision `a` from one clean `make signoff`: floorplan, scan, clock tree, routing
-  and GDS, every sign-off check in both modes at every corner, the outline goals of the netlist
-  freeze (the top's verdict from its second sign-off run, as above).
-- The top's port registers within 30 ps of the mean clock arrival at every corner (18.4 ps at SS,
-  [runs/top_route.rst](runs/top_route.rst), eighth run).
-- Revision `b1` at both levels: SIGNOFF PASS of `msr_slice-b1` and `msr_top-b1`, flat timing in
-  both modes at SS and FF (+15.9 ps setup at SS, +5.6 ps hold at FF,
-  [runs/flat_timing.rst](runs/flat_timing.rst)), scan flush on both final netlists. Revision `b`'s
-  slice: SIGNOFF PASS of `msr_slice-b` and its scan flush.
-- The ECOs of revisions `b1` and `b` at both levels within 1% of the cells, with the clock tree,
-  SRAM placement, pins and outline kept (sign-off's frozen check), new flops on existing clock
-  leaves and in existing scan chains, and equivalence with each revision's RTL proved by sign-off.
-- Flat timing of the top with its slices ([runs/flat_timing.rst](runs/flat_timing.rst)), scan
-  chain flush in `shift` mode on every final netlist (`tests/scan/`), the four-state reset
-  simulation of both levels (`tests/xprop/`).
+- Revision `a` of both levels from one `make signoff` at one commit (cfb9856): floorplan, scan,
+  clock tree, routing and GDS, every sign-off check in both modes at every corner, the outline
+  goals of the netlist freeze, the top's port registers within 30 ps of the mean clock arrival at
+  every corner (18.4 ps at SS), flat timing and scan flush.
+- Revisions `b1` and `b` at both levels, level by level: the ECOs within 1% of the cells, with the
+  clock tree, SRAM placement, pins and outline kept (sign-off's frozen check), new flops on
+  existing clock leaves and in existing scan chains, equivalence with each revision's RTL proved
+  by sign-off, SIGNOFF PASS of all four configurations, flat timing in both modes at SS and FF and
+  the scan flush on every final netlist.
 - Hand-off views of all three revisions (`make handoff-level`, LEF, Liberty and SDC committed in
   `handoff/`), compared with a rebuild by every sign-off configuration (`[[rebuilt]]`), and the
   integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- The release run: SIGNOFF PASS of all six configurations (`signoff run --release`) from a single
-  `make signoff` at one commit, with flat timing, scan flush and figures. `make signoff` now runs
-  every stage of every revision (`flow/release.mk`); it has not been run end to end. Revision `a`'s
-  two verdicts still come from two commits on one layout, and the ECO revisions' from level-by-level
-  runs.
-- The top of revision `b`: its ECO stage (26 of 189 cells) passes equivalence, frozen and slack,
-  but leaves 47 clock leaf nets open that it releases for rerouting, so routing, lvs and
-  parasitics fail; a second attempt with the slice's routing step kept 10 shorts on M2
-  ([runs/eco_b.rst](runs/eco_b.rst)). Flat timing and the hand-off check of revision `b` wait for
-  it; the committed `handoff/b/msr_top` views come from the failing layout.
+- Release 1.0: SIGNOFF PASS of all six configurations (`signoff run --release`) from one
+  `make signoff SIGNOFF_ARGS=--release` at one commit. The first attempt (cfb9856) closed revision
+  `a` and showed the `b1` fault above; the `b1` and `b` verdicts in the table come from
+  level-by-level runs on the development build.
 - Flat timing in shift mode leaves out the registers behind clock gates (OpenSTA passes no edge
   through a gate whose test enable is held at 1); sign-off times them at each level.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
@@ -84,13 +74,14 @@ Open:
 - The cell estimates of the plan are off by a factor of 1.7 (see Cell counts).
 - The SDCs set no clock-path slew limit, so no clock slew measurement of the project's own is
   needed; sign-off's clocks check holds clock-pin slew to 60 ps at TT.
-- Revision `b1`'s ECO leaves four registers that `b1` no longer reads, and 64 cells of revision
+- Revision `b1`'s ECO leaves four registers that `b1` no longer reads, and 56 cells of revision
   `a` whose loads moved to new logic, in place without function (runs/eco_b1.rst gives why).
 
 ## Targets
 
-Figures come from the clean `make signoff` of commit 126c7e6 (the top's sign-off run again at
-326937e on the same layout); `runs/signoff.csv` holds their recorded figures.
+Figures of revision `a` come from the `make signoff` of commit cfb9856 (its sign-off runs with
+`--release`, [runs/release.rst](runs/release.rst)), whose layouts and figures equal those of the
+clean rebuild at 126c7e6; `runs/signoff.csv` holds the recorded figures of every configuration.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -151,9 +142,14 @@ the slice views of each revision. `make signoff` rebuilds every level and revisi
 work area as a graph of stages (`flow/release.mk`, up to `RELEASE_JOBS` = 3 side by side): revision
 `a`'s flows, the ECO stages, each level's hand-off views, the six sign-off runs and the project's
 own checks on every final layout (scan flush, flat timing for each revision with `make flat REV=...`,
-figures, port-register arrivals). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_ARGS="--release --record"` is the release run. In this form it has not been run end to end;
-the earlier form, revision `a` alone, took 2.5 hours at commit 126c7e6. `make pictures` draws the
+figures, port-register arrivals). The flows run on their configurations' 8 threads and the ECO
+stages on 4, whatever `THREADS` says, since their routing changes with the thread count.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` is the release
+run, whose record check compares its figures with that file (sign-off refuses both arguments
+together). At commit cfb9856 its layout stages took 2 hours 26 minutes (three stages side by side,
+beside other work on the machine), the slice's sign-off run 21 minutes and the top's 48
+([runs/release.rst](runs/release.rst)); the sign-off runs of the ECO revisions were not part of
+that run. `make pictures` draws the
 routed levels for `runs/`, `make power-sources` regenerates the top's IR feed points, and
 `make cases` regenerates the bench vectors in `tests/cases/` from the model.
 
@@ -170,7 +166,7 @@ and Icarus Verilog.
 | `rtl/` | SystemVerilog, one module per file; `msr_pkg.sv` holds `LANES` |
 | `tb/` | benches `msr_slice_tb`, `msr_top_tb`; `tb/models/` the SRAM models |
 | `model/` | bit-accurate Python model and its unit tests |
-| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/` |
+| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/`; `tests/scan/` the scan flush, `tests/xprop/` the four-state reset simulation, `tests/eco/` a run of the top ECO's placement check on a bad placement |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pin, grid, scan and check scripts |
 | `signoff/` | sign-off configurations of each level and revision; `*.limits.toml` are the locked limits |
 | `eco/` | revisions `b1` and `b` as patches of the RTL and benches, applied by `eco/revisions.mk` |
