@@ -44,10 +44,8 @@ ER-1      ``b1`` read follows the lanes that keep pace, held read    ``slice-b1:
                                                                      ``replay_reset`` (second loss with a read in flight)
 ER-2      chain parity kept by the ECO                               scan flush of the ``b1`` and ``b`` slices and tops
                                                                      (``runs/msr_slice_b1/``, ``runs/msr_slice_b/``)
-ER-3      a configuration for each revision and level                the six sign-off runs: revision ``a``'s from one
-                                                                     ``make signoff`` (``runs/release.rst``), the four of
-                                                                     ``b1`` and ``b`` level by level (``runs/eco_b1.rst``,
-                                                                     ``runs/eco_b.rst``)
+ER-3      a configuration for each revision and level                the six sign-off runs of release 1.0, all from one
+                                                                     ``make signoff`` at edd3a06 (``runs/release.rst``)
 ER-4      slice views for each revision                              top sign-off of ``b1`` and ``b`` with their slices'
                                                                      views; flat timing of ``b1`` and ``b``
 ER-5      port registers balanced in revision ``a``'s tree           the top's ``port_skew_ns`` goal in the clean rebuild
@@ -99,7 +97,9 @@ The ECO stages of ``b1`` and ``b`` ran on the databases of revision ``a`` that t
 and the release run built alike, and their sign-off runs, level by level, are recorded in
 ``runs/eco_b1.rst`` and ``runs/eco_b.rst`` with the scan flush of every final netlist (ER-2,
 ER-3) and the top sign-off runs and flat timing of each revision with its slices' views (ER-4).
-The release run at cfb9856 closed revision ``a`` from one build (``runs/release.rst``).
+The release run at cfb9856 closed revision ``a`` from one build, and the release run at edd3a06
+rebuilt all three revisions of both levels in one build, with SIGNOFF PASS for all six
+configurations, flat timing and the scan flush of every final netlist (``runs/release.rst``).
 
 Checks of the project's own, each seen to fail on a bad input:
 

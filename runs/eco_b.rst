@@ -10,6 +10,11 @@ stages ran with the scripts of the commit that adds this text, on 4 threads, aft
 slice had been built again (``runs/eco_b1.rst``); each level's sign-off run is recorded in
 ``runs/msr_slice_b/`` and ``runs/msr_top_b/``. The results are given in each section.
 
+The release run at commit edd3a06 (``runs/release.rst``) built both levels of this revision again
+from an empty build folder. Its databases equal the ones recorded here byte for byte, its
+sign-off runs give the same figures (``msr_slice-b`` and ``msr_top-b`` SIGNOFF PASS), and the
+excerpts in ``runs/msr_slice_b/`` and ``runs/msr_top_b/`` are now written from it.
+
 Slice
 =====
 

@@ -13,6 +13,11 @@ result. The figures below are from the stage run on 4 threads with the scripts o
 adds this text, on the ``b1`` netlist of 41,137 cells, and from sign-off run ``msr_slice-b1`` on its
 database, which gives SIGNOFF PASS (``runs/msr_slice_b1/signoff.txt``, ``eco.txt``).
 
+The release run at commit edd3a06 (``runs/release.rst``) built this revision's slice and top again
+from an empty build folder. Its databases equal the ones recorded here byte for byte, its
+sign-off runs give the same figures (``msr_slice-b1`` and ``msr_top-b1`` SIGNOFF PASS), and the
+excerpts in ``runs/msr_slice_b1/`` and ``runs/msr_top_b1/`` are now written from it.
+
 An earlier stage run (commit b80bef2) had started from a ``b1`` netlist of 41,147 cells, synthesized
 before commit d4e0759 changed the ``b1`` patch (a flag register for the replay assertions, which
 synthesis removes, but after which Yosys maps the rest differently). Its sign-off passed with 272

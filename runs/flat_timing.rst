@@ -9,8 +9,13 @@ extracted parasitics from their sign-off runs (the slice's SPEF once for each co
 top's SDC of the mode. It fails on a negative slack. The excerpt of the last run is
 ``flat/timing.txt``.
 
-Current run (top of commit aada580)
-===================================
+The release run at commit edd3a06 ran ``make flat`` for revisions ``a``, ``b1`` and ``b`` on its
+own sign-off runs and gave the figures of the sections "Clean rebuild", "Revision b1" and
+"Revision b" below again, to the tenth of a picosecond (``runs/release.rst``). The excerpts ``flat/timing.txt``, ``flat/b1_timing.txt`` and
+``flat/b_timing.txt`` are written from that run by ``flow/scripts/run_excerpts.py --flat``.
+
+Seventh top run (commit aada580)
+================================
 
 The sign-off runs of the slice at commit d9a0a29 and of the top's seventh run (commit aada580,
 ``top_route.rst``), whose slice views carry the extracted wire delay and whose chains clock each

@@ -3,8 +3,8 @@ Release runs
 ============
 
 Release 1.0 is one ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder on one commit
-(``flow/release.mk``), with SIGNOFF PASS for all six configurations. It has not been reached yet.
-This file records each attempt.
+(``flow/release.mk``), with SIGNOFF PASS for all six configurations. The second run, at commit
+edd3a06, reached it. This file records both attempts.
 
 First run, commit cfb9856
 =========================
@@ -80,3 +80,80 @@ revision ``a`` (``make flat REV=a``, 14:05 to 14:07) gives setup +35.7 ps at SS 
 FF in mode ``func``, and setup over 6.2 ns with hold +8.7 ps at FF in mode ``shift``, equal to
 ``runs/flat/timing.txt``. The port registers' clock arrivals (``make port-arrivals``) lie within
 18.3 ps of the mean at SS, 13.0 ps at TT and 10.9 ps at FF, as in ``runs/msr_top/port_arrivals.txt``.
+
+Second run, commit edd3a06: release 1.0
+=======================================
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone of commit edd3a06, its build
+folder a new, empty folder, started at 17:17 (UTC) and ended at 20:16 with exit status 0, after
+2 hours 59 minutes, with no other layout job on the machine. All six configurations give SIGNOFF PASS,
+each with its record check against ``runs/signoff.csv``, and the project's own checks pass on
+every final layout.
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+slice, revision a      17:17           18:00           flow to GDS and views, 43 minutes
+top, revision a        18:00           19:03           flow to GDS, 63 minutes
+slice ECO, b1          18:00           18:23           23 minutes, 4 threads
+slice ECO, b           18:23           18:45           22 minutes, 4 threads
+top, b1                19:03           19:05           revision a's top with the b1 slice's abstract
+top ECO, b             19:06           19:24           18 minutes, 4 threads
+sign-off msr_slice-a   18:02           18:15           SIGNOFF PASS, 30 checks
+sign-off msr_slice-b1  18:25           18:40           SIGNOFF PASS, 31 checks
+sign-off msr_slice-b   18:46           19:00           SIGNOFF PASS, 31 checks
+sign-off msr_top-a     19:04           19:44           SIGNOFF PASS, 31 checks
+sign-off msr_top-b1    19:06           19:48           SIGNOFF PASS, 32 checks
+sign-off msr_top-b     19:33           20:15           SIGNOFF PASS, 32 checks
+scan flush a, b1, b    19:03           19:32           passes on all six final netlists
+flat timing a, b1, b   19:44           20:16           passes in both modes at SS and FF
+=====================  ==============  ==============  ==============================================
+
+The hand-off stages (views of each level and revision) took one to two minutes each, and the
+figures and port-arrival stages under one. Every sign-off run names ``antenna`` and ``faults``
+not applicable (no antenna rule in the kit's LEF, no fault listed), the slice runs ``levels``
+(no partition below them) and the runs of revision ``a`` ``frozen`` (no start database).
+
+Main figures (setup at SS and hold at FF in mode ``func``, power at TT on the workload):
+
+==========  =========  ========  ========  ============  =======  ==========  ==========================
+level       revision   setup     hold      placed cells  IR drop  power       ECO cells (limit)
+==========  =========  ========  ========  ============  =======  ==========  ==========================
+slice       a          +6.7 ps   +1.5 ps   44,859        0.77%    78.9 mW     -
+slice       b1         +6.7 ps   +1.6 ps   45,074        0.77%    78.9 mW     260 of 448: 232 added,
+                                                                              17 removed, 11 resized
+slice       b          +4.3 ps   +1.6 ps   45,185        0.77%    78.9 mW     161 of 448: 136 added,
+                                                                              25 removed
+top         a          +39.4 ps  +9.4 ps   18,899        1.57%    345.3 mW    -
+top         b1         +39.4 ps  +9.4 ps   18,899        1.57%    345.3 mW    0 of 189
+top         b          +39.0 ps  +9.3 ps   18,917        1.57%    345.4 mW    26 of 189: 22 added,
+                                                                              4 removed
+==========  =========  ========  ========  ============  =======  ==========  ==========================
+
+No ECO moved a cell. The ECOs rerouted 547 nets (slice ``b1``), 421 (slice ``b``) and 131 (top
+``b``); sign-off's ``frozen`` check passes for every ECO revision with its listed exceptions, and
+``equiv`` and ``rtl`` pass against each revision's own RTL. The top's port registers lie within
+18.3 ps of the mean clock arrival at SS, 13.0 ps at TT and 10.9 ps at FF (``make port-arrivals``).
+
+Flat timing of the top with its four slices (``make flat REV=...``):
+
+=========  ================  ================  ================  ================
+revision   func SS setup     func FF hold      shift SS hold     shift FF hold
+=========  ================  ================  ================  ================
+a          +35.7 ps          +5.6 ps           +31.4 ps          +8.7 ps
+b1         +25.1 ps          +3.8 ps           +31.4 ps          +8.7 ps
+b          +25.1 ps          +3.8 ps           +31.5 ps          +8.7 ps
+=========  ================  ================  ================  ================
+
+The scan flush passes through 13,296 bits of every slice revision and through 8,984 (``a``,
+``b1``) and 9,016 (``b``) bits of the top.
+
+Every final database of this run equals the one that the development build had made from the
+same scripts (the SHA-1 sums of the six ``6_final.odb`` files are equal), revision ``a``'s equal
+the first run's, and the excerpts that ``flow/scripts/run_excerpts.py`` writes from this run's
+sign-off folders equal the committed ones apart from the bench's run time and the record check,
+which a level-by-level run does not make. The excerpts in ``runs/msr_*/`` and ``runs/flat/`` are
+now written from this run.
+``make figures`` on this build gives the cell counts, ECO room and outline figures committed in
+``runs/msr_slice/`` and ``runs/msr_top/`` line for line, and every sign-off run's ``rebuilt``
+check passes, so the LEF, Liberty and SDC committed in ``handoff/`` equal this run's views.

@@ -43,6 +43,15 @@ flat, b1                43d3f2c    sta           +25.1         -             +3.
 b slice ECO, first      - [11]_    sign-off      +6.9          0             +1.6 (FF)     -           0      137.43 x 137.43
 b slice ECO             43d3f2c    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
 b top ECO               43d3f2c    sign-off      +39.0         0             +9.3 (FF)     -           0      284.74 x 335.07
+release slice a [12]_   edd3a06    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+release top a           edd3a06    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
+release slice b1        edd3a06    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+release top b1          edd3a06    sign-off      +39.4         0             +9.4 (FF)     -           0      284.74 x 335.07
+release slice b         edd3a06    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+release top b           edd3a06    sign-off      +39.0         0             +9.3 (FF)     -           0      284.74 x 335.07
+release flat a          edd3a06    sta           +35.7         -             +5.6 (FF)     -           -      -
+release flat b1         edd3a06    sta           +25.1         -             +3.8 (FF)     -           -      -
+release flat b          edd3a06    sta           +25.1         -             +3.8 (FF)     -           -      -
 flat, b                 43d3f2c    sta           +25.1         -             +3.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
@@ -69,6 +78,9 @@ flat, b                 43d3f2c    sta           +25.1         -             +3.
    failed too (``release.rst``).
 .. [11] Equivalence, rtl and gate-level simulation failed on the flag's next state; the stage's
    random patterns had let it reuse a start net that differs only on rare words (``eco_b.rst``).
+.. [12] Release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
+   edd3a06, all six configurations SIGNOFF PASS in one run of 2 hours 59 minutes
+   (``release.rst``); its databases equal the development build's.
 
 Records
 =======

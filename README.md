@@ -9,39 +9,38 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ![msr_top routed: four slices at the corners, the spine between them, M7 supply straps over all](runs/msr_top/route.png)
 
-*The top after routing, metal layers M2 to M7 (clean rebuild of commit 126c7e6); the slice alone is in
+*The top of revision `a` after routing, metal layers M2 to M7 (drawn from the clean rebuild of commit
+126c7e6, whose layout equals release 1.0's); the slice alone is in
 [runs/msr_slice/route.png](runs/msr_slice/route.png).*
 
 ## Status
 
-Revision `a` of both levels is closed. A `make signoff` from an empty build folder at commit
-cfb9856 rebuilt both levels to GDS, and the sign-off runs of that build (run with `--release`,
-[runs/release.rst](runs/release.rst)) give SIGNOFF PASS for `msr_slice-a` and `msr_top-a`, with
-their goals, levels and record checks; flat timing of the top with its four slices passes in both
-modes at SS and FF, the scan flush passes on both final netlists, and the outline, channel and Vt
-figures are within their limits. Those layouts equal, byte for byte, the ones of the earlier clean
-rebuild at commit 126c7e6. `signoff/pending` is empty.
+Release 1.0 is commit edd3a06. One `make signoff SIGNOFF_ARGS=--release` from an empty build
+folder at that commit rebuilt revision `a` of both levels to GDS, made revisions `b1` (conflict
+replay) and `b` (saturation flag) by the scripted ECO stages on the routed databases
+(`flow/eco/`), and gave SIGNOFF PASS for all six configurations (`msr_slice-a`, `msr_slice-b1`,
+`msr_slice-b`, `msr_top-a`, `msr_top-b1`, `msr_top-b`), each with its record check against
+`runs/signoff.csv`. In the same run the scan flush passed on every final netlist and flat timing
+of the top with its four slices passed in both modes at SS and FF for every revision. It took
+2 hours 59 minutes on 15 cores ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
 
-Revisions `b1` (conflict replay) and `b` (saturation flag) are built by scripted ECO stages on the
-routed databases (`flow/eco/`) and signed off level by level in the development build, from the
-scripts and netlists of commit 43d3f2c (table below; records [runs/eco_b1.rst](runs/eco_b1.rst)
-and [runs/eco_b.rst](runs/eco_b.rst)). The release run at cfb9856 could not rebuild the `b1`
-slice that had been signed off before: its netlist had changed since that ECO ran, and on the new
-one the ECO missed setup by 10.9 ps. The ECO stages now size up new cells on failing paths and run
-on a pinned thread count, and every `b1` and `b` database was built again with them. Release 1.0,
-one `make signoff SIGNOFF_ARGS=--release` with all six verdicts from one build, is still to be run.
+Every figure below comes from that run. Its final databases equal, byte for byte, those of the
+development build that the revision records describe ([runs/eco_b1.rst](runs/eco_b1.rst),
+[runs/eco_b.rst](runs/eco_b.rst)), and revision `a`'s equal those of the clean rebuilds at
+126c7e6 and cfb9856.
 
-| revision, level | ECO cells (limit) | setup SS | hold FF | scan flush | sign-off |
-|---|---|---|---|---|---|
-| `b1` slice | 260 of 448: 232 added, 17 removed, 11 resized | +6.7 ps | +1.6 ps | passes, chains as in `a` | SIGNOFF PASS |
-| `b1` top | 0 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | passes | SIGNOFF PASS |
-| `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
-| `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | passes, chain 17 1,127 | SIGNOFF PASS |
+| revision, level | ECO cells (limit) | setup SS | hold FF | placed cells | scan flush | sign-off |
+|---|---|---|---|---|---|---|
+| `a` slice | - | +6.7 ps | +1.5 ps | 44,859 | passes, 13,296 bits | SIGNOFF PASS |
+| `a` top | - | +39.4 ps | +9.4 ps | 18,899 | passes, 8,984 bits | SIGNOFF PASS |
+| `b1` slice | 260 of 448: 232 added, 17 removed, 11 resized | +6.7 ps | +1.6 ps | 45,074 | passes, chains as in `a` | SIGNOFF PASS |
+| `b1` top | 0 of 189 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
+| `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
+| `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
 
-Flat timing of the top with its slices: revision `b1` +25.1 ps setup at SS and +3.8 ps hold at FF,
-revision `b` +25.1 ps and +3.8 ps ([runs/flat_timing.rst](runs/flat_timing.rst)). These figures come from the
-ECO stages and sign-off runs of commit 43d3f2c in the development build (`runs/msr_slice_b1/`,
-`runs/msr_top_b1/`, `runs/msr_slice_b/`, `runs/msr_top_b/`).
+Flat timing of the top with its slices, setup at SS and hold at FF in mode `func`: revision `a`
++35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b` +25.1 ps and +3.8 ps
+([runs/flat_timing.rst](runs/flat_timing.rst)).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
@@ -49,24 +48,20 @@ Closed:
   `b1` and `b` are patches in `eco/`, applied to a copy by `make rev-b1` and `make rev-b`.
 - Bit-accurate model (`model/`), self-checking benches of both levels and of every revision,
   coverage (slice 100% of lines and 99.6% of branches, top 99.7% and 97.7%) and mutants, in CI.
-- Revision `a` of both levels from one `make signoff` at one commit (cfb9856): floorplan, scan,
-  clock tree, routing and GDS, every sign-off check in both modes at every corner, the outline
-  goals of the netlist freeze, the top's port registers within 30 ps of the mean clock arrival at
-  every corner (18.4 ps at SS), flat timing and scan flush.
-- Revisions `b1` and `b` at both levels, level by level: the ECOs within 1% of the cells, with the
-  clock tree, SRAM placement, pins and outline kept (sign-off's frozen check), new flops on
-  existing clock leaves and in existing scan chains, equivalence with each revision's RTL proved
-  by sign-off, SIGNOFF PASS of all four configurations, flat timing in both modes at SS and FF and
-  the scan flush on every final netlist.
+- Release 1.0 (commit edd3a06): all three revisions of both levels from one `make signoff` in an
+  empty build folder, SIGNOFF PASS of all six configurations with `--release`, flat timing in both
+  modes at SS and FF and the scan flush of every final netlist.
+- Revision `a`: floorplan, scan, clock tree, routing and GDS, every sign-off check in both modes at
+  every corner, the outline goals of the netlist freeze, and the top's port registers within 30 ps
+  of the mean clock arrival at every corner (18.4 ps at SS).
+- Revisions `b1` and `b`: the ECOs within 1% of each level's cells, with the clock tree, SRAM
+  placement, pins and outline kept (sign-off's frozen check), new flops on existing clock leaves
+  and in existing scan chains, and equivalence with each revision's RTL proved by sign-off.
 - Hand-off views of all three revisions (`make handoff-level`, LEF, Liberty and SDC committed in
   `handoff/`), compared with a rebuild by every sign-off configuration (`[[rebuilt]]`), and the
   integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- Release 1.0: SIGNOFF PASS of all six configurations (`signoff run --release`) from one
-  `make signoff SIGNOFF_ARGS=--release` at one commit. The first attempt (cfb9856) closed revision
-  `a` and showed the `b1` fault above; the `b1` and `b` verdicts in the table come from
-  level-by-level runs on the development build.
 - Flat timing in shift mode leaves out the registers behind clock gates (OpenSTA passes no edge
   through a gate whose test enable is held at 1); sign-off times them at each level.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
@@ -79,9 +74,10 @@ Open:
 
 ## Targets
 
-Figures of revision `a` come from the `make signoff` of commit cfb9856 (its sign-off runs with
-`--release`, [runs/release.rst](runs/release.rst)), whose layouts and figures equal those of the
-clean rebuild at 126c7e6; `runs/signoff.csv` holds the recorded figures of every configuration.
+Figures come from the release run at commit edd3a06 ([runs/release.rst](runs/release.rst)) and
+are those of revision `a`; revisions `b1` and `b` are in the table under Status, and
+`runs/signoff.csv` holds the recorded figures of every configuration, which the release run's
+record checks matched.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -146,10 +142,9 @@ figures, port-register arrivals). The flows run on their configurations' 8 threa
 stages on 4, whatever `THREADS` says, since their routing changes with the thread count.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` is the release
 run, whose record check compares its figures with that file (sign-off refuses both arguments
-together). At commit cfb9856 its layout stages took 2 hours 26 minutes (three stages side by side,
-beside other work on the machine), the slice's sign-off run 21 minutes and the top's 48
-([runs/release.rst](runs/release.rst)); the sign-off runs of the ECO revisions were not part of
-that run. `make pictures` draws the
+together). The release run at commit edd3a06 took 2 hours 59 minutes on 15 cores, 2 hours 7
+minutes of it to the last layout and the rest in the top's sign-off runs and flat timing
+([runs/release.rst](runs/release.rst)). `make pictures` draws the
 routed levels for `runs/`, `make power-sources` regenerates the top's IR feed points, and
 `make cases` regenerates the bench vectors in `tests/cases/` from the model.
 
