@@ -87,6 +87,8 @@ record checks matched.
 | scan shift | 100 MHz, full scan | shift setup met by over 6.2 ns at both levels; chains flush on both final netlists (13,296 and 8,984 bits) | runs/msr_*/scan_flush.txt |
 | slice rate | 36/LANES cycles per pixel at 4x, 72/LANES at 8x | 12.000 and 24.000 (LANES = 3, H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | slice bench `workload` |
 | engine rate | four pixels every 36/LANES cycles at 4x, 72/LANES at 8x | 12.000 and 24.000 (H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | top bench `workload` |
+| conflict replay (`b1`, `b`) | fewer cycles than revision `a` on a workload with bank conflicts | 15.167 cycles a pixel against revision `a`'s 18.000 (4x, three tiles of six rows with conflicts), 15.7% fewer; 14.000 on the `replay` run | slice benches of `msr_slice-a`, `-b1` and `-b` (`conflicts`, `replay`) |
+| saturation flag (`b`) | a sticky bit a slice, set when packing saturates a channel, read and cleared over APB | set only by its own slice's saturating tiles in each mode, read and cleared through the SAT register, a clear in the cycle of a saturation and each reset alone with the bit set as the interface states; ECO 161 cells (slice) and 26 (top) | benches of `msr_slice-b` (`saturation`, `flag`) and `msr_top-b` (`sat`) |
 | slice cells | about 26,000, at most 52,000 | 40,996 synthesized, 44,859 placed | slice sign-off; runs/msr_slice/cells.txt |
 | top cells | about 12,000, at most 24,000 | 12,422 synthesized, 18,899 placed (4,581 of them hold buffers) | top sign-off; runs/msr_top/cells.txt |
 | SLVT share | at most 32% of cells | 8.5% (slice), 10.6% (top) | runs/msr_*/figures.txt |
