@@ -157,3 +157,19 @@ now written from this run.
 ``make figures`` on this build gives the cell counts, ECO room and outline figures committed in
 ``runs/msr_slice/`` and ``runs/msr_top/`` line for line, and every sign-off run's ``rebuilt``
 check passes, so the LEF, Liberty and SDC committed in ``handoff/`` equal this run's views.
+
+The SHA-1 sums of the six released ``6_final.odb`` files, read on that run's build folder and again
+on the development build, which gives the same sums:
+
+=====================  ==========================================
+database               SHA-1 of ``6_final.odb``
+=====================  ==========================================
+slice ``base`` (a)     275ae552ad4cd6753429a34ee4d4869fe5bf7ed2
+slice ``b1``           278609fe23b045f45a1c2a6ac8eb6ea43bee8e19
+slice ``b``            ff269e37399bc88087863cf1ae343af648c0edac
+top ``base`` (a)       fa8ebe14b1d73e5f16843322d907c407d72b4ef1
+top ``b1``             d395e64b5925fb4052cbb3782be3e96e05a5fe38
+top ``b``              ab01c12942daddecd11b3e80337ac26f3b9b65bf
+=====================  ==========================================
+
+A later build of revisions ``a``, ``b1`` and ``b`` is released as 1.0 only if it gives these sums.
