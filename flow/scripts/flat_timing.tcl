@@ -2,7 +2,8 @@
 #   FLAT_CORNER=SS|FF FLAT_MODE=func|shift FLAT_TOP=build/signoff/msr_top-a \
 #   FLAT_SLICE=build/signoff/msr_slice-a FLAT_REPORT=out.rpt sta -exit flow/scripts/flat_timing.tcl
 # Both levels' final netlists and extracted parasitics come from their sign-off runs. The script
-# exits 1 on a negative setup or hold slack, and on any input that is missing.
+# exits 1 on a negative setup or hold slack, on any input that is missing or can't be read, on a
+# register that no rising clock edge reaches, and when it finds no setup or no hold path.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
@@ -28,15 +29,29 @@ foreach sram {fakeram7_128x64 fakeram7_64x256 fakeram_256x64} {
 }
 
 # Both netlists, linked flat
-read_verilog $slice/layout/final.v
-read_verilog $top/layout/final.v
-link_design msr_top
+if {[catch {
+  read_verilog $slice/layout/final.v
+  read_verilog $top/layout/final.v
+  link_design msr_top
+} message]} {
+  puts "FAIL netlists not read: $message"
+  exit 1
+}
+set slices [get_cells -filter "ref_name == msr_slice" *]
+if {[llength $slices] == 0} {
+  puts "FAIL no msr_slice instance in the top"
+  exit 1
+}
 
 # Parasitics of the top, then of each slice copy
-read_spef $top/parasitics/$corner.spef
-set slices [get_cells -filter "ref_name == msr_slice" *]
-foreach cell $slices {
-  read_spef -path [get_name $cell] $slice/parasitics/$corner.spef
+if {[catch {
+  read_spef $top/parasitics/$corner.spef
+  foreach cell $slices {
+    read_spef -path [get_name $cell] $slice/parasitics/$corner.spef
+  }
+} message]} {
+  puts "FAIL parasitics not read: $message"
+  exit 1
 }
 
 # Every driver with a load must carry parasitics (clock-tree dummy loads and unread inputs have none)
@@ -71,9 +86,35 @@ if {[llength $unannotated] > 0} {
   exit 1
 }
 
+# Clock gates in shift mode. OpenSTA 3.1 disables the unconditional CLK to GCLK arc of the asap7
+# clock gate whenever the condition of its conditional falling arc (ENA + !ENA * SE) is 1, so a
+# gate whose test enable is held at 1 passes no rising edge and its registers are not timed. The
+# gate inputs that scan_en holds at 1 are left unknown instead (set_logic_dc, one OpenSTA warning
+# 1521 each): no arc of the gate is then disabled, and scan_en keeps its value everywhere else.
+# This comes before the SDC, whose port budgets count from the mean arrival at the registers.
+set gates [get_cells -hierarchical -filter is_clock_gate]
+set held {}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  foreach gate $gates {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held $pin
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {[llength $held]} {
+    set_logic_dc $held
+  }
+}
+
 # The top's constraints of the mode, with the slices' SRAM derate from the slice's own SDC
 set ::clock_tree_built 1
-read_sdc $root/flow/sdc/msr_top_$mode.sdc
+if {[catch {read_sdc $root/flow/sdc/msr_top_$mode.sdc} message]} {
+  puts "FAIL constraints not read: $message"
+  exit 1
+}
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
@@ -84,6 +125,7 @@ proc say {report line} {
 }
 
 # Clock arrival at every register, by level
+array set timed {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach level {top slice} {
@@ -97,6 +139,7 @@ foreach clock [all_clocks] {
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
         lappend arrivals $arrival
+        set timed([get_full_name $pin]) 1
       } else {
         incr unclocked($level)
       }
@@ -110,13 +153,69 @@ foreach clock [all_clocks] {
   }
 }
 
-# Worst slacks and paths
+# Every register of both levels. Without a clock, OpenSTA still gives a register's clock pin the
+# arrival of an unclocked path, so only the arrivals found for a clock above count.
 set failed 0
+set missing {}
+foreach level {top slice} {
+  set registers($level) 0
+  set clocked($level) 0
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level [expr {[string match u_slice* $name] ? "slice" : "top"}]
+  incr registers($level)
+  if {[info exists timed($name)]} {
+    incr clocked($level)
+  } else {
+    lappend missing $name
+  }
+}
+if {$mode eq "shift"} {
+  say $report [format "clock gates: %d, with %d inputs held at 1 by scan_en left unknown" [llength $gates] [llength $held]]
+  say $report [format "clock arrival %s %s: top %d of %d registers, slices %d of %d" $mode $corner \
+    $clocked(top) $registers(top) $clocked(slice) $registers(slice)]
+}
+if {[llength $missing]} {
+  say $report "FAIL [llength $missing] registers with no rising clock arrival: [lrange $missing 0 9]"
+  set failed 1
+}
+
+# Worst slacks and paths. OpenSTA gives an infinite slack when no path is timed.
 foreach {check side} {setup max hold min} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   say $report [format "worst %s slack %s %s: %.1f ps" $check $mode $corner $slack]
-  if {$slack < 0} {
+  if {abs($slack) > 1e9} {
+    say $report "FAIL no $check path timed"
     set failed 1
+  } elseif {$slack < 0} {
+    set failed 1
+  }
+}
+
+# Shift paths alone, into the scan data inputs. OpenSTA 3.1 keeps the unconditional check of a scan
+# flop's D input with SE at 1, so the figures above also cover functional paths.
+if {$mode eq "shift"} {
+  set scan_inputs [get_pins -hierarchical */SI]
+  foreach {check side} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths -to $scan_inputs -path_delay $side -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      say $report "FAIL no $check path into the [llength $scan_inputs] scan inputs"
+      set failed 1
+      continue
+    }
+    lassign $worst slack start end
+    say $report [format "worst %s slack %s %s into %d scan inputs: %.1f ps, %s to %s" \
+      $check $mode $corner [llength $scan_inputs] $slack $start $end]
+    if {$slack < 0} {
+      set failed 1
+    }
   }
 }
 close $report
