@@ -203,13 +203,16 @@ flat:
 
 # Clock arrival of the top's port registers against their mean, at each corner, from the top's
 # sign-off run
+# (revision a's files keep their names; a later revision's carry its name and read its slice views)
+ARRIVAL_NAME = port_arrivals$(if $(filter a,$(REV)),,_$(REV))
+ARRIVAL_SLICE_VIEWS = $(if $(filter a,$(REV)),$(SLICE_VIEWS),$(BUILD)/views/msr_slice-$(REV))
 port-arrivals:
 	mkdir -p $(BUILD)/figures
 	status=0; for corner in SS TT FF; do \
-	  ARRIVAL_RUN=$(SIGNOFF_TOP) ARRIVAL_CORNER=$$corner ARRIVAL_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  ARRIVAL_RUN=$(SIGNOFF_TOP) ARRIVAL_CORNER=$$corner ARRIVAL_VIEWS=$(ARRIVAL_SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	  sta -no_init -no_splash -threads 2 -exit flow/scripts/port_arrivals.tcl \
-	    > $(BUILD)/figures/port_arrivals_$$corner.log 2>&1 || status=1; \
-	  grep -v "^Warning" $(BUILD)/figures/port_arrivals_$$corner.log; \
+	    > $(BUILD)/figures/$(ARRIVAL_NAME)_$$corner.log 2>&1 || status=1; \
+	  grep -v "^Warning" $(BUILD)/figures/$(ARRIVAL_NAME)_$$corner.log; \
 	done; exit $$status
 
 clean:
@@ -227,3 +230,6 @@ include flow/eco/eco.mk
 include flow/eco/eco_b.mk
 include flow/eco/eco_top.mk
 include flow/release.mk
+
+# Revision c (flow/rev_c.mk)
+include flow/rev_c.mk

@@ -33,7 +33,8 @@ endef
 .SECONDARY:
 
 release-stages: $(addprefix $(STAGES)/,signoff-slice-a signoff-top-a signoff-slice-b1 signoff-top-b1 \
-  signoff-slice-b signoff-top-b flat-a flat-b1 flat-b scan-a scan-b1 scan-b figures port-arrivals)
+  signoff-slice-b signoff-top-b flat-a flat-b1 flat-b scan-a scan-b1 scan-b figures port-arrivals \
+  signoff-slice-c signoff-top-c flat-c scan-c spares-c figures-c port-arrivals-c)
 
 # Revision a
 $(STAGES)/slice-a:
@@ -59,6 +60,14 @@ $(STAGES)/slice-b: $(STAGES)/slice-b1
 $(STAGES)/top-b: $(STAGES)/top-b1 $(STAGES)/slice-b
 	$(call run_stage,$(STAGE_MAKE) eco-top-b ECO_TOP_START=b1 \
 	  ECO_TOP_VIEWS=$(BUILD)/views/msr_slice-b)
+
+# Revision c: revision b's RTL laid out afresh on revision b's outline (flow/rev_c.mk), after
+# revision b, whose final layouts give the outline and the frozen start
+$(STAGES)/slice-c: $(STAGES)/slice-b
+	$(call run_stage,$(STAGE_MAKE) slice-c)
+
+$(STAGES)/top-c: $(STAGES)/top-b $(STAGES)/slice-c
+	$(call run_stage,$(STAGE_MAKE) top-c)
 
 # Hand-off views of each level and revision, then its sign-off; a top's sign-off reads its slice's
 $(STAGES)/handoff-slice-%: $(STAGES)/slice-%
@@ -90,3 +99,12 @@ $(STAGES)/figures: $(STAGES)/slice-a $(STAGES)/top-a
 
 $(STAGES)/port-arrivals: $(STAGES)/signoff-top-a
 	$(call run_stage,$(STAGE_MAKE) port-arrivals REV=a)
+
+$(STAGES)/spares-c: $(STAGES)/slice-c $(STAGES)/top-c
+	$(call run_stage,$(STAGE_MAKE) spares-c)
+
+$(STAGES)/figures-c: $(STAGES)/slice-c $(STAGES)/top-c
+	$(call run_stage,$(STAGE_MAKE) figures-c)
+
+$(STAGES)/port-arrivals-c: $(STAGES)/signoff-top-c
+	$(call run_stage,$(STAGE_MAKE) port-arrivals REV=c)

@@ -7,8 +7,9 @@
 # their maker gives them (leaf of the instance path) and must be cells with one signal input and
 # one signal output. Design cells carry Yosys's cell or register names, or an instance name from the
 # RTL; each belongs to the unit named by its path's first part (u_*), else to the level's own module.
-# Any other cell is unclassified. Sign-off's placed_cells and vt_count's logic cells are the counted
-# cells less the taps and end caps.
+# Spare cells (spare_cells.tcl) are told by their name, spare_*, and counted apart; a database
+# without them gives no spare lines. Any other cell is unclassified. Sign-off's placed_cells and
+# vt_count's logic cells are the counted cells less the taps and end caps.
 
 # A path under the working folder as the repository names it
 proc relative {path} {
@@ -85,6 +86,12 @@ set ::flow_names {
 proc classify {inst} {
   set master [$inst getMaster]
   set type [$master getType]
+  if {[string match spare_* [$inst getName]]} {
+    if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
+      return {spare tie}
+    }
+    return [list spare [expr {[$master isSequential] ? "flop" : "gate"}]]
+  }
   if {$type eq "CORE_WELLTAP" || [$master isEndCap]} {
     return [list tap [expr {[string match PHY_EDGE_ROW* [$inst getName]] ? "end_cap" : "tap"}]]
   }
@@ -166,7 +173,11 @@ proc report_counts {counted} {
   foreach unit [lsort -dictionary $units] {
     puts "cells unit $unit [dict get $::counts [list unit $unit]]"
   }
-  foreach category {clock_tree hold repair scan tie tap} {
+  set categories {clock_tree hold repair scan tie tap}
+  if {[category_total spare]} {
+    lappend categories spare
+  }
+  foreach category $categories {
     puts "cells $category [category_total $category]"
     foreach {name part pattern maker} $::flow_names {
       if {$name eq $category && [dict exists $::counts [list $category $part]]} {
@@ -174,7 +185,7 @@ proc report_counts {counted} {
       }
     }
     foreach key [lsort [dict keys $::counts]] {
-      if {[lindex $key 0] eq $category && $category in {tie tap}} {
+      if {[lindex $key 0] eq $category && $category in {tie tap spare}} {
         puts "cells $category.[lindex $key 1] [dict get $::counts $key]"
       }
     }
@@ -197,6 +208,9 @@ proc report_counts {counted} {
   puts "figure placed_cells=[expr {$counted - $taps}] (counted less taps and end caps:\
     sign-off placed_cells, vt_count logic cells)"
   puts "figure design_cells=[category_total unit] (unit cells: neither flow buffers, ties nor taps)"
+  if {[category_total spare]} {
+    puts "figure spare_cells=[category_total spare] (spare_* cells, in placed_cells, not in design_cells)"
+  }
 }
 
 # Hold buffers: chains, what drives them and what they serve

@@ -1,0 +1,34 @@
+# msr_top revision c: revision b's RTL laid out afresh on release 1.0's outline with the slice
+# views of revision c, read by OpenROAD-flow-scripts as DESIGN_CONFIG. Everything not set here is
+# revision a's configuration. C_BASELINE=1 builds the variant c_base, as for the slice.
+C_BASELINE ?=
+TOP_C_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_C_ROOT := $(abspath $(TOP_C_DIR)/../..)
+SLICE_VIEWS ?= $(TOP_C_ROOT)/build/views/msr_slice-$(if $(C_BASELINE),c_base,c)
+VERILOG_FILES ?= $(shell python3 $(TOP_C_DIR)/synth_files.py $(TOP_C_ROOT) designs/msr_top_c.json \
+  designs/msr_slice_c.json)
+include $(TOP_C_DIR)/config.mk
+
+export FLOW_VARIANT = $(if $(C_BASELINE),c_base,c)
+
+# Floorplan: die and core of revision b's released layout
+export OUTLINE_REFERENCE ?= $(WORK_HOME)/results/asap7/msr_top/b/6_final.odb
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/reference_outline.tcl
+
+ifeq ($(C_BASELINE),)
+# Spare cells after global placement, ahead of the chain stitch (place_post_c.tcl): half a percent
+# of revision b's 18,917 placed cells (sign-off of msr_top-b, release 1.0)
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post_c.tcl
+export SPARE_CELLS = 1
+export SPARE_BASE_CELLS = 18917
+
+# Clock tree without dummy loads, as the slice's
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+
+# After the tree: chains re-stitched by the tree's arrivals, then hold repaired with a margin for
+# each endpoint class (cts_post_c.tcl, post_cts_c.tcl)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post_c.tcl
+export SCAN_RESTITCH = 1
+export HOLD_MARGIN_SI = 20
+export HOLD_MARGIN_D = 20
+endif

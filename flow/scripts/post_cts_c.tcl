@@ -1,0 +1,82 @@
+# Timing repair after the clock tree for revision c: as post_cts.tcl, with the scan chains
+# re-stitched on the built tree first and hold repaired with a margin for each endpoint class
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+estimate_parasitics -placement
+
+# Chains in the order of the tree's arrivals
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  restitch_scan_chains
+  estimate_parasitics -placement
+}
+
+set repair_args [expr {[info exists ::env(POST_CTS_REPAIR_ARGS)] ? $::env(POST_CTS_REPAIR_ARGS) : ""}]
+
+# Setup first, so that the hold passes see the final sizes
+repair_timing_helper -setup {*}$repair_args
+
+# Hold endpoint classes: scan inputs of the registers, data inputs of the macros, and every other
+# endpoint (data pins of registers, outputs)
+proc hold_endpoint_classes {} {
+  set scan {}
+  set scan_names [dict create]
+  foreach register [all_registers -edge_triggered] {
+    set pin [get_pins -quiet [get_full_name $register]/SI]
+    if {[llength $pin]} {
+      lappend scan $pin
+      dict set scan_names [get_full_name $pin] 1
+    }
+  }
+  set macro {}
+  set macro_names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      lappend macro $pin
+      dict set macro_names [get_full_name $pin] 1
+    }
+  }
+  set data {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $scan_names $name] && ![dict exists $macro_names $name]} {
+      lappend data $pin
+    }
+  }
+  return [dict create SI $scan macro $macro D [concat $data [all_outputs]]]
+}
+
+# Classes in falling order of margin: each pass repairs the classes up to its own with its margin,
+# while the classes of smaller margin are excluded, so that no pass buffers an endpoint beyond its
+# own class's margin
+if {[info exists ::env(HOLD_MARGIN_SI)]} {
+  set classes [hold_endpoint_classes]
+  set order [lsort -real -decreasing -index 1 [list \
+    [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)] [list D $::env(HOLD_MARGIN_D)]]]
+  foreach entry $order {
+    lassign $entry name margin
+    utl::info FLW 951 [format "Hold margin %s ps on %d %s endpoints" $margin [llength [dict get $classes $name]] $name]
+  }
+  set excluded [lmap entry [lrange $order 1 end] {lindex $entry 0}]
+  foreach name $excluded {
+    set_false_path -hold -to [dict get $classes $name]
+  }
+  foreach entry $order {
+    lassign $entry name margin
+    if {$name in $excluded} {
+      unset_path_exceptions -hold -to [dict get $classes $name]
+      set excluded [lsearch -all -inline -not -exact $excluded $name]
+    }
+    set ::env(HOLD_SLACK_MARGIN) $margin
+    repair_timing_helper -hold {*}$repair_args
+  }
+} else {
+  repair_timing_helper -hold {*}$repair_args
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
