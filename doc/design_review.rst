@@ -145,3 +145,39 @@ CL-6      further      The plan estimated 26,000 cells a slice; the slice     ``
                        has 44,859 placed.                                     clock tree, hold and repair buffers, ties and taps;
                                                                               the README gives the corrected sizes.
 ========  ===========  =====================================================  ======================================================
+
+Stepping c
+==========
+
+The plan's section on stepping ``c`` was reviewed in the same way after release 1.0. Each case
+has a run in the stepping's work (``runs/stepping_c.rst``).
+
+========  ===========  =====================================================  ======================================================
+ID        severity     failing case                                           fix
+========  ===========  =====================================================  ======================================================
+SC-1      serious      The shift SDCs hold ``scan_en`` at 1, and OpenSTA      Hold repair stays on the functional SDC with
+                       then passes no clock edge through a clock gate whose   ``scan_en`` free, with a margin for each endpoint
+                       test enable is 1: a repair under the shift SDC would   class (scan inputs, register data pins, SRAM inputs)
+                       leave most shift hops untimed and unrepaired.          from the measured optimism of the repair's estimate
+                                                                              (``post_cts_c.tcl``); sign-off's shift mode judges
+                                                                              it, and flat timing in shift mode now clocks every
+                                                                              register.
+SC-2      serious      A layout sized from revision ``b``'s netlist grows     Revision ``c`` takes revision ``b``'s die and core
+                       the slice past the locked outline (about 19,036 um2)   (``reference_outline.tcl``); its configurations keep
+                       and moves the top's pins and macros.                   ``outline``, ``pins`` and ``pin_order`` against
+                                                                              revision ``b`` in ``[frozen]``.
+SC-3      serious      Chains ordered by arrival alone make long hops on a    The chains are stitched again on the built tree by
+                       QN net that is also functional (50 um, about 40 ps     place, leaf by leaf, with the next leaf chosen near
+                       at SS), end on their earliest flop, and may end on a   and clocked no later than the last flop, and a 25 um
+                       synchronizer's first stage.                            cap on the hop (``scan_restitch.tcl``); the strips,
+                                                                              chain count, ports, lengths, polarity rule and the
+                                                                              synchronizer end rule stay.
+SC-4      serious      Spare scan flops off the chains fail the scan flush    Spare ``SDFH`` flops with D tied, on the ungated
+                       and the layout check; spares without scan could not    clock, join the chains after global placement, an
+                       join a chain later without a mux and a polarity        even number in each chain (``spare_cells.tcl``,
+                       flip.                                                  ``scan_restitch.tcl``).
+SC-5      further      The slice's area goal of 6,500 um2 rested on revision  Slice goal 6,550 um2; the baseline build ``c_base``
+                       ``b``'s layout, which is revision ``a``'s netlist      gives each class's count, and every step is measured
+                       plus the ECO cells; the fresh netlist of ``b`` adds    against it.
+                       15 to 40 um2 and the spares about 25.
+========  ===========  =====================================================  ======================================================

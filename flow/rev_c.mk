@@ -50,13 +50,17 @@ figures-c:
 # The spare cells of both final layouts: inputs tied, outputs open, flops on the chains
 .PHONY: spares-c
 spares-c:
+	mkdir -p $(BUILD)/figures
 	status=0; for level in msr_slice msr_top; do \
 	  SPARES_ODB=$(BUILD)/$$level/results/asap7/$$level/$(C_VARIANT)/6_final.odb \
+	  SPARES_SITES=$(BUILD)/figures/$${level}_$(C_VARIANT)_spare_sites.txt \
 	    $(OPENROAD_SCRIPT) flow/scripts/check_spares.tcl || status=1; \
 	done; exit $$status
 
 # Hold slack of the repair's estimate against the routed result (FF), and clock arrival and tree
-# cells at every corner, of both levels of a layout variant (MEASURE_VARIANT = base, c_base, c)
+# cells at every corner, of both levels of a layout variant (MEASURE_VARIANT = base, c_base, c).
+# The margins are read among the endpoints that a repair leaves within 10 ps above its margin
+# (revision a's 10 ps at the slice, 20 ps at the top), so below 20 and 30 ps.
 MEASURE_VARIANT ?= base
 MEASURE_LEVELS ?= msr_slice msr_top
 MEASURE_FOLDER ?= $(BUILD)/figures/$(MEASURE_VARIANT)
@@ -74,7 +78,9 @@ hold-margins:
 	  HOLD_STATE=routed HOLD_EARLIER=$${out}_estimate.tsv HOLD_OUT=$${out}_routed.tsv \
 	    $(OPENROAD_SCRIPT) flow/scripts/hold_estimate.tcl > $${out}_routed.log 2>&1 || status=1; \
 	  grep -hE "^(port budgets|note|FAIL|msr_)" $${out}_estimate.log $${out}_routed.log; \
-	  $(PYTHON) flow/scripts/hold_margins.py $${out}_estimate.tsv $${out}_routed.tsv > $${out}_margins.txt || status=1; \
+	  near=$$([ $$level = msr_slice ] && echo 20 || echo 30); \
+	  $(PYTHON) flow/scripts/hold_margins.py $${out}_estimate.tsv $${out}_routed.tsv --near $$near \
+	    > $${out}_margins.txt || status=1; \
 	  cat $${out}_margins.txt; \
 	done; exit $$status
 

@@ -42,7 +42,9 @@ The clock columns are the mean late arrival of the rising edge at the registers 
 .. [1] Registers on ungated branches only. Not covered: in shift mode OpenSTA passes no rising edge
    through a clock gate whose test enable is held at 1, so 2,596 of the top's and 23,916 of the
    slices' registers have no arrival there and their shift paths are not timed flat (sign-off
-   times them at each level). Each session takes about two minutes and 3 GB.
+   times them at each level). Each session takes about two minutes and 3 GB. The script now times
+   every register in shift mode; the record "Flat timing in shift mode" gives the figures of the
+   three revisions with it.
 
 First run (top of commit e5aa41d)
 =================================

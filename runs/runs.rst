@@ -98,6 +98,7 @@ Records
 - ``eco_b1.rst``: the conflict replay ECO of the slice (revision ``b1``) and the top of ``b1``.
 - ``eco_b.rst``: the saturation flag ECOs of the slice and the top (revision ``b``).
 - ``release.rst``: the release runs of ``make signoff``.
+- ``flat_shift.rst``: flat timing in shift mode with every register clocked.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every
 check and figure), ``*/timing.txt`` (worst paths by mode and corner), ``*/figures.txt`` (outline,

@@ -34,9 +34,12 @@ export SCAN_RESTITCH ?= 1
 
 # Hold margins by endpoint class (ps): the estimate's optimism against the routed layout at FF,
 # endpoint by endpoint, on revision c's baseline (make hold-margins MEASURE_VARIANT=c_base), among
-# endpoints estimated below 30 ps, at the 99.9th percentile, rounded up: scan inputs +8.3 (3,996
-# endpoints), register data pins +8.1 (1,397), SRAM inputs +16.0 (311). Revision a repaired all at 10.
+# the endpoints that the baseline's repair left within 10 ps above its 10 ps margin, at the 99.9th
+# percentile, rounded up: scan inputs +8.1 (2,301 endpoints), register data pins +7.4 (550), SRAM
+# inputs +7.8 (88). Taken over every endpoint estimated below 30 ps the SRAM inputs read +16.0,
+# from endpoints far above the margin (the baseline's SRAM inputs all routed at +11.3 ps or more);
+# a run with 16 ps put 679 hold buffers on them in its SRAM pass, against 483 at 8 ps.
 export HOLD_MARGIN_SI = 9
-export HOLD_MARGIN_D = 9
-export HOLD_MARGIN_MACRO = 16
+export HOLD_MARGIN_D = 8
+export HOLD_MARGIN_MACRO = 8
 endif

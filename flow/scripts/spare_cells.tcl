@@ -408,11 +408,6 @@ proc spare_group {block group site masters} {
     spare_connect $flop QN $output
     lappend flop_cells $flop
   }
-  # Repair must leave the gates as they are; a dont_touch flop would stop
-  # the clock tree builder (ODB-0370)
-  foreach gate $gates {
-    $gate setDoNotTouch 1
-  }
   set left $x
   foreach flop $flop_cells {
     spare_place $flop $left $y $rows
@@ -516,6 +511,15 @@ proc insert_spare_cells {} {
   foreach site $sites {
     lappend cells {*}[spare_group $block $group $site $masters]
     incr group
+  }
+
+  # Supplies first: global_connect skips a dont_touch cell. Repair must then leave the gates and
+  # ties as they are; a dont_touch flop would stop the clock tree builder (ODB-0370).
+  global_connect
+  foreach inst $cells {
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
   }
   set area 0
   foreach inst $cells {

@@ -1,8 +1,9 @@
 # Seen-to-fail run of the spare cell check (check_spares.tcl): on a database with spare cells whose
 # chains are stitched (a level's 6_final.odb, or its placed database), the check must pass as read
 # and fail, naming the cell, once a spare gate's input is moved off its tie net, once a spare gate's
-# output drives a load, once a spare flop is taken off its chain and once a spare flop is clocked
-# behind a clock gate; each change is undone before the next, and the check must pass again at the end.
+# output drives a load, once a spare flop is taken off its chain, once a spare flop is clocked behind
+# a clock gate and once a spare gate's supply pin is left open; each change is undone before the
+# next, and the check must pass again at the end.
 #   SPARES_ODB=6_final.odb openroad -exit -no_init tests/spares/broken_spare_fails.tcl
 set ::check_spares_procedures_only 1
 source [file join [file dirname [info script]] .. .. flow scripts check_spares.tcl]
@@ -126,6 +127,17 @@ if {![llength $found]} {
   lappend misses "flop behind a clock gate"
 }
 reconnect $clock_pin $clock_net
+
+# A spare gate's supply pin on no net
+set supply [$gate findITerm VDD]
+set supply_net [$supply getNet]
+reconnect $supply NULL
+set found [violations_of $block $gate]
+puts "supply of [$gate getName] open: [llength $found] violations [lindex $found 0]"
+if {![llength $found]} {
+  lappend misses "gate supply open"
+}
+reconnect $supply $supply_net
 
 set after [lindex [spares_find $block] 3]
 puts "restored: [llength $after] violations"

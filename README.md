@@ -62,8 +62,6 @@ Closed:
   integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open:
-- Flat timing in shift mode leaves out the registers behind clock gates (OpenSTA passes no edge
-  through a gate whose test enable is held at 1); sign-off times them at each level.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
   group: 12.375 cycles a pixel at H = 4 (3.1%) and 12.094 at H = 8 at 4x (see Targets).
 - The cell estimates of the plan are off by a factor of 1.7 (see Cell counts).
