@@ -28,7 +28,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # After the tree: chains re-stitched by the tree's arrivals, then hold repaired with a margin for
 # each endpoint class (cts_post_c.tcl, post_cts_c.tcl)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post_c.tcl
-export SCAN_RESTITCH = 1
-export HOLD_MARGIN_SI = 20
-export HOLD_MARGIN_D = 20
+export SCAN_RESTITCH ?= 1
+
+# Hold margins by endpoint class (ps): the difference between the repair's estimate and the routed
+# layout at FF, endpoint by endpoint, on revision c's baseline (make hold-margins
+# MEASURE_VARIANT=c_base), among the endpoints that the baseline's repair left within 10 ps above
+# its 20 ps margin, at the 99.9th percentile, rounded up: scan inputs +13.0 (713 endpoints),
+# register data pins and outputs +6.4 (694). The routed result includes the repair at global
+# route, which revision c keeps; it put buffers on 80 of those data pins, and with their delay
+# taken back the figures read +16.9 and +24.3. No SRAM or slice input was estimated below 30 ps,
+# so they keep revision a's 20 ps.
+export HOLD_MARGIN_SI = 14
+export HOLD_MARGIN_D = 7
+export HOLD_MARGIN_MACRO = 20
+
+# The repair at global route with the same margins by class (grt_pre_c.tcl): with the flow's one
+# margin of 20 ps it put 2,275 hold buffers on the endpoints that the classes had left between 7 and
+# 20 ps after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre_c.tcl
 endif

@@ -1,6 +1,8 @@
 # Instance boxes of a database, for layout_image.py: one line "group x0 y0 x1 y1" in um,
 # where group is the macro class or the first level of the instance's hierarchy.
 #   BOX_ODB=3_place.odb BOX_OUT=boxes.txt openroad -exit -no_init flow/scripts/instance_boxes.tcl
+# Spare cells (spare_*) form the group spare; BOX_SPARES_ONLY=1 leaves out every other cell but
+# the macros.
 read_db $::env(BOX_ODB)
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
@@ -18,6 +20,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set group macro
   } elseif {[string match "TAPCELL*" [$master getName]]} {
+    continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set group spare
+  } elseif {[info exists ::env(BOX_SPARES_ONLY)]} {
     continue
   } else {
     set group [lindex [split [$inst getName] "/"] 0]

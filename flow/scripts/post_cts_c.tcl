@@ -16,67 +16,9 @@ set repair_args [expr {[info exists ::env(POST_CTS_REPAIR_ARGS)] ? $::env(POST_C
 # Setup first, so that the hold passes see the final sizes
 repair_timing_helper -setup {*}$repair_args
 
-# Hold endpoint classes: scan inputs of the registers, data inputs of the macros, and every other
-# endpoint (data pins of registers, outputs)
-proc hold_endpoint_classes {} {
-  set scan {}
-  set scan_names [dict create]
-  foreach register [all_registers -edge_triggered] {
-    set pin [get_pins -quiet [get_full_name $register]/SI]
-    if {[llength $pin]} {
-      lappend scan $pin
-      dict set scan_names [get_full_name $pin] 1
-    }
-  }
-  set macro {}
-  set macro_names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-      lappend macro $pin
-      dict set macro_names [get_full_name $pin] 1
-    }
-  }
-  set data {}
-  foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    if {![dict exists $scan_names $name] && ![dict exists $macro_names $name]} {
-      lappend data $pin
-    }
-  }
-  return [dict create SI $scan macro $macro D [concat $data [all_outputs]]]
-}
-
-# Classes in falling order of margin: each pass repairs its class with its own margin while the
-# classes of smaller margin are still excluded, so that no endpoint is buffered past its class's
-# margin. A pass in rising order (every class to the smallest margin first, then a top-up of the
-# larger) was tried on the same placement: 1,152 buffers against 1,162, too few to matter.
-if {[info exists ::env(HOLD_MARGIN_SI)]} {
-  set classes [hold_endpoint_classes]
-  set order [lsort -real -decreasing -index 1 [list \
-    [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)] [list D $::env(HOLD_MARGIN_D)]]]
-  foreach entry $order {
-    lassign $entry name margin
-    utl::info FLW 951 [format "Hold margin %s ps on %d %s endpoints" $margin [llength [dict get $classes $name]] $name]
-  }
-  set excluded [lmap entry [lrange $order 1 end] {lindex $entry 0}]
-  foreach name $excluded {
-    set_false_path -hold -to [dict get $classes $name]
-  }
-  foreach entry $order {
-    lassign $entry name margin
-    if {$name in $excluded} {
-      unset_path_exceptions -hold -to [dict get $classes $name]
-      set excluded [lsearch -all -inline -not -exact $excluded $name]
-    }
-    set ::env(HOLD_SLACK_MARGIN) $margin
-    repair_timing_helper -hold {*}$repair_args
-  }
-} else {
-  repair_timing_helper -hold {*}$repair_args
-}
+# Hold with a margin for each endpoint class
+source [file join [file dirname [info script]] hold_classes.tcl]
+repair_hold_by_class $repair_args
 
 detailed_placement
 check_placement -verbose
