@@ -69,6 +69,29 @@ msr_slice-b1,slice_rate_8x,1
 msr_slice-b1,synth_cells,41137
 msr_slice-b1,timed_endpoints,28282
 msr_slice-b1,wire_length_um,294990
+msr_slice-c,bench_cycles_per_px_4x,12
+msr_slice-c,bench_cycles_per_px_4x_h4,12.375
+msr_slice-c,bench_cycles_per_px_4x_h8,12.094
+msr_slice-c,bench_cycles_per_px_8x,24
+msr_slice-c,bench_cycles_per_px_8x_h4,24.75
+msr_slice-c,bench_cycles_per_px_8x_h8,24.188
+msr_slice-c,bench_cycles_per_px_conflicts,15.167
+msr_slice-c,bench_cycles_per_px_replay,14
+msr_slice-c,bench_lanes,3
+msr_slice-c,cell_area_um2,6433.98
+msr_slice-c,core_area_um2,18298
+msr_slice-c,die_area_um2,18887
+msr_slice-c,excepted_endpoints,0
+msr_slice-c,exceptions,2
+msr_slice-c,hold_slack_ns,0.005778
+msr_slice-c,period_ns,0.893
+msr_slice-c,power_mw,78.2039
+msr_slice-c,setup_slack_ns,0.011201
+msr_slice-c,slice_rate_4x,1
+msr_slice-c,slice_rate_8x,1
+msr_slice-c,synth_cells,41492
+msr_slice-c,timed_endpoints,28340
+msr_slice-c,wire_length_um,301948
 msr_top-a,bench_cycles_per_4px_4x,12
 msr_top-a,bench_cycles_per_4px_4x_h4,12.375
 msr_top-a,bench_cycles_per_4px_4x_h8,12.094
