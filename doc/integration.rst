@@ -87,6 +87,8 @@ revision  content                                      state
           sequencer                                    of ``a``; views in ``handoff/b1``
 ``b``     ``b1`` with the saturation flag in each      ECOs of the slice (161 cells) and the top
           slice and the SAT register at the top        (26 cells); views in ``handoff/b``
+``c``     ``b``'s RTL laid out afresh, with fewer      new layouts on ``b``'s outline and pins;
+          hold buffers and with spare cells            views in ``handoff/c``
 ========  ===========================================  ==========================================
 
 The revisions differ at the ports and in timing as follows.
@@ -102,6 +104,15 @@ The revisions differ at the ports and in timing as follows.
   revisions resolve 12 cycles a pixel at 4x and 24 at 8x in each slice. In the slice bench's
   ``conflicts`` run, revision ``a`` takes 18.000 cycles a pixel and revision ``b1`` 15.167
   (*Bilberry-MSR: the plan*, section *Conflict replay (revision b1)*).
+
+Revision ``c`` is a drop-in for ``b``: the same function, ports, pins and pin order, die and
+core, macro placement, power grid and clock plan (sign-off's ``frozen`` check holds its outline,
+pins and pin order against revision ``b``'s layouts). Its timing views differ from ``b``'s in
+the figures only. What changes for the chip is the scan chains, which carry the spare flops and run
+in a new order (lengths in *Scan chains* below), and the spare cells themselves, about half a
+percent of each level's cells in groups of gates and scan flops for later metal-only changes
+(sites in ``runs/msr_slice_c/spare_sites.txt`` and ``runs/msr_top_c/spare_sites.txt``). A spare
+flop shifts like any other, so scan patterns must be generated from revision ``c``'s own netlist.
 
 Choose ``a`` if the software uses only conflict-free patterns and needs no
 saturation flag. Choose ``b1`` for patterns with bank conflicts, and ``b`` where software reads
@@ -208,18 +219,18 @@ chain ``i`` of slice ``j`` on ``clk``, chains 16 to 18 through the top's ``clk``
 chain 19 through its ``pclk`` registers. The lengths of revision ``a`` are from the scan flush on
 the final layouts (``runs/msr_slice/scan_flush.txt`` and ``runs/msr_top/scan_flush.txt``).
 
-=====================  ============  ==========  ===========  ==========
-chains                 shift clock   revision a  revision b1  revision b
-=====================  ============  ==========  ===========  ==========
-0, 4, 8, 12            clk           1,662       1,662        1,662
-1, 5, 9, 13            clk           1,662       1,662        1,660
-2, 6, 10, 14           clk           1,661       1,661        1,661
-3, 7, 11, 15           clk           1,661       1,661        1,657
-16                     clk           1,123       1,123        1,123
-17                     clk           1,123       1,123        1,127
-18                     clk           1,122       1,122        1,122
-19                     pclk          87          87           87
-=====================  ============  ==========  ===========  ==========
+=====================  ============  ==========  ===========  ==========  ==========
+chains                 shift clock   revision a  revision b1  revision b  revision c
+=====================  ============  ==========  ===========  ==========  ==========
+0, 4, 8, 12            clk           1,662       1,662        1,662       1,671
+1, 5, 9, 13            clk           1,662       1,662        1,660       1,671
+2, 6, 10, 14           clk           1,661       1,661        1,661       1,671
+3, 7, 11, 15           clk           1,661       1,661        1,657       1,671
+16                     clk           1,123       1,123        1,123       1,130
+17                     clk           1,123       1,123        1,127       1,130
+18                     clk           1,122       1,122        1,122       1,130
+19                     pclk          87          87           87          87
+=====================  ============  ==========  ===========  ==========  ==========
 
 The flush passes 13,296 pattern bits through the slice in every revision, 8,984 through the top
 of revisions ``a`` and ``b1`` and 9,016 through the top of revision ``b``. In revision ``b1`` the
@@ -228,6 +239,11 @@ chain changes. In revision ``b`` the slice's two new flops join chain 0 as a pai
 re-encoded select registers leave chains 0, 1 and 3; the top's four SAT clear registers join chain
 17 together. Every change is even, so each chain keeps its polarity (``runs/msr_slice_b1/``,
 ``runs/msr_slice_b/`` and ``runs/eco_b.rst``).
+
+Revision ``c`` stitches its chains again after the clock tree, in a new order, and each chain
+carries an even number of spare flops (slice chains 4, 8, 14 and 22, top chains 16 to 18 4, 6
+and 8, chain 19 none), so its lengths differ from ``b``'s (``runs/msr_slice_c/chains.txt``,
+``runs/msr_top_c/chains.txt``).
 
 Resets
 ======
@@ -251,9 +267,6 @@ slices' saturation flags, as *Bilberry-MSR: interface*, section *Saturation flag
 Known limits
 ============
 
-- Revisions ``b1`` and ``b`` have no layout, sign-off run or views yet.
-- Flat timing in the shift mode leaves out the registers behind clock gates. Sign-off times them
-  at each level.
 - The SDCs set no clock slew limit. Sign-off holds clock-pin slew to 60 ps at TT (slice 52 ps,
   top 37 ps).
 - The rate of 12 and 24 cycles a pixel holds for tile heights that are a multiple of three. At

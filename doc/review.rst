@@ -55,6 +55,17 @@ CL-3      slice hold inside the top                                  ``make flat
 CL-4      room for the ECOs measured                                 ``runs/msr_slice/eco_sites.txt`` (``make figures``)
 CL-5      rates at H = 4 and H = 8                                   ``slice:workload``, ``top:workload`` FIGUREs
 CL-6      cells by unit and kind                                     ``runs/msr_*/cells.txt`` (``make figures``)
+SC-1      hold by endpoint class on the functional SDC               ``msr_slice-c`` and ``msr_top-c`` shift hold at FF;
+                                                                     flat timing of ``c`` in shift mode with every register
+                                                                     clocked (``runs/stepping_c.rst``)
+SC-2      outline, pins and pin order taken from revision ``b``      ``frozen`` and ``goals`` of ``msr_slice-c`` and
+                                                                     ``msr_top-c``
+SC-3      chains stitched again on the tree, hop cap                 setup at SS and shift hold at FF of both ``c`` levels;
+                                                                     ``runs/msr_*_c/chains.txt`` (``chain_report.tcl``)
+SC-4      spare flops on the chains, an even number each             scan flush and ``check_spares.tcl`` of both ``c``
+                                                                     levels; ``tests/spares/broken_spare_fails.tcl``
+SC-5      slice goal 6,550 um2, baseline by class                    ``goals`` of ``msr_slice-c``; the baseline ``c_base``
+                                                                     in ``runs/stepping_c.rst``
 ========  =========================================================  =======================================================
 
 Results

@@ -15,6 +15,11 @@ export FLOW_VARIANT = $(if $(C_BASELINE),c_base,c)
 export OUTLINE_REFERENCE ?= $(WORK_HOME)/results/asap7/msr_top/b/6_final.odb
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/reference_outline.tcl
 
+# Pins: revision b's, shape for shape (FOOTPRINT_TCL, which also skips the flow's pin placer). The
+# top's pins are placed by the flow's pin placer, whose result follows the cells' placement: a
+# first layout of revision c moved 515 of them.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/reference_pins.tcl
+
 ifeq ($(C_BASELINE),)
 # Spare cells after global placement, ahead of the chain stitch (place_post_c.tcl): half a percent
 # of revision b's 18,917 placed cells (sign-off of msr_top-b, release 1.0)
