@@ -53,6 +53,11 @@ release flat a          edd3a06    sta           +35.7         -             +5.
 release flat b1         edd3a06    sta           +25.1         -             +3.8 (FF)     -           -      -
 release flat b          edd3a06    sta           +25.1         -             +3.8 (FF)     -           -      -
 flat, b                 43d3f2c    sta           +25.1         -             +3.8 (FF)     -           -      -
+slice c_base [13]_      18011c4    sign-off      +16.1         0             +7.1 (FF)     0           0      137.43 x 137.43
+top c_base              ccca978    sign-off      +21.2         0             +7.0 (FF)     0           -      284.74 x 335.07
+slice c                 6a28f81    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
+top c [14]_             6a28f81    sign-off      +17.5         0             +6.4 (FF)     0           0      284.74 x 335.07
+flat, c                 bbb7ee3    sta           +10.6         -             +5.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -78,6 +83,11 @@ flat, b                 43d3f2c    sta           +25.1         -             +3.
    failed too (``release.rst``).
 .. [11] Equivalence, rtl and gate-level simulation failed on the flag's next state; the stage's
    random patterns had let it reuse a start net that differs only on rare words (``eco_b.rst``).
+.. [13] Revision ``c``'s baseline, revision ``b``'s RTL on ``b``'s outline with revision ``a``'s
+   flow settings; sign-off without the bench, coverage, mutants and rebuilt checks, failing only
+   its area goal (``stepping_c.rst``). The top's run checked layout, power, IR, timing and goals.
+.. [14] Every check passes but ``frozen``: the flow's pin placer moved 515 of the top's pins
+   against revision ``b`` (``stepping_c.rst``).
 .. [12] Release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
    edd3a06, all six configurations SIGNOFF PASS in one run of 2 hours 59 minutes
    (``release.rst``); its databases equal the development build's.
@@ -99,6 +109,7 @@ Records
 - ``eco_b.rst``: the saturation flag ECOs of the slice and the top (revision ``b``).
 - ``release.rst``: the release runs of ``make signoff``.
 - ``flat_shift.rst``: flat timing in shift mode with every register clocked.
+- ``stepping_c.rst``: revision ``c``, its baseline and each recovery step.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every
 check and figure), ``*/timing.txt`` (worst paths by mode and corner), ``*/figures.txt`` (outline,

@@ -30,20 +30,21 @@ instance on the floorplan database). Every check that ran passes but ``goals``: 
 6,710.6 um2 against the 6,550 of the stepping, 23 um2 above revision ``b``'s 6,687.5 (the fresh
 netlist of ``b``, the plan's estimate was 15 to 40).
 
-=============================  ==================  ==================
-figure                         ``b`` (release 1.0)  ``c_base``
-=============================  ==================  ==================
-placed cells                   45,185              45,707
-cell area                      6,687.5 um2         6,710.6 um2
-hold buffers                   3,239 [1]_          3,696
-hold buffers on shift hops     2,461 [1]_          2,314
-clock-tree dummy loads         648 [1]_            641
-clock-tree latency buffers     23 [1]_             17
-setup SS / hold FF (func)      +4.3 / +1.6 ps      +16.1 / +7.1 ps
-power at TT on the workload    78.9 mW             78.7 mW
-=============================  ==================  ==================
+===========================  ===================  ===============
+figure                       ``b`` (release 1.0)  ``c_base``
+===========================  ===================  ===============
+placed cells                 45,185               45,707
+cell area                    6,687.5 um2          6,710.6 um2
+hold buffers                 3,239 [1]_           3,696
+hold buffers on shift hops   2,461 [1]_           2,314
+clock-tree dummy loads       648 [1]_             641
+clock-tree latency buffers   23 [1]_              17
+setup SS / hold FF (func)    +4.3 / +1.6 ps       +16.1 / +7.1 ps
+power at TT on the workload  78.9 mW              78.7 mW
+===========================  ===================  ===============
 
-.. [1] Revision ``a``'s layout, which revision ``b``'s ECO keeps apart from its 161 cells.
+.. [1] Revision ``a``'s layout, which revision ``b``'s ECOs keep apart from their 161 (slice) and 26
+   (top) cells.
 
 Recovery steps
 ==============
@@ -53,17 +54,15 @@ the baseline's placement (the repair's own count of hold buffers, 4 threads) bef
 slice was built with all of them. The counts at this stage leave out the buffers that the repair
 at global route adds (118 in the baseline).
 
-=========================================================  ===========================  ==========
-run on the baseline's placement                            hold buffers (clock-tree      dummy
-                                                           stage)                        loads
-=========================================================  ===========================  ==========
-baseline (``c_base``)                                      3,578                         641
-tree without dummy loads                                   3,565                         0
-hold margins by class (9, 8, 8 ps)                         3,538                         641
-chains re-stitched on the tree (one margin of 10 ps)       1,476                         641
-all steps with the spare cells (revision ``c``'s own       1,162                         0
-placement)
-=========================================================  ===========================  ==========
+======================================================  ==============================  ===========
+run on the baseline's placement                         hold buffers, clock-tree stage  dummy loads
+======================================================  ==============================  ===========
+baseline (``c_base``)                                   3,578                           641
+tree without dummy loads                                3,565                           0
+hold margins by class (9, 8, 8 ps)                      3,538                           641
+chains re-stitched on the tree (one margin of 10 ps)    1,476                           641
+all steps with the spare cells (``c``'s own placement)  1,162                           0
+======================================================  ==============================  ===========
 
 Chains re-stitched on the tree
 ------------------------------
@@ -149,3 +148,99 @@ loaded output, a flop off its chain, a flop behind a clock gate and an open supp
 slice run left the supply pins of the 192 ``dont_touch`` cells on no net (``global_connect`` skips
 ``dont_touch`` cells), which sign-off's ``grid`` check found; the cells now get their supplies
 before they are marked, and the spare check fails on an open supply pin.
+
+The top
+=======
+
+The top was built the same way: ``make top-c C_BASELINE=1`` with revision ``c_base``'s slice
+views, then ``make top-c`` with revision ``c``'s. Its first full run (not kept) repaired hold at
+global route with the flow's one margin of 20 ps and put 2,275 buffers back on the endpoints that
+the classes had left between 7 and 20 ps after the tree. ``flow/scripts/grt_pre_c.tcl`` now turns
+that repair into a setup repair and the same repair by class (``PRE_GLOBAL_ROUTE_TCL`` of the top's
+``config_c.mk``), which then added 15 buffers. The slice keeps the flow's repair at global route
+with its 10 ps margin: it added 142 buffers to the 1,162 of the class repair, and the slice had
+been built and signed off before the top showed the cost.
+
+The top's pins are placed by the flow's pin placer, whose result follows the placement of the
+cells, so this layout moved 515 of the 581 pins and reordered 511 against revision ``b``, and
+sign-off's ``frozen`` check fails on ``pins`` and ``pin_order`` (the slice places its pins by
+rule in ``pins.tcl`` and keeps every one). ``flow/scripts/reference_pins.tcl`` now copies revision
+``b``'s pins shape for shape at the floorplan (``FOOTPRINT_TCL``, which also makes the flow skip
+its pin placer); a floorplan run of the top with it equals revision ``b``'s in every pin and macro.
+The top has not been laid out again with it, so the top's figures below are those of the layout
+with the moved pins.
+
+Hold repair after the tree at the top, by pass: SRAM and slice inputs at 20 ps found nothing to
+do, the scan inputs at 14 ps took 190 buffers, the data pins at 7 ps 1,429 (the baseline's one
+pass at 20 ps: 4,487 endpoints).
+
+Results
+=======
+
+Revision ``b`` is release 1.0's sign-off (``runs/msr_slice_b/``, ``runs/msr_top_b/``), ``c_base``
+and ``c`` this work's (``msr_slice_c/``, ``msr_top_c/``). Counts are from ``make figures`` and
+``make figures-c`` (``flow/scripts/cell_accounting.tcl``), area and power from sign-off (TT, the
+workload of the bench).
+
+================================  ===========  ================  ============  ============  ==============  ============
+figure                            slice ``b``  slice ``c_base``  slice ``c``   top ``b``     top ``c_base``  top ``c``
+================================  ===========  ================  ============  ============  ==============  ============
+hold buffers                      3,239 [1]_   3,696             1,304         4,581 [1]_    4,588           1,634
+of them on shift hops (QN to SI)  2,461 [1]_   2,314             198           2,605 [1]_    2,537           193
+clock-tree cells                  1,577 [1]_   1,538             907           880 [1]_      855             570
+of them dummy loads               648 [1]_     641               0             285 [1]_      266             0
+other repair buffers              2,115 [1]_   2,057             2,058         1,786 [1]_    1,833           1,801
+spare cells                       0            0                 240           0             0               90
+placed cells                      45,185       45,707            42,925        18,917        18,946          15,765
+cell area (um2)                   6,687.5      6,710.6           6,434.0       2,836.1       2,840.0         2,523.9
+power (mW)                        78.9         78.7              78.2          345.4         344.6           342.4
+clock power (mW)                  6.29         6.11              5.62          2.53          2.44            2.30
+register power (mW)               6.88         6.88              6.99          1.71          1.71            1.74
+combinational power (mW)          9.92         9.91              9.80          1.18          1.21            1.12
+macro power (mW)                  55.80        55.80             55.79         339.98        339.23          337.25
+leakage (mW)                      1.25         1.25              1.24          0.43          0.42            0.42
+setup SS / hold FF (ps)           +4.3 / +1.6  +16.1 / +7.1      +11.2 / +5.8  +39.0 / +9.3  +21.2 / +7.0    +17.5 / +6.4
+================================  ===========  ================  ============  ============  ==============  ============
+
+Clock, register and combinational power are sign-off's groups; leakage is included in each group
+and given apart. The slice's register power rose by 0.11 mW with its 48 spare flops on the
+clock.
+
+Sign-off and the project's checks
+=================================
+
+``msr_slice-c`` gives SIGNOFF PASS with both goals (``signoff run signoff/msr_slice_c.toml
+--record``, commit 6a28f81's layout, ``msr_slice_c/signoff.txt``), which recorded its row in
+``signoff.csv``. The slice's scan flush passes 13,368 bits through four chains of 1,671 flops, and
+the spare check passes. ``msr_top-c`` (same command, ``msr_top_c/signoff.txt``) passes every check
+but ``frozen`` (the moved pins above): 30 checks pass, the goals among them (cell area 2,523.9 um2, power 342.4 mW, port skew 13.6 ps), setup +17.5 ps at SS and hold +6.4 ps at FF, and the 22 figures that the run wrote to ``signoff.csv`` were not kept, since the layout is to be made again. Its scan flush passes 9,040 bits, the spare
+check passes, and its port registers lie within 12.5 ps (SS), 9.1 ps (TT) and 7.6 ps (FF) of the
+mean arrival (``make port-arrivals REV=c``). Flat timing of ``c`` (``make flat REV=c``,
+``flat/c_timing.txt``), with every register clocked in both modes:
+
+=======  ======  ==========  ==========
+mode     corner  setup       hold
+=======  ======  ==========  ==========
+func     SS      +10.6 ps    +20.6 ps
+func     FF      +208.6 ps   +5.8 ps
+shift    SS      +6208.6 ps  +20.6 ps
+shift    FF      +6416.4 ps  +5.8 ps
+=======  ======  ==========  ==========
+
+Open
+====
+
+- The top is to be laid out again with revision ``b``'s pins (``reference_pins.tcl``) and signed
+  off; its figures here come from the layout with the moved pins.
+- Release 1.1, the whole build of ``a``, ``b1``, ``b`` and ``c`` from an empty build folder with
+  the SHA-1 of every released database against release 1.0's, has not been run.
+- The slice's repair at global route keeps the flow's one margin (10 ps, 142 buffers).
+- The margins are read with the delay of later-added cells counted at the slice and without it
+  at the top (above); both readings are in ``make hold-margins``. On revision ``c``'s own slice
+  the routed result stayed within the margins without that delay (scan inputs +4.3 ps, data
+  +5.9 ps, SRAM inputs +2.5 ps at the 99.9th percentile) and beyond them with it (data +13.1 ps,
+  SRAM inputs +20.1 ps), and sign-off's hold at FF is +5.8 ps.
+- Hops beyond the 25 um cap remain where a strip crosses a macro column (39 in the slice, up to
+  124.8 um; 98.7 um at the top).
+- Each step was measured alone at the slice's clock-tree stage only; the top's steps were
+  measured together against its baseline.

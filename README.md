@@ -24,7 +24,18 @@ replay) and `b` (saturation flag) by the scripted ECO stages on the routed datab
 of the top with its four slices passed in both modes at SS and FF for every revision. It took
 2 hours 59 minutes on 15 cores ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
 
-Every figure below comes from that run. Its final databases equal, byte for byte, those of the
+Revision `c` (stepping c) is revision `b`'s RTL laid out afresh as a drop-in for `b`, on the
+same die, pins, macro placement, power grid and clock plan, with the chains stitched again on the
+built clock tree, hold repaired with a margin for each endpoint class, no dummy loads in the
+trees and 0.5% spare cells ([runs/stepping_c.rst](runs/stepping_c.rst)). Built level by level
+in the development build (commits 6a28f81 and bbb7ee3), `msr_slice-c` gives SIGNOFF PASS with its
+goals: 6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW (goal 78.9). `msr_top-c` meets its goals
+(2,523.9 um2 against 2,650, `b` 2,836.1; 342.4 mW against 345.4) and passes every check but
+`frozen`, because the flow's pin placer moved its pins; it is not signed off, and the fix
+(`flow/scripts/reference_pins.tcl`) awaits a new layout of the top. Release 1.1, one
+`make signoff` of all four revisions from an empty build folder, has not been run yet.
+
+Every figure below but revision `c`'s comes from the release 1.0 run. Its final databases equal, byte for byte, those of the
 development build that the revision records describe ([runs/eco_b1.rst](runs/eco_b1.rst),
 [runs/eco_b.rst](runs/eco_b.rst)), and revision `a`'s equal those of the clean rebuilds at
 126c7e6 and cfb9856.
@@ -37,6 +48,8 @@ development build that the revision records describe ([runs/eco_b1.rst](runs/eco
 | `b1` top | 0 of 189 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
 | `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
 | `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
+| `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS (development build) |
+| `c` top | new layout of `b` | +17.5 ps | +6.4 ps | 15,765 (90 spare) | passes, 9,040 bits | SIGNOFF FAIL on `frozen` only (pins moved) |
 
 Flat timing of the top with its slices, setup at SS and hold at FF in mode `func`: revision `a`
 +35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b` +25.1 ps and +3.8 ps
@@ -61,7 +74,26 @@ Closed:
   `handoff/`), compared with a rebuild by every sign-off configuration (`[[rebuilt]]`), and the
   integration notes ([doc/integration.rst](doc/integration.rst)).
 
+- Flat timing in shift mode clocks every register (clock-gate test enables left unknown in
+  place of held at 1) and passes for revisions `a`, `b1` and `b` at SS and FF
+  ([runs/flat_shift.rst](runs/flat_shift.rst)).
+- Revision `c`'s slice: `msr_slice-c` SIGNOFF PASS with its area and power goals, scan flush
+  with the spare flops, the spare check, and its hand-off views in `handoff/c`
+  ([runs/stepping_c.rst](runs/stepping_c.rst)).
+
 Open:
+- Revision `c`'s top: its layout has the recovery (1,634 hold buffers against the baseline's
+  4,588, 15,765 placed cells against 18,946) and passes every sign-off check but `frozen`: the
+  flow's pin placer moved 515 of its pins against revision `b`. `reference_pins.tcl` now copies
+  `b`'s pins at the floorplan, which a floorplan run confirms, but the top has not been laid out
+  and signed off again with it.
+- Release 1.1 (one `make signoff` of `a`, `b1`, `b` and `c` from an empty build folder, with the
+  SHA-1 of every released database against release 1.0's) has not been run.
+- Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
+  after the class repair's 1,162); the top's runs the repair by class there too.
+- The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column
+  (39 of the slice's 6,680 hops, up to 124.8 um), and each step's effect was measured one by one
+  at the slice only; the top's steps were measured together.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
   group: 12.375 cycles a pixel at H = 4 (3.1%) and 12.094 at H = 8 at 4x (see Targets).
 - The cell estimates of the plan are off by a factor of 1.7 (see Cell counts).
@@ -117,6 +149,27 @@ logic, and the clock tree (880), hold buffers (4,581) and repair buffers (1,786)
 2,739 of the hold buffers sit on scan shift paths. `make figures` writes these counts
 (`runs/msr_*/cells.txt`).
 
+### Revision c against revision b
+
+Revision `b` from the release 1.0 run, `c_base` (revision `b`'s RTL with revision `a`'s flow
+settings on `b`'s outline) and `c` from the development runs of [runs/stepping_c.rst](runs/stepping_c.rst)
+(commits 18011c4 to 6a28f81); counts from `flow/scripts/cell_accounting.tcl`, area and power
+(TT, workload) from sign-off. Revision `b`'s counts are revision `a`'s layout, which `b`'s ECO
+keeps apart from its 161 (slice) and 26 (top) cells.
+
+| figure | slice `b` | slice `c_base` | slice `c` | top `b` | top `c_base` | top `c` |
+|---|---|---|---|---|---|---|
+| hold buffers | 3,239 | 3,696 | 1,304 | 4,581 | 4,588 | 1,634 |
+| on shift hops | 2,461 | 2,314 | 198 | 2,605 | 2,537 | 193 |
+| clock-tree cells (dummy loads) | 1,577 (648) | 1,538 (641) | 907 (0) | 880 (285) | 855 (266) | 570 (0) |
+| other repair buffers | 2,115 | 2,057 | 2,058 | 1,786 | 1,833 | 1,801 |
+| spare cells | 0 | 0 | 240 | 0 | 0 | 90 |
+| placed cells | 45,185 | 45,707 | 42,925 | 18,917 | 18,946 | 15,765 |
+| cell area (um2), goal 6,550 and 2,650 | 6,687.5 | 6,710.6 | 6,434.0 | 2,836.1 | 2,840.0 | 2,523.9 |
+| power (mW) | 78.9 | 78.7 | 78.2 | 345.4 | 344.6 | 342.4 |
+| clock / register / combinational (mW) | 6.29 / 6.88 / 9.92 | 6.11 / 6.88 / 9.91 | 5.62 / 6.99 / 9.80 | 2.53 / 1.71 / 1.18 | 2.44 / 1.71 / 1.21 | 2.30 / 1.74 / 1.12 |
+| macro / leakage (mW) | 55.80 / 1.25 | 55.80 / 1.25 | 55.79 / 1.24 | 339.98 / 0.43 | 339.23 / 0.42 | 337.25 / 0.42 |
+
 ## Building and testing
 
 The test command, which CI runs from `.ci/run`:
@@ -144,7 +197,9 @@ stages on 4, whatever `THREADS` says, since their routing changes with the threa
 run, whose record check compares its figures with that file (sign-off refuses both arguments
 together). The release run at commit edd3a06 took 2 hours 59 minutes on 15 cores, 2 hours 7
 minutes of it to the last layout and the rest in the top's sign-off runs and flat timing
-([runs/release.rst](runs/release.rst)). `make pictures` draws the
+([runs/release.rst](runs/release.rst)). `make slice-c` and `make top-c` build revision `c` (`C_BASELINE=1` its baseline `c_base`), and
+`make figures-c`, `make spares-c`, `make hold-margins` and `make clock-insertion` give its counts,
+spare check, hold margins by class and clock insertion. `make pictures` draws the
 routed levels for `runs/`, `make power-sources` regenerates the top's IR feed points, and
 `make cases` regenerates the bench vectors in `tests/cases/` from the model.
 
