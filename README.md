@@ -189,8 +189,8 @@ threads). `make eco-b1`, `make eco-b` and `make eco-top-b` are the ECO stages of
 `b` on the routed databases, `make top-b1` the top of `b1`, and `make views-b1` and `make views-b`
 the slice views of each revision. `make signoff` rebuilds every level and revision from a clean
 work area as a graph of stages (`flow/release.mk`, up to `RELEASE_JOBS` = 3 side by side): revision
-`a`'s flows, the ECO stages, each level's hand-off views, the six sign-off runs and the project's
-own checks on every final layout (scan flush, flat timing for each revision with `make flat REV=...`,
+`a`'s flows, the ECO stages, revision `c`'s flows, each level's hand-off views, the eight sign-off
+runs and the project's own checks on every final layout (scan flush, flat timing for each revision with `make flat REV=...`,
 figures, port-register arrivals). The flows run on their configurations' 8 threads and the ECO
 stages on 4, whatever `THREADS` says, since their routing changes with the thread count.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` is the release
