@@ -15,10 +15,12 @@ export FLOW_VARIANT = $(if $(C_BASELINE),c_base,c)
 export OUTLINE_REFERENCE ?= $(WORK_HOME)/results/asap7/msr_top/b/6_final.odb
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/reference_outline.tcl
 
-# Pins: revision b's, shape for shape (FOOTPRINT_TCL, which also skips the flow's pin placer). The
+# Pins: revision b's, shape for shape (FOOTPRINT_TCL at the floorplan). The
 # top's pins are placed by the flow's pin placer, whose result follows the cells' placement: a
 # first layout of revision c moved 515 of them.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/reference_pins.tcl
+# The place stage does not see FOOTPRINT_TCL and runs the pin placer: copy the pins back after it.
+export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/reference_pins_place.tcl
 
 ifeq ($(C_BASELINE),)
 # Spare cells after global placement, ahead of the chain stitch (place_post_c.tcl): half a percent

@@ -1,6 +1,7 @@
 # Pins of a reference layout (OUTLINE_REFERENCE), shape for shape, in place of the flow's pin
 # placer: a later stepping keeps the released pins and their order. Read by the floorplan step as
-# FOOTPRINT_TCL, which also makes the flow skip its own pin placement.
+# FOOTPRINT_TCL, which skips the pin placement there; the place stage's pin placer runs all the same
+# and reference_pins_place.tcl copies the pins back after it.
 set reference [odb::dbDatabase_create]
 odb::read_db $reference $::env(OUTLINE_REFERENCE)
 set reference_block [[$reference getChip] getBlock]
