@@ -160,3 +160,25 @@ msr_top-b1,setup_slack_ns,0.03941
 msr_top-b1,synth_cells,12422
 msr_top-b1,timed_endpoints,17820
 msr_top-b1,wire_length_um,246715
+msr_top-c,bench_cycles_per_4px_4x,12
+msr_top-c,bench_cycles_per_4px_4x_h4,12.375
+msr_top-c,bench_cycles_per_4px_4x_h8,12.094
+msr_top-c,bench_cycles_per_4px_8x,24
+msr_top-c,bench_cycles_per_4px_8x_h4,24.75
+msr_top-c,bench_cycles_per_4px_8x_h8,24.188
+msr_top-c,bench_lanes,3
+msr_top-c,cell_area_um2,2536.83
+msr_top-c,core_area_um2,94965.7
+msr_top-c,die_area_um2,95408.5
+msr_top-c,engine_rate_4x,1
+msr_top-c,engine_rate_8x,1
+msr_top-c,excepted_endpoints,1364
+msr_top-c,exceptions,22
+msr_top-c,hold_slack_ns,0.006375
+msr_top-c,max_delays_ns,10.893
+msr_top-c,period_ns,0.893
+msr_top-c,power_mw,342.5
+msr_top-c,setup_slack_ns,0.034118
+msr_top-c,synth_cells,12444
+msr_top-c,timed_endpoints,17880
+msr_top-c,wire_length_um,244622

@@ -36,6 +36,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # each endpoint class (cts_post_c.tcl, post_cts_c.tcl)
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post_c.tcl
 export SCAN_RESTITCH ?= 1
+# The chains' first and last flops are port registers (scan_in, scan_out), which the plan holds within
+# 30 ps of the mean clock arrival (sign-off's port skew goal). The walk starts at the leaf nearest the
+# scan_in port: a layout with revision b's pins then started two chains at +35.1 and -31.4 ps at SS.
+# A window of 15 ps on the estimate after the tree leaves room for the routed result.
+export SCAN_END_WINDOW_PS = 15
 
 # Hold margins by endpoint class (ps): the difference between the repair's estimate and the routed
 # layout at FF, endpoint by endpoint, on revision c's baseline (make hold-margins

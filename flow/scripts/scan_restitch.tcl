@@ -14,7 +14,8 @@
 # flop.
 #
 # Settings: SCAN_CHAINS, SCAN_BUFFER, SCAN_INVERTER and REPORTS_DIR as for
-# scan_stitch.tcl, and SCAN_HOP_MAX_UM (default below). Spare flops
+# scan_stitch.tcl, SCAN_HOP_MAX_UM (default below) and SCAN_END_WINDOW_PS
+# (unset: no window; see end_window_ps). Spare flops
 # (instances named spare_*) join their domain's chains, an even number on
 # each, so that the spares never change a chain's polarity.
 #
@@ -56,6 +57,16 @@ namespace eval scan_restitch {
 
   # Width of a sweep column over the leaves (um), about two leaf diameters
   variable column_um 20.0
+
+  # A chain's first flop (after scan_in) and last (before scan_out) are port
+  # registers, which the plan holds within 30 ps of the mean clock arrival.
+  # With SCAN_END_WINDOW_PS set, both lie within that many ps of their
+  # domain's mean arrival at the slow and at the fast corner, as estimated
+  # here; 0 leaves them where the walk puts them (the walk starts at the
+  # leaf nearest the scan_in port, whatever its arrival).
+  variable end_window_ps 0.0
+  # Mean arrival {slow fast} of each domain's scan flops
+  variable domain_means {}
 }
 
 proc scan_restitch::setting {name default} {
@@ -433,6 +444,19 @@ proc scan_restitch::is_uphill {arrivals a b} {
   return [expr {[hold_estimate $arrivals $a $b] < $hold_target_ps || $slow_rise > $skew_slow_ps}]
 }
 
+# A flop may start or end a chain: within end_window_ps of its domain's mean
+# arrival at both corners, or any flop without a window
+proc scan_restitch::in_end_window {arrivals inst clock} {
+  variable end_window_ps
+  variable domain_means
+  if {$end_window_ps <= 0} {
+    return 1
+  }
+  lassign [dict get $arrivals [$inst getName]] slow fast
+  lassign [dict get $domain_means $clock] mean_slow mean_fast
+  return [expr {abs($slow - $mean_slow) <= $end_window_ps && abs($fast - $mean_fast) <= $end_window_ps}]
+}
+
 # Strips: the domain's flops by x, cut into count strips of equal flop count
 proc scan_restitch::cut_strips {flops count} {
   set sorted [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
@@ -571,7 +595,7 @@ proc scan_restitch::leaf_sweep {groups start dbu} {
 # Order one strip: leaf by leaf along the sweep. The next leaf is one of the
 # next few in the sweep, the cheapest by hop length, skipped leaves, an
 # uphill clock and the hop cap.
-proc scan_restitch::strip_order {flops arrivals start dbu} {
+proc scan_restitch::strip_order {flops arrivals start dbu {clock ""}} {
   variable hop_max_um
   variable uphill_um
   variable skip_um
@@ -602,8 +626,26 @@ proc scan_restitch::strip_order {flops arrivals start dbu} {
       if {[llength $order] && $length > $hop_max_um} {
         set cost [expr {$cost + $over_cap_um}]
       }
+      if {![llength $order] && ![in_end_window $arrivals $entry $clock]} {
+        set cost [expr {$cost + $over_cap_um}]
+      }
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $k $leaf]
+      }
+    }
+    # The first leaf: the nearest of all whose entry flop lies in the window,
+    # if none of the choices above does
+    if {![llength $order] && [lindex $best 0] >= $over_cap_um} {
+      for {set k 0} {$k < [llength $pending]} {incr k} {
+        set leaf [lindex $pending $k]
+        set entry [nearest_flop [dict get $groups $leaf] $point]
+        if {![in_end_window $arrivals $entry $clock]} {
+          continue
+        }
+        set length [expr {double([manhattan $point [iterm_point [$entry findITerm SI]]]) / $dbu}]
+        if {$length < [lindex $best 0]} {
+          set best [list $length $k $leaf]
+        }
       }
     }
     # Every leaf of the window beyond the cap: the nearest of all, if within it
@@ -627,18 +669,20 @@ proc scan_restitch::strip_order {flops arrivals start dbu} {
   return $order
 }
 
-# A chain must not end on a synchronizer's first stage: it ends on the
-# latest flop that is not one
-proc scan_restitch::end_off_synchronizer {order clock} {
-  if {![is_sync_first_stage [lindex $order end] $clock]} {
+# A chain must not end on a synchronizer's first stage, nor, with a window,
+# outside it: it ends on the latest flop of the walk that is neither
+proc scan_restitch::end_off_synchronizer {order clock {arrivals {}}} {
+  set last [lindex $order end]
+  if {![is_sync_first_stage $last $clock] && [in_end_window $arrivals $last $clock]} {
     return $order
   }
   for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-    if {![is_sync_first_stage [lindex $order $k] $clock]} {
-      return [concat [lreplace $order $k $k] [list [lindex $order $k]]]
+    set inst [lindex $order $k]
+    if {![is_sync_first_stage $inst $clock] && [in_end_window $arrivals $inst $clock]} {
+      return [concat [lreplace $order $k $k] [list $inst]]
     }
   }
-  return $order
+  utl::error FLW 984 "Chain on $clock: no flop to end it on (outside the synchronizers and the window)"
 }
 
 # Stitching
@@ -718,6 +762,19 @@ proc restitch_scan_chains {} {
     dict lappend domains $domain $inst
     dict set arrivals [$inst getName] [scan_restitch::clock_arrivals $inst]
   }
+  set scan_restitch::end_window_ps [scan_restitch::setting SCAN_END_WINDOW_PS 0.0]
+  set scan_restitch::domain_means {}
+  dict for {domain flops} $domains {
+    set slow 0.0
+    set fast 0.0
+    foreach inst $flops {
+      lassign [dict get $arrivals [$inst getName]] a b
+      set slow [expr {$slow + $a}]
+      set fast [expr {$fast + $b}]
+    }
+    set n [llength $flops]
+    dict set scan_restitch::domain_means $domain [list [expr {$slow / $n}] [expr {$fast / $n}]]
+  }
   set configured [lmap {clock first count} $::env(SCAN_CHAINS) {set clock}]
   foreach domain [dict keys $domains] {
     if {$domain ni $configured} {
@@ -735,8 +792,16 @@ proc restitch_scan_chains {} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
       set start [scan_restitch::bterm_point [scan_restitch::scan_port $block scan_in $index]]
-      set order [scan_restitch::strip_order [lindex $strips $chain] $arrivals $start $dbu]
-      set order [scan_restitch::end_off_synchronizer $order $clock]
+      set order [scan_restitch::strip_order [lindex $strips $chain] $arrivals $start $dbu $clock]
+      set order [scan_restitch::end_off_synchronizer $order $clock $arrivals]
+      if {$scan_restitch::end_window_ps > 0} {
+        lassign [dict get $scan_restitch::domain_means $clock] mean_slow mean_fast
+        foreach {end inst} [list first [lindex $order 0] last [lindex $order end]] {
+          lassign [dict get $arrivals [$inst getName]] slow fast
+          utl::info FLW 983 [format "Chain %d %s flop %s: %+.1f ps (slow), %+.1f ps (fast) from the mean" \
+            $index $end [$inst getName] [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+        }
+      }
       set name [string map {[ _ ] {}} [[scan_restitch::scan_port $block scan_out $index] getName]]
       set driver [$block findInst ${name}_driver]
       if {$driver eq "NULL"} {
