@@ -165,13 +165,19 @@ SC-1      serious      The shift SDCs hold ``scan_en`` at 1, and OpenSTA      Ho
 SC-2      serious      A layout sized from revision ``b``'s netlist grows     Revision ``c`` takes revision ``b``'s die and core
                        the slice past the locked outline (about 19,036 um2)   (``reference_outline.tcl``); its configurations keep
                        and moves the top's pins and macros.                   ``outline``, ``pins`` and ``pin_order`` against
-                                                                              revision ``b`` in ``[frozen]``.
+                                                                              revision ``b`` in ``[frozen]``. The top copies
+                                                                              ``b``'s pins at the floorplan and again after the
+                                                                              place stage's pin placer
+                                                                              (``reference_pins.tcl``,
+                                                                              ``reference_pins_place.tcl``).
 SC-3      serious      Chains ordered by arrival alone make long hops on a    The chains are stitched again on the built tree by
                        QN net that is also functional (50 um, about 40 ps     place, leaf by leaf, with the next leaf chosen near
                        at SS), end on their earliest flop, and may end on a   and clocked no later than the last flop, and a 25 um
                        synchronizer's first stage.                            cap on the hop (``scan_restitch.tcl``); the strips,
                                                                               chain count, ports, lengths, polarity rule and the
-                                                                              synchronizer end rule stay.
+                                                                              synchronizer end rule stay. At the top a chain
+                                                                              starts and ends on flops within 15 ps of the mean
+                                                                              arrival, since sign-off's port skew counts them.
 SC-4      serious      Spare scan flops off the chains fail the scan flush    Spare ``SDFH`` flops with D tied, on the ungated
                        and the layout check; spares without scan could not    clock, join the chains after global placement, an
                        join a chain later without a mux and a polarity        even number in each chain (``spare_cells.tcl``,

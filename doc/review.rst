@@ -61,7 +61,8 @@ SC-1      hold by endpoint class on the functional SDC               ``msr_slice
 SC-2      outline, pins and pin order taken from revision ``b``      ``frozen`` and ``goals`` of ``msr_slice-c`` and
                                                                      ``msr_top-c``
 SC-3      chains stitched again on the tree, hop cap                 setup at SS and shift hold at FF of both ``c`` levels;
-                                                                     ``runs/msr_*_c/chains.txt`` (``chain_report.tcl``)
+                                                                     ``runs/msr_*_c/chains.txt`` (``chain_report.tcl``);
+                                                                     port skew goal of ``msr_top-c`` (chain ends)
 SC-4      spare flops on the chains, an even number each             scan flush and ``check_spares.tcl`` of both ``c``
                                                                      levels; ``tests/spares/broken_spare_fails.tcl``
 SC-5      slice goal 6,550 um2, baseline by class                    ``goals`` of ``msr_slice-c``; the baseline ``c_base``

@@ -162,17 +162,34 @@ with its 10 ps margin: it added 142 buffers to the 1,162 of the class repair, an
 been built and signed off before the top showed the cost.
 
 The top's pins are placed by the flow's pin placer, whose result follows the placement of the
-cells, so this layout moved 515 of the 581 pins and reordered 511 against revision ``b``, and
-sign-off's ``frozen`` check fails on ``pins`` and ``pin_order`` (the slice places its pins by
-rule in ``pins.tcl`` and keeps every one). ``flow/scripts/reference_pins.tcl`` now copies revision
-``b``'s pins shape for shape at the floorplan (``FOOTPRINT_TCL``, which also makes the flow skip
-its pin placer); a floorplan run of the top with it equals revision ``b``'s in every pin and macro.
-The top has not been laid out again with it, so the top's figures below are those of the layout
-with the moved pins.
+cells, so the first layout moved 515 of the 581 pins and reordered 511 against revision ``b``, and
+sign-off's ``frozen`` check failed on ``pins`` and ``pin_order`` (the slice places its pins by
+rule in ``pins.tcl`` and keeps every one). ``flow/scripts/reference_pins.tcl`` copies revision
+``b``'s pins shape for shape at the floorplan (``FOOTPRINT_TCL``). The flow erases that setting
+outside the floorplan stage, so its place step ``3_2_place_iop`` runs the pin placer all the
+same: a second layout (commit 790744d) still changed the shapes of 524 ports there, as a
+comparison of each stage's database with revision ``b``'s showed. ``reference_pins_place.tcl``
+(``POST_IO_PLACEMENT_TCL``) now copies the pins back after that step; from then on every stage's
+database equals revision ``b``'s in every pin, and ``frozen`` passes.
 
-Hold repair after the tree at the top, by pass: SRAM and slice inputs at 20 ps found nothing to
-do, the scan inputs at 14 ps took 190 buffers, the data pins at 7 ps 1,429 (the baseline's one
-pass at 20 ps: 4,487 endpoints).
+That layout failed one goal: the port skew, 35.1 ps against 30 ps at most. Sign-off counts the
+chains' first and last flops as port registers of ``scan_in`` and ``scan_out``, and the re-stitch
+started each chain at the leaf nearest its ``scan_in`` port whatever its arrival: with ``b``'s pins
+two chains began on flops at +35.1 ps and -31.4 ps from the mean arrival at SS (``port_arrivals.tcl``
+with the scan ports counted, read on that run's netlist and parasitics). The functional port
+registers were within 24.9 ps. ``scan_restitch.tcl`` now takes a window (``SCAN_END_WINDOW_PS``,
+15 ps in the top's ``config_c.mk``, unset in the slice's, whose ends were within 13.3 ps): a chain
+starts at the nearest leaf whose entry flop lies within the window of its domain's mean arrival at
+the slow and the fast corner, and ends on the latest flop of the walk that lies within it and is no
+synchronizer's first stage. The estimate after the tree put the eight chain ends between -5.7 and
++15.0 ps; with the window unset the slice's script is unchanged (a rebuild of the slice with it gives
+the recorded database, below).
+
+Hold repair of the final top layout, by pass: after the tree, SRAM and slice inputs at 20 ps found
+nothing to do, the scan inputs at 14 ps took 160 buffers and the data pins at 7 ps 1,521; at global
+route the same passes added 17 and 53 (the baseline's one pass at 20 ps after the tree: 4,487
+endpoints). The first layout, with the moved pins, had taken 190 and 1,429 after the tree and 15 at
+global route.
 
 Results
 =======
