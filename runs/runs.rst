@@ -56,8 +56,11 @@ flat, b                 43d3f2c    sta           +25.1         -             +3.
 slice c_base [13]_      18011c4    sign-off      +16.1         0             +7.1 (FF)     0           0      137.43 x 137.43
 top c_base              ccca978    sign-off      +21.2         0             +7.0 (FF)     0           -      284.74 x 335.07
 slice c                 6a28f81    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
-top c [14]_             6a28f81    sign-off      +17.5         0             +6.4 (FF)     0           0      284.74 x 335.07
-flat, c                 bbb7ee3    sta           +10.6         -             +5.8 (FF)     -           -      -
+top c pins moved [14]_  bbb7ee3    sign-off      +17.5         0             +6.4 (FF)     0           0      284.74 x 335.07
+flat, c, pins moved     bbb7ee3    sta           +10.6         -             +5.8 (FF)     -           -      -
+top c, b's pins [15]_   790744d    sign-off      +5.2          0             +4.5 (FF)     0           0      284.74 x 335.07
+top c                   a2639de    sign-off      +34.1         0             +6.4 (FF)     0           0      284.74 x 335.07
+flat, c                 a2639de    sta           +11.3         -             +5.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -87,7 +90,10 @@ flat, c                 bbb7ee3    sta           +10.6         -             +5.
    flow settings; sign-off without the bench, coverage, mutants and rebuilt checks, failing only
    its area goal (``stepping_c.rst``). The top's run checked layout, power, IR, timing and goals.
 .. [14] Every check passes but ``frozen``: the flow's pin placer moved 515 of the top's pins
-   against revision ``b`` (``stepping_c.rst``).
+   against revision ``b`` (``stepping_c.rst``). Not kept.
+.. [15] Revision ``b``'s pins kept; every check passes but ``goals``: port skew 35.1 ps against
+   30 ps, from two chains that began on flops far from the mean arrival (``stepping_c.rst``). Not
+   kept.
 .. [12] Release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
    edd3a06, all six configurations SIGNOFF PASS in one run of 2 hours 59 minutes
    (``release.rst``); its databases equal the development build's.

@@ -182,8 +182,10 @@ registers were within 24.9 ps. ``scan_restitch.tcl`` now takes a window (``SCAN_
 starts at the nearest leaf whose entry flop lies within the window of its domain's mean arrival at
 the slow and the fast corner, and ends on the latest flop of the walk that lies within it and is no
 synchronizer's first stage. The estimate after the tree put the eight chain ends between -5.7 and
-+15.0 ps; with the window unset the slice's script is unchanged (a rebuild of the slice with it gives
-the recorded database, below).
++15.0 ps; with the window unset the slice's script does as before: the slice rebuilt with it in a work
+folder of its own gives a ``6_final.odb`` equal to the signed-off one (SHA-1
+8ade2862d795742dff27b4b4ba69c3b887b7e90f both), as did a rebuild with the scripts of commit
+790744d.
 
 Hold repair of the final top layout, by pass: after the tree, SRAM and slice inputs at 20 ps found
 nothing to do, the scan inputs at 14 ps took 160 buffers and the data pins at 7 ps 1,521; at global
@@ -202,21 +204,21 @@ workload of the bench).
 ================================  ===========  ================  ============  ============  ==============  ============
 figure                            slice ``b``  slice ``c_base``  slice ``c``   top ``b``     top ``c_base``  top ``c``
 ================================  ===========  ================  ============  ============  ==============  ============
-hold buffers                      3,239 [1]_   3,696             1,304         4,581 [1]_    4,588           1,634
-of them on shift hops (QN to SI)  2,461 [1]_   2,314             198           2,605 [1]_    2,537           193
-clock-tree cells                  1,577 [1]_   1,538             907           880 [1]_      855             570
+hold buffers                      3,239 [1]_   3,696             1,304         4,581 [1]_    4,588           1,751
+of them on shift hops (QN to SI)  2,461 [1]_   2,314             198           2,605 [1]_    2,537           173
+clock-tree cells                  1,577 [1]_   1,538             907           880 [1]_      855             586
 of them dummy loads               648 [1]_     641               0             285 [1]_      266             0
-other repair buffers              2,115 [1]_   2,057             2,058         1,786 [1]_    1,833           1,801
+other repair buffers              2,115 [1]_   2,057             2,058         1,786 [1]_    1,833           1,795
 spare cells                       0            0                 240           0             0               90
-placed cells                      45,185       45,707            42,925        18,917        18,946          15,765
-cell area (um2)                   6,687.5      6,710.6           6,434.0       2,836.1       2,840.0         2,523.9
-power (mW)                        78.9         78.7              78.2          345.4         344.6           342.4
-clock power (mW)                  6.29         6.11              5.62          2.53          2.44            2.30
+placed cells                      45,185       45,707            42,925        18,917        18,946          15,892
+cell area (um2)                   6,687.5      6,710.6           6,434.0       2,836.1       2,840.0         2,536.8
+power (mW)                        78.9         78.7              78.2          345.4         344.6           342.5
+clock power (mW)                  6.29         6.11              5.62          2.53          2.44            2.39
 register power (mW)               6.88         6.88              6.99          1.71          1.71            1.74
-combinational power (mW)          9.92         9.91              9.80          1.18          1.21            1.12
+combinational power (mW)          9.92         9.91              9.80          1.18          1.21            1.13
 macro power (mW)                  55.80        55.80             55.79         339.98        339.23          337.25
 leakage (mW)                      1.25         1.25              1.24          0.43          0.42            0.42
-setup SS / hold FF (ps)           +4.3 / +1.6  +16.1 / +7.1      +11.2 / +5.8  +39.0 / +9.3  +21.2 / +7.0    +17.5 / +6.4
+setup SS / hold FF (ps)           +4.3 / +1.6  +16.1 / +7.1      +11.2 / +5.8  +39.0 / +9.3  +21.2 / +7.0    +34.1 / +6.4
 ================================  ===========  ================  ============  ============  ==============  ============
 
 Clock, register and combinational power are sign-off's groups; leakage is included in each group
@@ -229,26 +231,29 @@ Sign-off and the project's checks
 ``msr_slice-c`` gives SIGNOFF PASS with both goals (``signoff run signoff/msr_slice_c.toml
 --record``, commit 6a28f81's layout, ``msr_slice_c/signoff.txt``), which recorded its row in
 ``signoff.csv``. The slice's scan flush passes 13,368 bits through four chains of 1,671 flops, and
-the spare check passes. ``msr_top-c`` (same command, ``msr_top_c/signoff.txt``) passes every check
-but ``frozen`` (the moved pins above): 30 checks pass, the goals among them (cell area 2,523.9 um2, power 342.4 mW, port skew 13.6 ps), setup +17.5 ps at SS and hold +6.4 ps at FF, and the 22 figures that the run wrote to ``signoff.csv`` were not kept, since the layout is to be made again. Its scan flush passes 9,040 bits, the spare
-check passes, and its port registers lie within 12.5 ps (SS), 9.1 ps (TT) and 7.6 ps (FF) of the
-mean arrival (``make port-arrivals REV=c``). Flat timing of ``c`` (``make flat REV=c``,
+the spare check passes. ``msr_top-c`` gives SIGNOFF PASS with its goals (same command, commit
+a2639de's layout, ``msr_top_c/signoff.txt``): cell area 2,536.8 um2, power 342.5 mW and port skew
+24.7 ps, setup +34.1 ps at SS and hold +6.4 ps at FF; the run recorded its row. Its scan flush passes
+9,040 bits, the spare check passes, and its port registers lie within 24.7 ps (SS), 17.1 ps (TT)
+and 13.3 ps (FF) of the mean arrival (``make port-arrivals REV=c``, ``msr_top_c/port_arrivals.txt``);
+with the scan ports counted as well, the chains' first and last flops lie within 18.7 ps at SS.
+The earlier layouts of the top, with the moved pins (``frozen`` failed; 13.6 ps of port skew) and
+with ``b``'s pins before the chain-end window (the port skew goal failed at 35.1 ps), were not
+kept, nor were their figures in ``signoff.csv``. Flat timing of ``c`` (``make flat REV=c``,
 ``flat/c_timing.txt``), with every register clocked in both modes:
 
 =======  ======  ==========  ==========
 mode     corner  setup       hold
 =======  ======  ==========  ==========
-func     SS      +10.6 ps    +20.6 ps
-func     FF      +208.6 ps   +5.8 ps
-shift    SS      +6208.6 ps  +20.6 ps
-shift    FF      +6416.4 ps  +5.8 ps
+func     SS      +11.3 ps    +19.8 ps
+func     FF      +205.7 ps   +5.8 ps
+shift    SS      +6201.4 ps  +19.8 ps
+shift    FF      +6420.3 ps  +5.8 ps
 =======  ======  ==========  ==========
 
 Open
 ====
 
-- The top is to be laid out again with revision ``b``'s pins (``reference_pins.tcl``) and signed
-  off; its figures here come from the layout with the moved pins.
 - Release 1.1, the whole build of ``a``, ``b1``, ``b`` and ``c`` from an empty build folder with
   the SHA-1 of every released database against release 1.0's, has not been run.
 - The slice's repair at global route keeps the flow's one margin (10 ps, 142 buffers).
@@ -257,7 +262,8 @@ Open
   the routed result stayed within the margins without that delay (scan inputs +4.3 ps, data
   +5.9 ps, SRAM inputs +2.5 ps at the 99.9th percentile) and beyond them with it (data +13.1 ps,
   SRAM inputs +20.1 ps), and sign-off's hold at FF is +5.8 ps.
-- Hops beyond the 25 um cap remain where a strip crosses a macro column (39 in the slice, up to
-  124.8 um; 98.7 um at the top).
+- Hops beyond the 25 um cap remain where a strip crosses a macro column or where the chain-end
+  rules move a flop to the end (39 in the slice, up to 124.8 um; 13 at the top, up to 122.5 um on
+  ``clk`` and 167.2 um on the ``pclk`` chain).
 - Each step was measured alone at the slice's clock-tree stage only; the top's steps were
   measured together against its baseline.

@@ -28,12 +28,13 @@ Revision `c` (stepping c) is revision `b`'s RTL laid out afresh as a drop-in for
 same die, pins, macro placement, power grid and clock plan, with the chains stitched again on the
 built clock tree, hold repaired with a margin for each endpoint class, no dummy loads in the
 trees and 0.5% spare cells ([runs/stepping_c.rst](runs/stepping_c.rst)). Built level by level
-in the development build (commits 6a28f81 and bbb7ee3), `msr_slice-c` gives SIGNOFF PASS with its
-goals: 6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW (goal 78.9). `msr_top-c` meets its goals
-(2,523.9 um2 against 2,650, `b` 2,836.1; 342.4 mW against 345.4) and passes every check but
-`frozen`, because the flow's pin placer moved its pins; it is not signed off, and the fix
-(`flow/scripts/reference_pins.tcl`) awaits a new layout of the top. Release 1.1, one
-`make signoff` of all four revisions from an empty build folder, has not been run yet.
+in the development build (the slice at commit 6a28f81, the top at a2639de), both levels give
+SIGNOFF PASS with their goals and their rows are recorded in `runs/signoff.csv`: `msr_slice-c`
+6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW (goal 78.9); `msr_top-c` 2,536.8 um2 (goal
+2,650, `b` 2,836.1), 342.5 mW (goal 345.4) and its port registers, the chains' ends among them,
+within 24.7 ps of the mean arrival (goal 30). Release 1.1, one `make signoff` of all four
+revisions from an empty build folder, has not been run yet, so revision `c` is signed off in the
+development build only.
 
 Every figure below but revision `c`'s comes from the release 1.0 run. Its final databases equal, byte for byte, those of the
 development build that the revision records describe ([runs/eco_b1.rst](runs/eco_b1.rst),
@@ -49,11 +50,12 @@ development build that the revision records describe ([runs/eco_b1.rst](runs/eco
 | `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
 | `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
 | `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS (development build) |
-| `c` top | new layout of `b` | +17.5 ps | +6.4 ps | 15,765 (90 spare) | passes, 9,040 bits | SIGNOFF FAIL on `frozen` only (pins moved) |
+| `c` top | new layout of `b` | +34.1 ps | +6.4 ps | 15,892 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS (development build) |
 
 Flat timing of the top with its slices, setup at SS and hold at FF in mode `func`: revision `a`
 +35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b` +25.1 ps and +3.8 ps
-([runs/flat_timing.rst](runs/flat_timing.rst)).
+([runs/flat_timing.rst](runs/flat_timing.rst)); revision `c` (development build) +11.3 ps and
++5.8 ps, and in mode `shift` hold +19.8 ps at SS and +5.8 ps at FF ([runs/flat/c_timing.txt](runs/flat/c_timing.txt)).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
@@ -77,23 +79,21 @@ Closed:
 - Flat timing in shift mode clocks every register (clock-gate test enables left unknown in
   place of held at 1) and passes for revisions `a`, `b1` and `b` at SS and FF
   ([runs/flat_shift.rst](runs/flat_shift.rst)).
-- Revision `c`'s slice: `msr_slice-c` SIGNOFF PASS with its area and power goals, scan flush
-  with the spare flops, the spare check, and its hand-off views in `handoff/c`
-  ([runs/stepping_c.rst](runs/stepping_c.rst)).
+- Revision `c` in the development build: `msr_slice-c` and `msr_top-c` SIGNOFF PASS with their
+  area, power and port-skew goals, revision `b`'s outline, pins and pin order kept (`frozen`),
+  scan flush with the spare flops, the spare check, flat timing in both modes at SS and FF, and
+  the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- Revision `c`'s top: its layout has the recovery (1,634 hold buffers against the baseline's
-  4,588, 15,765 placed cells against 18,946) and passes every sign-off check but `frozen`: the
-  flow's pin placer moved 515 of its pins against revision `b`. `reference_pins.tcl` now copies
-  `b`'s pins at the floorplan, which a floorplan run confirms, but the top has not been laid out
-  and signed off again with it.
 - Release 1.1 (one `make signoff` of `a`, `b1`, `b` and `c` from an empty build folder, with the
-  SHA-1 of every released database against release 1.0's) has not been run.
+  SHA-1 of every released database against release 1.0's) has not been run. A rebuild of the
+  slice of `c` alone in a work folder of its own gave the signed-off database byte for byte.
 - Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
   after the class repair's 1,162); the top's runs the repair by class there too.
-- The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column
-  (39 of the slice's 6,680 hops, up to 124.8 um), and each step's effect was measured one by one
-  at the slice only; the top's steps were measured together.
+- The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column or
+  a chain-end rule moves a flop (39 of the slice's 6,680 hops, up to 124.8 um; 13 at the top, up
+  to 167.2 um on the `pclk` chain), and each step's effect was measured one by one at the slice
+  only; the top's steps were measured together.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
   group: 12.375 cycles a pixel at H = 4 (3.1%) and 12.094 at H = 8 at 4x (see Targets).
 - The cell estimates of the plan are off by a factor of 1.7 (see Cell counts).
@@ -153,21 +153,21 @@ logic, and the clock tree (880), hold buffers (4,581) and repair buffers (1,786)
 
 Revision `b` from the release 1.0 run, `c_base` (revision `b`'s RTL with revision `a`'s flow
 settings on `b`'s outline) and `c` from the development runs of [runs/stepping_c.rst](runs/stepping_c.rst)
-(commits 18011c4 to 6a28f81); counts from `flow/scripts/cell_accounting.tcl`, area and power
+(commits 18011c4 to a2639de); counts from `flow/scripts/cell_accounting.tcl`, area and power
 (TT, workload) from sign-off. Revision `b`'s counts are revision `a`'s layout, which `b`'s ECO
 keeps apart from its 161 (slice) and 26 (top) cells.
 
 | figure | slice `b` | slice `c_base` | slice `c` | top `b` | top `c_base` | top `c` |
 |---|---|---|---|---|---|---|
-| hold buffers | 3,239 | 3,696 | 1,304 | 4,581 | 4,588 | 1,634 |
-| on shift hops | 2,461 | 2,314 | 198 | 2,605 | 2,537 | 193 |
-| clock-tree cells (dummy loads) | 1,577 (648) | 1,538 (641) | 907 (0) | 880 (285) | 855 (266) | 570 (0) |
-| other repair buffers | 2,115 | 2,057 | 2,058 | 1,786 | 1,833 | 1,801 |
+| hold buffers | 3,239 | 3,696 | 1,304 | 4,581 | 4,588 | 1,751 |
+| on shift hops | 2,461 | 2,314 | 198 | 2,605 | 2,537 | 173 |
+| clock-tree cells (dummy loads) | 1,577 (648) | 1,538 (641) | 907 (0) | 880 (285) | 855 (266) | 586 (0) |
+| other repair buffers | 2,115 | 2,057 | 2,058 | 1,786 | 1,833 | 1,795 |
 | spare cells | 0 | 0 | 240 | 0 | 0 | 90 |
-| placed cells | 45,185 | 45,707 | 42,925 | 18,917 | 18,946 | 15,765 |
-| cell area (um2), goal 6,550 and 2,650 | 6,687.5 | 6,710.6 | 6,434.0 | 2,836.1 | 2,840.0 | 2,523.9 |
-| power (mW) | 78.9 | 78.7 | 78.2 | 345.4 | 344.6 | 342.4 |
-| clock / register / combinational (mW) | 6.29 / 6.88 / 9.92 | 6.11 / 6.88 / 9.91 | 5.62 / 6.99 / 9.80 | 2.53 / 1.71 / 1.18 | 2.44 / 1.71 / 1.21 | 2.30 / 1.74 / 1.12 |
+| placed cells | 45,185 | 45,707 | 42,925 | 18,917 | 18,946 | 15,892 |
+| cell area (um2), goal 6,550 and 2,650 | 6,687.5 | 6,710.6 | 6,434.0 | 2,836.1 | 2,840.0 | 2,536.8 |
+| power (mW) | 78.9 | 78.7 | 78.2 | 345.4 | 344.6 | 342.5 |
+| clock / register / combinational (mW) | 6.29 / 6.88 / 9.92 | 6.11 / 6.88 / 9.91 | 5.62 / 6.99 / 9.80 | 2.53 / 1.71 / 1.18 | 2.44 / 1.71 / 1.21 | 2.39 / 1.74 / 1.13 |
 | macro / leakage (mW) | 55.80 / 1.25 | 55.80 / 1.25 | 55.79 / 1.24 | 339.98 / 0.43 | 339.23 / 0.42 | 337.25 / 0.42 |
 
 ## Building and testing
