@@ -131,6 +131,23 @@ TT       219.6 / 43.3 ps                 216.9 / 44.2 ps
 FF       175.8 / 40.9 ps                 173.7 / 38.1 ps
 =======  ==============================  ==============================
 
+At the top (same command, ``MEASURE_LEVELS=msr_top``, the signed-off layout of commit a2639de
+against the ``c_base`` top), without the 266 dummy loads, the registers of ``clk`` are clocked
+about 25 ps earlier and their skew is larger, by 22 ps at SS; sign-off's clocks check passes on
+both. The tree keeps 23 latency buffers (19 in ``c_base``). The top's port registers
+(``make port-arrivals``) lie within 18.6, 14.3 and 12.2 ps of the mean in ``c_base`` and 24.7,
+17.1 and 13.3 ps in ``c`` at SS, TT and FF, against the plan's 30 ps. The two layouts also differ
+in their pins (``c_base`` was laid out with the flow's pin placer) and chain order, so the
+difference is not the dummy loads' alone.
+
+=======  ==============================  ==============================  ========================
+corner   ``c_base`` mean / skew           ``c`` mean / skew               port registers
+=======  ==============================  ==============================  ========================
+SS       570.5 / 56.8 ps                 540.7 / 79.2 ps                 18.6 / 24.7 ps
+TT       427.3 / 47.9 ps                 406.4 / 60.4 ps                 14.3 / 17.1 ps
+FF       344.5 / 43.2 ps                 329.1 / 49.7 ps                 12.2 / 13.3 ps
+=======  ==============================  ==============================  ========================
+
 Spare cells
 -----------
 
@@ -267,3 +284,5 @@ Open
   ``clk`` and 167.2 um on the ``pclk`` chain).
 - Each step was measured alone at the slice's clock-tree stage only; the top's steps were
   measured together against its baseline.
+- The top's register skew is 79.2 ps at SS against the baseline's 56.8 (sign-off's clocks check
+  passes); whether the dummy loads, the pins or the chain order cause it was not measured apart.
