@@ -4,7 +4,8 @@ Release runs
 
 Release 1.0 is one ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder on one commit
 (``flow/release.mk``), with SIGNOFF PASS for all six configurations. The second run, at commit
-edd3a06, reached it. This file records both attempts.
+edd3a06, reached it. This file records both attempts, and a start of the release 1.1 build that was
+stopped before its end.
 
 First run, commit cfb9856
 =========================
@@ -173,3 +174,41 @@ top ``b``              ab01c12942daddecd11b3e80337ac26f3b9b65bf
 =====================  ==========================================
 
 A later build of revisions ``a``, ``b1`` and ``b`` is released as 1.0 only if it gives these sums.
+
+
+Release 1.1 build at commit 8827376, stopped
+============================================
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` (``RELEASE_JOBS`` 3) in a fresh clone of commit
+8827376, its build folder a new, empty folder, started at 09:40 (UTC) beside a CI run of the same
+commit (``.ci/run``, 09:37 to 10:24). It was stopped at 12:16, before revision ``c``'s layouts
+had finished, to land the work before the session's end, so it is no release; release 1.1 is
+still to be run in full. Up to then:
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+slice, revision a      09:40           10:36           flow to GDS and views, 55 minutes beside CI
+top, revision a        10:36           12:04           flow to GDS, 88 minutes beside the stages below
+slice ECO, b1          10:36           11:06           30 minutes, 4 threads
+slice ECO, b           11:06           11:37           31 minutes, 4 threads
+top, b1                12:04           12:06           revision a's top with the b1 slice's abstract
+sign-off msr_slice-a   10:38           10:56           SIGNOFF PASS
+sign-off msr_slice-b1  11:08           11:29           SIGNOFF PASS
+sign-off msr_slice-b   11:39           12:00           SIGNOFF PASS
+scan flush a           12:04           12:10           passes on both final netlists
+slice, revision c      11:37           stopped         in detailed routing at 12:16
+sign-off msr_top-a     12:06           stopped
+top ECO, b             12:10           stopped
+=====================  ==============  ==============  ==============================================
+
+The five final databases that it made equal release 1.0's (SHA-1 of ``6_final.odb``: slice
+``base`` 275ae552..., ``b1`` 278609fe..., ``b`` ff269e37..., top ``base`` fa8ebe14..., ``b1``
+d395e64b..., each equal to the sum in the table above in full). The sign-off runs name ``lock``
+not applicable, since the clone has no locked copy beside it.
+
+With three stages side by side, the top's ECO of ``b`` waited for a free place behind the scan
+flush and sign-off of revision ``a``, although revision ``c``'s top waits for it; the critical path
+runs slice ``a``, top ``a``, top ``b1``, top ``b``, top ``c`` and the sign-off of top ``c``. A
+rebuild of revision ``c``'s slice alone in a work folder of its own, at the same scripts, gave a
+``6_final.odb`` equal to the signed-off one (``stepping_c.rst``).

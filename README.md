@@ -86,8 +86,11 @@ Closed:
 
 Open:
 - Release 1.1 (one `make signoff` of `a`, `b1`, `b` and `c` from an empty build folder, with the
-  SHA-1 of every released database against release 1.0's) has not been run. A rebuild of the
-  slice of `c` alone in a work folder of its own gave the signed-off database byte for byte.
+  SHA-1 of every released database against release 1.0's) has not been run in full. A start of
+  it at commit 8827376, stopped after 2 hours 36 minutes, gave release 1.0's databases for the
+  slice of `a`, `b1` and `b` and the top of `a` and `b1`, and SIGNOFF PASS for the three slice
+  configurations ([runs/release.rst](runs/release.rst)); a rebuild of the slice of `c` alone in a
+  work folder of its own gave the signed-off database byte for byte.
 - Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
   after the class repair's 1,162); the top's runs the repair by class there too.
 - The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column or
