@@ -180,10 +180,9 @@ Release 1.1 build at commit 8827376, stopped
 ============================================
 
 ``make signoff SIGNOFF_ARGS=--release THREADS=8`` (``RELEASE_JOBS`` 3) in a fresh clone of commit
-8827376, its build folder a new, empty folder, started at 09:40 (UTC) beside a CI run of the same
-commit (``.ci/run``, 09:37 to 10:24). It was stopped at 12:16, before revision ``c``'s layouts
-had finished, so it is no release; release 1.1 is
-still to be run in full. Up to then:
+8827376, its build folder a new, empty folder, started at 09:40 (UTC) beside a CI run of commit
+d8d7a27 (``.ci/run``, 09:37 to 10:24). It was stopped at 12:16, before revision ``c``'s layouts
+had finished, so it is no release; release 1.1 is still to be run in full. Up to then:
 
 =====================  ==============  ==============  ==============================================
 stage                  start           end             result
