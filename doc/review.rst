@@ -112,6 +112,10 @@ ER-3) and the top sign-off runs and flat timing of each revision with its slices
 The release run at cfb9856 closed revision ``a`` from one build, and the release run at edd3a06
 rebuilt all three revisions of both levels in one build, with SIGNOFF PASS for all six
 configurations, flat timing and the scan flush of every final netlist (``runs/release.rst``).
+Release 1.1, at 548b38f, rebuilt all four revisions of both levels in one build, with SIGNOFF
+PASS for all eight configurations, revision ``c`` with its goals, release 1.0's databases for
+``a``, ``b1`` and ``b``, flat timing in both modes, the scan flush of every final netlist and
+the spare check of ``c`` (``runs/release.rst``).
 
 Checks of the project's own, each seen to fail on a bad input:
 

@@ -4,8 +4,10 @@ Release runs
 
 Release 1.0 is one ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder on one commit
 (``flow/release.mk``), with SIGNOFF PASS for all six configurations. The second run, at commit
-edd3a06, reached it. This file records both attempts, and a start of the release 1.1 build that was
-stopped before its end.
+edd3a06, reached it. Release 1.1 adds revision ``c`` of both levels: the same command at commit
+548b38f gives SIGNOFF PASS for all eight configurations and release 1.0's databases for ``a``,
+``b1`` and ``b``. This file records both attempts at release 1.0, a start of the release 1.1 build
+that was stopped before its end, and release 1.1.
 
 First run, commit cfb9856
 =========================
@@ -211,3 +213,120 @@ flush and sign-off of revision ``a``, although revision ``c``'s top waits for it
 runs slice ``a``, top ``a``, top ``b1``, top ``b``, top ``c`` and the sign-off of top ``c``. A
 rebuild of revision ``c``'s slice alone in a work folder of its own, at the same scripts, gave a
 ``6_final.odb`` equal to the signed-off one (``stepping_c.rst``).
+
+
+Release 1.1, commit 548b38f
+===========================
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8 RELEASE_JOBS=4`` in a fresh clone of commit
+548b38f, its build folder a new, empty folder, started at 13:04 (UTC) and ended at 17:14 with
+exit status 0, after 4 hours 10 minutes, with no other layout job on the machine (a CI run of the
+same commit, ``.ci/run`` with an empty ``HOME``, ran beside it from 16:25 to 16:59 and passed).
+All eight configurations give SIGNOFF PASS with ``--release``, each with its record check against
+``runs/signoff.csv``; ``msr_slice-c`` and ``msr_top-c`` pass their goals; the project's own checks
+pass on every final layout.
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+slice, revision a      13:04           13:56           flow to GDS and views, 53 minutes
+top, revision a        13:56           15:05           flow to GDS, 69 minutes
+slice ECO, b1          13:56           14:24           28 minutes, 4 threads
+slice ECO, b           14:24           14:47           23 minutes, 4 threads
+slice, revision c      14:47           15:35           new layout of ``b``, 48 minutes
+top, b1                15:05           15:06           revision a's top with the b1 slice's abstract
+top ECO, b             15:07           15:32           25 minutes, 4 threads
+top, revision c        15:38           16:33           new layout of ``b``, 55 minutes
+sign-off msr_slice-a   13:58           14:15           SIGNOFF PASS, 29 checks
+sign-off msr_slice-b1  14:26           14:42           SIGNOFF PASS, 30 checks
+sign-off msr_slice-b   14:49           15:02           SIGNOFF PASS, 30 checks
+sign-off msr_slice-c   15:39           15:53           SIGNOFF PASS, 30 checks, goals 5 of 5
+sign-off msr_top-a     15:06           15:52           SIGNOFF PASS, 30 checks
+sign-off msr_top-b1    15:08           15:55           SIGNOFF PASS, 31 checks
+sign-off msr_top-b     15:53           16:31           SIGNOFF PASS, 31 checks
+sign-off msr_top-c     16:34           17:12           SIGNOFF PASS, 31 checks, goals 6 of 6
+scan flush a, b1, b    15:05           15:39           passes on all six final netlists
+scan flush c           16:33           16:34           passes on both final netlists
+spare cells c          16:33           16:33           passes on both final databases
+flat timing a, b1, b   15:53           16:33           passes in both modes at SS and FF
+flat timing c          17:12           17:14           passes in both modes at SS and FF
+=====================  ==============  ==============  ==============================================
+
+The hand-off, figures and port-arrival stages took under two minutes each. Every sign-off run
+names ``lock`` not applicable (the clone has no locked copy beside it), ``antenna`` and ``faults``
+not applicable (no antenna rule in the kit's LEF, no fault listed), the slice runs ``levels`` (no
+partition below them) and the runs of revision ``a`` ``frozen`` (no start database); hence one
+check fewer in each row than in release 1.0's table.
+
+Main figures (setup at SS and hold at FF in mode ``func``, power at TT on the workload; IR drop
+is the sign-off ``ir`` check's worst static drop):
+
+==========  =========  ========  ========  ============  =======  ==========  ===========
+level       revision   setup     hold      placed cells  IR drop  power       cell area
+==========  =========  ========  ========  ============  =======  ==========  ===========
+slice       a          +6.7 ps   +1.5 ps   44,859        0.77%    78.9 mW     6,658.7 um2
+slice       b1         +6.7 ps   +1.6 ps   45,074        0.77%    78.9 mW     6,679.6 um2
+slice       b          +4.3 ps   +1.6 ps   45,185        0.77%    78.9 mW     6,687.5 um2
+slice       c          +11.2 ps  +5.8 ps   42,925        0.77%    78.2 mW     6,434.0 um2
+top         a          +39.4 ps  +9.4 ps   18,899        1.57%    345.3 mW    2,832.8 um2
+top         b1         +39.4 ps  +9.4 ps   18,899        1.57%    345.3 mW    2,832.8 um2
+top         b          +39.0 ps  +9.3 ps   18,917        1.57%    345.4 mW    2,836.1 um2
+top         c          +34.1 ps  +6.4 ps   15,892        1.56%    342.5 mW    2,536.8 um2
+==========  =========  ========  ========  ============  =======  ==========  ===========
+
+Goals of revision ``c`` in this run: slice cell area 6,434.0 um2 (at most 6,550) and power
+78.204 mW (at most 78.9); top cell area 2,536.8 um2 (at most 2,650), power 342.50 mW (at most
+345.4) and port skew 24.7 ps (at most 30). The top's port registers of ``c`` lie within 24.7 ps
+of the mean clock arrival at SS, 17.1 ps at TT and 13.3 ps at FF (``make port-arrivals REV=c``).
+
+Flat timing of the top with its four slices (``make flat REV=...``; the shift check clocks every
+register, clock-gate test enables left unknown, as in ``flat_shift.rst``):
+
+=========  ================  ================  ================  ================
+revision   func SS setup     func FF hold      shift SS hold     shift FF hold
+=========  ================  ================  ================  ================
+a          +35.7 ps          +5.6 ps           +18.1 ps          +5.6 ps
+b1         +25.1 ps          +3.8 ps           +18.1 ps          +3.8 ps
+b          +25.1 ps          +3.8 ps           +18.2 ps          +3.8 ps
+c          +11.3 ps          +5.8 ps           +19.8 ps          +5.8 ps
+=========  ================  ================  ================  ================
+
+The scan flush passes through 13,296 bits of every slice of ``a``, ``b1`` and ``b`` and 13,368 of
+``c``, and through 8,984 (``a``, ``b1``), 9,016 (``b``) and 9,040 (``c``) bits of the top. The
+spare check (``flow/scripts/check_spares.tcl``) passes on both final databases of ``c``.
+
+The SHA-1 sums of the eight ``6_final.odb`` files of this run. The six of revisions ``a``, ``b1``
+and ``b`` equal release 1.0's sums above in full; the two of ``c`` equal those of the development
+build that the records of ``stepping_c.rst`` come from:
+
+=====================  ==========================================  ==========================
+database               SHA-1 of ``6_final.odb``                    against
+=====================  ==========================================  ==========================
+slice ``base`` (a)     275ae552ad4cd6753429a34ee4d4869fe5bf7ed2    equal to release 1.0
+slice ``b1``           278609fe23b045f45a1c2a6ac8eb6ea43bee8e19    equal to release 1.0
+slice ``b``            ff269e37399bc88087863cf1ae343af648c0edac    equal to release 1.0
+slice ``c``            8ade2862d795742dff27b4b4ba69c3b887b7e90f    equal to the development build
+top ``base`` (a)       fa8ebe14b1d73e5f16843322d907c407d72b4ef1    equal to release 1.0
+top ``b1``             d395e64b5925fb4052cbb3782be3e96e05a5fe38    equal to release 1.0
+top ``b``              ab01c12942daddecd11b3e80337ac26f3b9b65bf    equal to release 1.0
+top ``c``              9e8609192d7375ecb8bcb5c36afe14987bffd399    equal to the development build
+=====================  ==========================================  ==========================
+
+The excerpts that ``flow/scripts/run_excerpts.py`` writes from this run's eight sign-off folders
+equal the committed ``signoff.txt`` and ``timing.txt`` in ``runs/msr_*/`` line for line, apart
+from the bench's run time, the ``lock`` check (not applicable in the clone) and, for revision
+``c``, the ``record`` check, which passes here and is not applicable in the committed excerpts
+of ``c``. The flat excerpts (``run_excerpts.py --flat``) of ``c``
+equal ``runs/flat/c_timing.txt``; those of ``a``, ``b1`` and ``b`` equal the committed
+``runs/flat/timing.txt``, ``b1_timing.txt`` and ``b_timing.txt`` in mode ``func`` and the
+``*_shift_all.txt`` files in mode ``shift``. ``make figures`` on this build gives the outline, utilization, Vt, cell-count and ECO-room
+files of ``runs/msr_slice/`` and ``runs/msr_top/`` line for line. The cell accounting and spare
+sites of ``c``
+(``make figures-c``, ``make spares-c``) equal ``runs/msr_*_c/cells.txt`` and ``spare_sites.txt``,
+and the port arrivals of ``a`` and ``c`` equal ``runs/msr_top/port_arrivals.txt`` and
+``runs/msr_top_c/port_arrivals.txt``. Every sign-off run's ``rebuilt`` check passes, so the LEF,
+Liberty and SDC committed in ``handoff/`` and ``handoff/c`` equal this run's views.
+
+The critical path, the whole 4 hours 10 minutes, ran slice ``a``, the slice ECOs ``b1`` and
+``b``, slice ``c``, top ``c``, the sign-off of top ``c`` and its flat timing. With four stages side
+by side, the top's ECO of ``b``, off that path, started when top ``b1`` was done.

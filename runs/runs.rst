@@ -61,6 +61,15 @@ flat, c, pins moved     bbb7ee3    sta           +10.6         -             +5.
 top c, b's pins [15]_   790744d    sign-off      +5.2          0             +4.5 (FF)     0           0      284.74 x 335.07
 top c                   a2639de    sign-off      +34.1         0             +6.4 (FF)     0           0      284.74 x 335.07
 flat, c                 a2639de    sta           +11.3         -             +5.8 (FF)     -           -      -
+rel. 1.1 slice a [16]_  548b38f    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+rel. 1.1 slice b1       548b38f    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+rel. 1.1 slice b        548b38f    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+rel. 1.1 slice c        548b38f    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
+rel. 1.1 top a          548b38f    sign-off      +39.4         0             +9.4 (FF)     0           0      284.74 x 335.07
+rel. 1.1 top b1         548b38f    sign-off      +39.4         0             +9.4 (FF)     -           0      284.74 x 335.07
+rel. 1.1 top b          548b38f    sign-off      +39.0         0             +9.3 (FF)     -           0      284.74 x 335.07
+rel. 1.1 top c          548b38f    sign-off      +34.1         0             +6.4 (FF)     0           0      284.74 x 335.07
+rel. 1.1 flat c         548b38f    sta           +11.3         -             +5.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -97,6 +106,10 @@ flat, c                 a2639de    sta           +11.3         -             +5.
 .. [12] Release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at
    edd3a06, all six configurations SIGNOFF PASS in one run of 2 hours 59 minutes
    (``release.rst``); its databases equal the development build's.
+.. [16] Release 1.1: the same command at 548b38f, all eight configurations SIGNOFF PASS in one run
+   of 4 hours 10 minutes, ``c`` with its goals (``release.rst``); the databases of ``a``, ``b1``
+   and ``b`` equal release 1.0's, those of ``c`` the development build's. Flat timing of ``a``,
+   ``b1`` and ``b`` as in release 1.0's rows in mode ``func``.
 
 Records
 =======

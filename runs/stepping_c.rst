@@ -203,6 +203,11 @@ synchronizer's first stage. The estimate after the tree put the eight chain ends
 folder of its own gives a ``6_final.odb`` equal to the signed-off one (SHA-1
 8ade2862d795742dff27b4b4ba69c3b887b7e90f both), as did a rebuild with the scripts of commit
 790744d.
+Release 1.1 (commit 548b38f, ``release.rst``) built both levels of ``c`` again from an empty
+build folder, after ``a``, ``b1`` and ``b``: its ``6_final.odb`` files equal the ones these records
+come from (slice 8ade2862d795742dff27b4b4ba69c3b887b7e90f, top
+9e8609192d7375ecb8bcb5c36afe14987bffd399), and ``msr_slice-c`` and ``msr_top-c`` give SIGNOFF PASS
+with their goals there.
 
 Hold repair of the final top layout, by pass: after the tree, SRAM and slice inputs at 20 ps found
 nothing to do, the scan inputs at 14 ps took 160 buffers and the data pins at 7 ps 1,521; at global
@@ -271,8 +276,6 @@ shift    FF      +6420.3 ps  +5.8 ps
 Open
 ====
 
-- Release 1.1, the whole build of ``a``, ``b1``, ``b`` and ``c`` from an empty build folder with
-  the SHA-1 of every released database against release 1.0's, has not been run.
 - The slice's repair at global route keeps the flow's one margin (10 ps, 142 buffers).
 - The margins are read with the delay of later-added cells counted at the slice and without it
   at the top (above); both readings are in ``make hold-margins``. On revision ``c``'s own slice

@@ -15,6 +15,16 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ## Status
 
+Release 1.1 is commit 548b38f. One `make signoff SIGNOFF_ARGS=--release` from an empty build
+folder at that commit built revisions `a`, `b1`, `b` and `c` of both levels and gave SIGNOFF PASS
+for all eight configurations, each with its record check against `runs/signoff.csv`,
+`msr_slice-c` and `msr_top-c` with their goals. The final databases of `a`, `b1` and `b` equal
+release 1.0's byte for byte (SHA-1 of every `6_final.odb`), and those of `c` equal the development
+build's that the stepping records describe. In the same run the scan flush passed on all eight
+final netlists, the spare check on both of `c`, and flat timing of the top with its four slices in
+both modes at SS and FF for every revision. It took 4 hours 10 minutes on 15 cores
+([runs/release.rst](runs/release.rst)).
+
 Release 1.0 is commit edd3a06. One `make signoff SIGNOFF_ARGS=--release` from an empty build
 folder at that commit rebuilt revision `a` of both levels to GDS, made revisions `b1` (conflict
 replay) and `b` (saturation flag) by the scripted ECO stages on the routed databases
@@ -27,16 +37,16 @@ of the top with its four slices passed in both modes at SS and FF for every revi
 Revision `c` (stepping c) is revision `b`'s RTL laid out afresh as a drop-in for `b`, on the
 same die, pins, macro placement, power grid and clock plan, with the chains stitched again on the
 built clock tree, hold repaired with a margin for each endpoint class, no dummy loads in the
-trees and 0.5% spare cells ([runs/stepping_c.rst](runs/stepping_c.rst)). Built level by level
-in the development build (the slice at commit 6a28f81, the top at a2639de), both levels give
-SIGNOFF PASS with their goals and their rows are recorded in `runs/signoff.csv`: `msr_slice-c`
+trees and 0.5% spare cells ([runs/stepping_c.rst](runs/stepping_c.rst)). The slice was laid out
+at commit 6a28f81 and the top at a2639de; release 1.1 rebuilt both to the same databases, and
+both give SIGNOFF PASS with their goals (rows recorded in `runs/signoff.csv`): `msr_slice-c`
 6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW (goal 78.9); `msr_top-c` 2,536.8 um2 (goal
 2,650, `b` 2,836.1), 342.5 mW (goal 345.4) and its port registers, the chains' ends among them,
-within 24.7 ps of the mean arrival (goal 30). Release 1.1, one `make signoff` of all four
-revisions from an empty build folder, has not been run yet, so revision `c` is signed off in the
-development build only.
+within 24.7 ps of the mean arrival (goal 30).
 
-Every figure below but revision `c`'s comes from the release 1.0 run. Its final databases equal, byte for byte, those of the
+Every figure below comes from the release 1.1 run. Its sign-off excerpts equal those committed
+in `runs/` line for line but for the bench's run time and the lock and record checks, and the
+final databases of `a`, `b1` and `b` equal release 1.0's and, byte for byte, those of the
 development build that the revision records describe ([runs/eco_b1.rst](runs/eco_b1.rst),
 [runs/eco_b.rst](runs/eco_b.rst)), and revision `a`'s equal those of the clean rebuilds at
 126c7e6 and cfb9856.
@@ -49,13 +59,15 @@ development build that the revision records describe ([runs/eco_b1.rst](runs/eco
 | `b1` top | 0 of 189 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
 | `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
 | `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
-| `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS (development build) |
-| `c` top | new layout of `b` | +34.1 ps | +6.4 ps | 15,892 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS (development build) |
+| `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS |
+| `c` top | new layout of `b` | +34.1 ps | +6.4 ps | 15,892 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS |
 
 Flat timing of the top with its slices, setup at SS and hold at FF in mode `func`: revision `a`
 +35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b` +25.1 ps and +3.8 ps
-([runs/flat_timing.rst](runs/flat_timing.rst)); revision `c` (development build) +11.3 ps and
-+5.8 ps, and in mode `shift` hold +19.8 ps at SS and +5.8 ps at FF ([runs/flat/c_timing.txt](runs/flat/c_timing.txt)).
+([runs/flat_timing.rst](runs/flat_timing.rst)); revision `c` +11.3 ps and +5.8 ps. In mode
+`shift`, with every register clocked, hold at SS and FF: `a` +18.1 and +5.6 ps, `b1` +18.1 and
++3.8 ps, `b` +18.2 and +3.8 ps, `c` +19.8 and +5.8 ps ([runs/flat_shift.rst](runs/flat_shift.rst),
+[runs/flat/c_timing.txt](runs/flat/c_timing.txt), release 1.1 run).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
@@ -79,18 +91,15 @@ Closed:
 - Flat timing in shift mode clocks every register (clock-gate test enables left unknown in
   place of held at 1) and passes for revisions `a`, `b1` and `b` at SS and FF
   ([runs/flat_shift.rst](runs/flat_shift.rst)).
-- Revision `c` in the development build: `msr_slice-c` and `msr_top-c` SIGNOFF PASS with their
+- Release 1.1 (commit 548b38f): all four revisions of both levels from one `make signoff` in an
+  empty build folder, SIGNOFF PASS of all eight configurations with `--release`, release 1.0's
+  databases for `a`, `b1` and `b`.
+- Revision `c`: `msr_slice-c` and `msr_top-c` SIGNOFF PASS with their
   area, power and port-skew goals, revision `b`'s outline, pins and pin order kept (`frozen`),
   scan flush with the spare flops, the spare check, flat timing in both modes at SS and FF, and
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- Release 1.1 (one `make signoff` of `a`, `b1`, `b` and `c` from an empty build folder, with the
-  SHA-1 of every released database against release 1.0's) has not been run in full. A start of
-  it at commit 8827376, stopped after 2 hours 36 minutes, gave release 1.0's databases for the
-  slice of `a`, `b1` and `b` and the top of `a` and `b1`, and SIGNOFF PASS for the three slice
-  configurations ([runs/release.rst](runs/release.rst)); a rebuild of the slice of `c` alone in a
-  work folder of its own gave the signed-off database byte for byte.
 - Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
   after the class repair's 1,162); the top's runs the repair by class there too.
 - The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column or
@@ -107,10 +116,10 @@ Open:
 
 ## Targets
 
-Figures come from the release run at commit edd3a06 ([runs/release.rst](runs/release.rst)) and
-are those of revision `a`; revisions `b1` and `b` are in the table under Status, and
-`runs/signoff.csv` holds the recorded figures of every configuration, which the release run's
-record checks matched.
+Figures come from the release 1.1 run at commit 548b38f ([runs/release.rst](runs/release.rst)),
+equal to release 1.0's for these revisions, and are those of revision `a`; revisions `b1`, `b` and
+`c` are in the table under Status, and `runs/signoff.csv` holds the recorded figures of every
+configuration, which the release run's record checks matched.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -198,9 +207,10 @@ figures, port-register arrivals). The flows run on their configurations' 8 threa
 stages on 4, whatever `THREADS` says, since their routing changes with the thread count.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` is the release
 run, whose record check compares its figures with that file (sign-off refuses both arguments
-together). The release run at commit edd3a06 took 2 hours 59 minutes on 15 cores, 2 hours 7
-minutes of it to the last layout and the rest in the top's sign-off runs and flat timing
-([runs/release.rst](runs/release.rst)). `make slice-c` and `make top-c` build revision `c` (`C_BASELINE=1` its baseline `c_base`), and
+together). The release 1.0 run (commit edd3a06, six configurations) took 2 hours 59 minutes on 15
+cores; the release 1.1 run (commit 548b38f, eight configurations, `RELEASE_JOBS=4`) took 4 hours
+10 minutes, its critical path through the slice ECOs, both layouts of `c` and the top's sign-off
+of `c` ([runs/release.rst](runs/release.rst)). `make slice-c` and `make top-c` build revision `c` (`C_BASELINE=1` its baseline `c_base`), and
 `make figures-c`, `make spares-c`, `make hold-margins` and `make clock-insertion` give its counts,
 spare check, hold margins by class and clock insertion. `make pictures` draws the
 routed levels for `runs/`, `make power-sources` regenerates the top's IR feed points, and
