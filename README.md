@@ -166,7 +166,8 @@ logic, and the clock tree (880), hold buffers (4,581) and repair buffers (1,786)
 Revision `b` from the release 1.0 run, `c_base` (revision `b`'s RTL with revision `a`'s flow
 settings on `b`'s outline) and `c` from the development runs of [runs/stepping_c.rst](runs/stepping_c.rst)
 (commits 18011c4 to a2639de); counts from `flow/scripts/cell_accounting.tcl`, area and power
-(TT, workload) from sign-off. Revision `b`'s counts are revision `a`'s layout, which `b`'s ECO
+(TT, workload) from sign-off. Release 1.1 rebuilt `b` and `c` to the same databases and gave the
+same counts and sign-off figures. Revision `b`'s counts are revision `a`'s layout, which `b`'s ECO
 keeps apart from its 161 (slice) and 26 (top) cells.
 
 | figure | slice `b` | slice `c_base` | slice `c` | top `b` | top `c_base` | top `c` |
