@@ -65,6 +65,14 @@ bench-b: rev-b
 	$(SIGNOFF) run signoff/msr_top_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/msr_top-b-bench
 
+# Revision c1: both levels' bench, coverage and mutants on the patched copy
+.PHONY: bench-c1
+bench-c1: rev-c1
+	$(SIGNOFF) run signoff/msr_slice_c1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_slice-c1-bench
+	$(SIGNOFF) run signoff/msr_top_c1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/msr_top-c1-bench
+
 # Slice through placement, its constraints, floorplan and scan targets
 slice-place:
 	$(SLICE_FLOW) place
@@ -124,6 +132,15 @@ xprop:
 # Full flows
 slice:
 	$(SLICE_FLOW) finish
+
+# The first steps alone: the slice's outline (die and core, which no later step changes) and the
+# top's pins (placed by the flow's pin placer after the first global placement, and not moved after
+# it), which revision c takes from revision a
+slice-outline:
+	$(SLICE_FLOW) $(SLICE_RESULTS)/2_1_floorplan.odb
+
+top-pins:
+	$(TOP_FLOW) $(TOP_RESULTS)/3_2_place_iop.odb
 
 $(SLICE_RESULTS)/6_final.gds:
 	$(SLICE_FLOW) finish
@@ -233,3 +250,6 @@ include flow/release.mk
 
 # Revision c (flow/rev_c.mk)
 include flow/rev_c.mk
+
+# Revision c1 (flow/rev_c1.mk)
+include flow/rev_c1.mk

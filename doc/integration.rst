@@ -89,6 +89,8 @@ revision  content                                      state
           slice and the SAT register at the top        (26 cells); views in ``handoff/b``
 ``c``     ``b``'s RTL laid out afresh, with fewer      new layouts on ``b``'s outline and pins;
           hold buffers and with spare cells            views in ``handoff/c``
+``c1``    ``c`` with the saturation flag also set by   to be made as a metal-only ECO on ``c``'s
+          infinity and NaN codes, ID 0x4D535202        layouts; not built, no views
 ========  ===========================================  ==========================================
 
 The revisions differ at the ports and in timing as follows.
@@ -115,9 +117,10 @@ percent of each level's cells in groups of gates and scan flops for later metal-
 flop shifts like any other, so scan patterns must be generated from revision ``c``'s own netlist.
 
 Choose ``a`` if the software uses only conflict-free patterns and needs no
-saturation flag. Choose ``b1`` for patterns with bank conflicts, and ``b`` where software reads
-the saturation flag. A revision's views come from ``make handoff REV=b1`` or ``REV=b`` once its
-layouts and sign-off runs exist.
+saturation flag. Choose ``b1`` for patterns with bank conflicts, ``b`` where software reads
+the saturation flag, and ``c1`` where software must also learn from SAT that a slice wrote an
+infinity or a NaN (`Revision c1`_). A revision's views come from ``make handoff REV=b1`` or
+``REV=b`` once its layouts and sign-off runs exist.
 
 Ports and timing budgets
 ========================
@@ -263,6 +266,38 @@ SAT register
 SAT (address 0x008) reads 0 and ignores writes in revisions ``a`` and ``b1``
 (*Bilberry-MSR: interface*, section *Register map*). From revision ``b`` on it holds the four
 slices' saturation flags, as *Bilberry-MSR: interface*, section *Saturation flag*, specifies.
+In revision ``c1`` the bits are the widened flags (`Revision c1`_).
+
+Revision c1
+===========
+
+Revision ``c1`` is revision ``c`` with a wider saturation flag and a new ID, to be made as a
+metal-only change on revision ``c``'s layouts. Its layouts and views do not exist yet; its RTL has
+been run only through sign-off's lock, design, bench, coverage and mutant checks of both levels.
+
+For software:
+
+- SAT bit j is set when slice j gives a channel of one of its pixels any code other than its
+  rounded filter value: a saturation to 0x7BFF or 0xFBFF, as in revisions ``b`` and ``c``, or an
+  infinity or NaN code (0x7C00, 0xFC00 or 0x7E00), which leaves the bit clear in ``b`` and ``c``
+  (the table of both revisions is in *Bilberry-MSR: interface*, section *Saturation flag*). A
+  set bit no longer means that a channel saturated; it means that some channel of the slice's
+  pixels is not its rounded filter value. Reading and clearing SAT, set-wins and the resets act as
+  in revision ``b``.
+- ID reads 0x4D535202 in place of 0x4D535201, so that software can tell which meaning SAT has. A
+  write to ID is still ignored and completes with ``apb_prdata`` at 0.
+- Every other register, every access outcome and every pixel written are those of revision ``c``.
+
+For the chip:
+
+- Nothing changes at the ports: the cell name, the pins and their order, the outline, the port
+  budgets and the SDCs are revision ``c``'s.
+- The RTL change adds no register: the ID is a constant of the register block's read multiplexer,
+  and the flag's set term gains the infinity and NaN cases in front of the existing flag flop. The
+  change is therefore planned with revision ``c``'s spare gates on ``c``'s base layers. If it uses
+  spare gates alone, the scan chains keep revision ``c``'s lengths and order (`Scan chains`_).
+- The masks that change are not known yet: they follow from the metal-only change, which has not
+  been made.
 
 Known limits
 ============

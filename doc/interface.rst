@@ -66,7 +66,8 @@ Registers are 32 bits wide and live in the core domain. Unused bits read 0 and i
 =========  ===========  ======  ============================================================
 address    name         access  fields
 =========  ===========  ======  ============================================================
-0x000      ID           RO      0x4D535201
+0x000      ID           RO      0x4D535201 in revisions ``a`` to ``c``, 0x4D535202 in
+                                revision ``c1`` (`Saturation flag`_)
 0x004      STATUS       RO/W1C  [0] busy: a SELECT is being processed (RO)
                                 [1] rejected: a SELECT was rejected (sticky, write 1 to clear)
                                 [2] badcmd: an unknown opcode was consumed (sticky, W1C)
@@ -218,26 +219,37 @@ Saturation flag
 ---------------
 
 From revision ``b`` on, each slice keeps a sticky saturation flag and drives it on ``sts_sat``.
-The flag is set when ``msr_pack`` gives a channel of an output pixel the largest finite FP16
-magnitude (0x7BFF or 0xFBFF) in place of a larger result. The rows of the packing table in
-*Bilberry-MSR: the plan*, section *Packing to FP16*, set it as follows.
+In revisions ``b`` and ``c`` the flag is set when ``msr_pack`` gives a channel of an output pixel
+the largest finite FP16 magnitude (0x7BFF or 0xFBFF) in place of a larger result. Revision ``c1``
+widens it: the flag is set when a channel is given any code other than its rounded filter value,
+which is a saturation as in ``b`` or a non-finite code (0x7C00, 0xFC00 or 0x7E00) from the infinity
+and NaN flags. The rows of the packing table in *Bilberry-MSR: the plan*, section *Packing to
+FP16*, set it as follows.
 
-==================================================  ==========================================
-channel                                             flag
-==================================================  ==========================================
-NaN flag, or both infinity flags (0x7E00)           not set
-one infinity flag (0x7C00 or 0xFC00)                not set, also with an overflow flag
-overflow flag without a NaN or infinity flag        set
-total of 65520 or more in magnitude                 set
-total above 65504 and below 65520 in magnitude      not set, since it rounds to 65504
-total of 65504 or less in magnitude                 not set
-==================================================  ==========================================
+==================================================  ========================  ===================
+channel                                             flag, revisions ``b``     flag, revision
+                                                    and ``c``                 ``c1``
+==================================================  ========================  ===================
+NaN flag, or both infinity flags (0x7E00)           not set                   set
+one infinity flag (0x7C00 or 0xFC00)                not set, also with an     set
+                                                    overflow flag
+overflow flag without a NaN or infinity flag        set                       set
+total of 65520 or more in magnitude                 set                       set
+total above 65504 and below 65520 in magnitude      not set, since it rounds  not set
+                                                    to 65504
+total of 65504 or less in magnitude                 not set                   not set
+==================================================  ========================  ===================
 
 A total of exactly 65520 lies halfway between 65504 and 65536 and rounds to the even 65536, so it
-sets the flag in either sign. The flag therefore marks exactly the channels that a conversion with
-IEEE overflow would turn into an infinity. A pixel counts only in a beat that carries it. In a beat
-of one pixel, the pack's second converter holds the next lane's pixel, which counts in its own
-beat.
+sets the flag in either sign. In revisions ``b`` and ``c`` the flag therefore marks exactly the
+channels that a conversion with IEEE overflow would turn into an infinity. In revision ``c1`` it
+marks every channel whose code is not its rounded filter value: such a channel either saturated or
+took a sample that is an infinity or a NaN. The ID register tells the two meanings apart
+(0x4D535201 in revisions ``a`` to ``c``, 0x4D535202 in revision ``c1``). A pixel counts only in a
+beat that carries it. In a beat of one pixel, the pack's second converter holds the next lane's
+pixel, which counts in its own beat. Revision ``c1`` changes only which codes set the flag: the
+timing of set and clear below, set-wins, the reset and this rule for a beat of one pixel are those
+of revision ``b``, with a non-finite code acting where a saturation does.
 
 The flag is set at the clock edge at which a beat enters the output registers, which is the edge
 at which ``px_valid`` first shows that beat. A beat shown again because it was not taken does not
@@ -256,4 +268,5 @@ saturated again. A saturation that meets the pulse in the slice keeps its bit se
 during a core reset ends with PSLVERR and has no effect, as for the other registers, and the core
 reset clears all four flags because it resets the slices. If a core reset meets a SAT write, the
 write ends with PSLVERR or completes, and the flags are cleared by the reset in either case. An
-APB reset alone leaves the flags as they are.
+APB reset alone leaves the flags as they are. In revision ``c1`` the four bits are the slices'
+widened flags; the register's address, access and timing are those of revision ``b``.

@@ -66,7 +66,9 @@ recorded in ``runs/``.
 
 Revision ``a`` is the netlist freeze. Revision ``b1`` adds conflict replay in the slice, and
 revision ``b`` adds the saturation flag in the slice and top. All three build from one checkout;
-the later revisions are ECOs on the frozen database (see `Provisions for the ECOs`_).
+the later revisions are ECOs on the frozen database (see `Provisions for the ECOs`_). Revision
+``c1`` widens the saturation flag to infinity and NaN codes and changes the ID register's value
+(see `Packing to FP16`_ and `Register block`_).
 
 Data formats
 ============
@@ -409,6 +411,24 @@ zero gives 0x8000. Denormal results are exact where
 representable: a total below 2^21 gives a denormal whose mantissa is the total / 2^11, rounded to
 nearest even.
 
+The slice's sticky saturation flag (*Bilberry-MSR: interface*, section *Saturation flag*) is set
+by these rows as follows. In revisions ``b`` and ``c`` it marks a saturation alone; revision ``c1``
+sets it for every code other than the rounded total, so that the non-finite codes set it too.
+
+==================================================  =====================  ==================
+code given to the channel                           flag, revisions ``b``  flag, revision
+                                                    and ``c``              ``c1``
+==================================================  =====================  ==================
+0x7E00 (NaN flag, or both infinity flags)           not set                set
+0x7C00 or 0xFC00 (one infinity flag)                not set                set
+0x7BFF or 0xFBFF from the overflow flag             set                    set
+0x7BFF or 0xFBFF for a total of 65520 or more       set                    set
+the rounded total, 65504 or less in magnitude       not set                not set
+==================================================  =====================  ==================
+
+The timing of set and clear, set-wins, the reset and the rule that a pixel counts only in a beat
+that carries it are the same in both.
+
 Pixel latency
 -------------
 
@@ -473,6 +493,14 @@ Register block
 ``msr_apb`` holds the APB slave in the ``pclk`` domain and passes every access to the core domain
 through a four-phase request and acknowledge crossing. All registers live in the core domain. The
 register map and the outcome of every access are in *Bilberry-MSR: interface*.
+
+The ID register reads 0x4D535201 in revisions ``a`` to ``c`` and 0x4D535202 in revision ``c1``, so
+that software can tell the widened saturation flag (`Packing to FP16`_). The ID is a constant of
+the core side's read multiplexer, which the response register takes, and that register loads 0 for
+a write. Revision ``c1`` moves the ID's select from bit 0 to bit 1 of that multiplexer, so the new
+bit passes the same write gating and a write to ID still reads 0 on ``apb_prdata``. No register is
+added, removed or re-encoded, since revision ``c1`` is to be made with spare gates on revision
+``c``'s routed layout.
 
 Clocks and resets
 =================

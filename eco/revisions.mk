@@ -4,6 +4,7 @@
 # order, each folder's patches in name order (unified diffs for patch -p1 from the repository root):
 #
 #   make rev-b1    build/rev/b1 from eco/b1
+#   make rev-c1    build/rev/c1 from eco/b1, eco/b and eco/c1 (revision c's RTL is revision b's)
 #
 # A later revision lists the folders it builds on, for example
 #   rev-b: ; $(call rev_build,b,b1 b)
@@ -39,3 +40,7 @@ rev-b1:
 .PHONY: rev-b
 rev-b:
 	$(call rev_build,b,b1 b)
+
+.PHONY: rev-c1
+rev-c1:
+	$(call rev_build,c1,b1 b c1)

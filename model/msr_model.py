@@ -573,7 +573,7 @@ class Engine:
             self.pending_commands.pop(0)
 
 
-# Saturation flag (revision b)
+# Saturation flag (revision b, and revision c1 by FLAG_RULES)
 
 SAT_ADDRESS = 0x008
 
@@ -591,6 +591,22 @@ def pack_saturates(total, flags):
     if total == 0:
         return False
     return _fp16_magnitude(abs(total), 35) > 0x7BFF
+
+
+# Rules of the flag. Revision b sets it on a saturation alone; revision c1 on every channel that msr_pack
+# gives a code other than its rounded value: a saturation or an infinity or NaN code (0x7C00, 0xFC00,
+# 0x7E00, from the infinity and NaN flags, also over an overflow).
+FLAG_RULES = ("b", "c1")
+NONFINITE_FLAGS = FLAG_NAN | FLAG_PINF | FLAG_NINF
+
+
+def pack_sets_flag(total, flags, rule="b"):
+    """True when a channel of a pixel sets the saturation flag under the rule of a revision."""
+    if rule not in FLAG_RULES:
+        raise ValueError("unknown flag rule: %r" % (rule,))
+    if rule == "c1" and flags & NONFINITE_FLAGS:
+        return True
+    return pack_saturates(total, flags)
 
 
 def band_channel_totals(entries, mode, band_samples, H):
@@ -612,24 +628,29 @@ def band_channel_totals(entries, mode, band_samples, H):
     return result
 
 
-def band_saturation(entries, mode, band_samples, H):
-    """For every pixel of band order, whether msr_pack saturates any of its channels."""
-    return [any(pack_saturates(total, flag) for total, flag in zip(totals, flags))
+def band_saturation(entries, mode, band_samples, H, rule="b"):
+    """For every pixel of band order, whether any of its channels sets the flag: under rule "b" a
+    saturation, under rule "c1" also an infinity or NaN code."""
+    return [any(pack_sets_flag(total, flag, rule) for total, flag in zip(totals, flags))
             for totals, flags in band_channel_totals(entries, mode, band_samples, H)]
 
 
-def tile_saturation(entries, mode, tile_samples, H):
-    """For each slice, whether its band of the tile holds a saturated channel."""
-    return [any(band_saturation(entries, mode, band_columns(tile_samples, j), H)) for j in range(4)]
+def tile_saturation(entries, mode, tile_samples, H, rule="b"):
+    """For each slice, whether its band of the tile holds a channel that sets the flag under the rule."""
+    return [any(band_saturation(entries, mode, band_columns(tile_samples, j), H, rule)) for j in range(4)]
 
 
 class SaturationEngine(Engine):
     """Engine of revision b: the SAT register holds the four slices' sticky saturation flags.
 
-    A write clears the flags whose bits are 1; a new saturation is recorded when its tile runs."""
+    A write clears the flags whose bits are 1; a new saturation is recorded when its tile runs. The
+    rule (FLAG_RULES) selects revision b's flag or revision c1's, which infinity and NaN codes set too."""
 
-    def __init__(self):
+    def __init__(self, rule="b"):
         super().__init__()
+        if rule not in FLAG_RULES:
+            raise ValueError("unknown flag rule: %r" % (rule,))
+        self.rule = rule
         self.saturated = [False] * 4
 
     def sat_word(self):
@@ -655,7 +676,7 @@ class SaturationEngine(Engine):
         if len(self.pending_beats) < count:
             return [False] * 4
         tile = tile_from_stream(self.pending_beats[:count], self.mode, H)
-        return tile_saturation(self.schedule, self.mode, tile, H)
+        return tile_saturation(self.schedule, self.mode, tile, H, self.rule)
 
     def _run(self):
         # The engine gets one command at a time, so that each TILE is judged with the mode and

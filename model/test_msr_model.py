@@ -674,3 +674,101 @@ def test_sat_register():
     # the other registers are unchanged
     assert engine.apb_read(0x000) == (0x4D535201, False)
     assert engine.apb_read(0x004) == ((1 << 4), False)
+
+
+# Saturation flag of revision c1: every code other than the channel's rounded value
+
+NONFINITE_CODES = (0x7C00, 0xFC00, 0x7E00)
+
+
+def test_flag_rules_of_a_channel():
+    # rule "b" is the default and is pack_saturates
+    for total, flags in ((65520 << 35, 0), (65504 << 35, 0), (0, model.FLAG_OVF), (0, model.FLAG_PINF)):
+        assert model.pack_sets_flag(total, flags) == model.pack_saturates(total, flags)
+
+    # infinities and NaNs set the flag of c1 alone, also over an overflow
+    for special in (model.FLAG_NAN, model.FLAG_PINF, model.FLAG_NINF, model.FLAG_PINF | model.FLAG_NINF):
+        for extra in (0, model.FLAG_OVF, model.FLAG_OVF | model.FLAG_OVF_NEG):
+            assert model.pack_channel(0, special | extra) in NONFINITE_CODES
+            assert model.pack_sets_flag(0, special | extra, "c1")
+            assert not model.pack_sets_flag(0, special | extra, "b")
+
+    # saturations set both; ordinary results neither
+    assert model.pack_sets_flag(0, model.FLAG_OVF, "c1")
+    assert model.pack_sets_flag(-(65520 << 35), 0, "c1")
+    assert not model.pack_sets_flag(65504 << 35, 0, "c1")
+    assert not model.pack_sets_flag(0, 0, "c1")
+
+    with pytest.raises(ValueError):
+        model.pack_sets_flag(0, 0, "c")
+    with pytest.raises(ValueError):
+        model.SaturationEngine("a")
+
+
+def test_flag_c1_against_rounded_value():
+    # c1 sets the flag exactly where the code is not the total's IEEE rounding, or the code is not finite
+    rng = random.Random(63)
+    cases = [(rng.randrange(model.TOTAL_MIN, model.TOTAL_MAX + 1), 0) for _ in range(2000)]
+    for _ in range(1000):
+        near = (65520 << 35) + rng.randrange(-(1 << 36), 1 << 36)
+        cases.extend(((near, 0), (-near, 0)))
+    cases.extend((rng.randrange(model.TOTAL_MIN, model.TOTAL_MAX + 1), rng.randrange(1, 32)) for _ in range(2000))
+    seen = set()
+    for total, flags in cases:
+        code = model.pack_channel(total, flags)
+        if flags & (model.FLAG_NAN | model.FLAG_PINF | model.FLAG_NINF):
+            differs = True
+        elif flags & model.FLAG_OVF:
+            # the exact sum lies outside the accumulator's range, far above 65504
+            differs = True
+        else:
+            differs = code != model.float_to_fp16(math.ldexp(total, -35))
+        assert model.pack_sets_flag(total, flags, "c1") == differs, (hex(total), flags)
+        seen.add((differs, code in NONFINITE_CODES))
+    assert seen == {(False, False), (True, False), (True, True)}
+
+
+def test_band_flag_c1_follows_codes():
+    # per pixel, c1's flag is b's or a channel with an infinity or NaN code
+    rng = random.Random(64)
+    for mode in MODES:
+        entries = schedule(model.standard_pattern(mode, "lanczos"), mode)
+        samples = model.samples_per_pixel(mode)
+        tile = random_tile(rng, 2, mode, largest_exponent=30)
+        for _ in range(8):
+            r, c, s = rng.randrange(4), rng.randrange(66), rng.randrange(samples)
+            channel = rng.randrange(4)
+            code = rng.choice((0x7C00, 0xFC00, 0x7E00, 0x7C01))
+            tile[r][c][s] = tile[r][c][s] & ~(0xFFFF << (16 * channel)) | code << (16 * channel)
+        seen = set()
+        for j in range(4):
+            band = model.band_columns(tile, j)
+            pixels = model.resolve_band(entries, mode, band, 2)
+            b = model.band_saturation(entries, mode, band, 2)
+            assert b == model.band_saturation(entries, mode, band, 2, "b")
+            c1 = model.band_saturation(entries, mode, band, 2, "c1")
+            for pixel, b_flag, c1_flag in zip(pixels, b, c1):
+                nonfinite = any((pixel >> (16 * channel)) & 0xFFFF in NONFINITE_CODES for channel in range(4))
+                assert c1_flag == (b_flag or nonfinite)
+                seen.add((b_flag, nonfinite))
+        assert (False, True) in seen and (False, False) in seen, seen
+        assert model.tile_saturation(entries, mode, tile, 2, "c1") == [
+            any(model.band_saturation(entries, mode, model.band_columns(tile, j), 2, "c1")) for j in range(4)]
+
+
+def test_sat_register_c1():
+    # a tile with an infinity and no saturation sets the bit of its slice under c1's rule alone
+    mode = 0
+    words = model.standard_pattern(mode, "box")
+    tile = flat_tile(2, mode, (0x3C00, 0x3C00, 0x3C00, 0x3C00))
+    tile[1][1 + 40][0] = 0x3C00_3C00_3C00_7C00
+    bits = {}
+    for rule in model.FLAG_RULES:
+        engine = model.SaturationEngine(rule)
+        load_pattern(engine, 1, words)
+        engine.command((0x2 << 60) | 1)
+        engine.command((0x1 << 60) | 0)
+        engine.samples(model.tile_stream(tile, mode))
+        assert len(engine.outputs()) == 64
+        bits[rule] = engine.apb_read(0x008)
+    assert bits == {"b": (0, False), "c1": (0x4, False)}

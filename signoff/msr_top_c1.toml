@@ -1,0 +1,102 @@
+# msr_top with four msr_slice partitions, revision c1 (draft): revision c's RTL with the ID register at
+# 0x4D535202 and the slices' saturation flag also set by an infinity or NaN code, with the slices'
+# revision c1 views. Revision c1 is to be made as a metal-only ECO with spare gates on revision c's
+# routed top, so its synthesized netlist keeps revision c's registers. Settings as in revision c's
+# configuration, without revision c's area, power and port-skew goals. The synthesized netlist, the
+# final layout and the slice's c1 views do not exist yet.
+# The power sources are the chip grid's landing points on the top's M7 straps (a generated file)
+include = ["signoff/msr_top.limits.toml", "signoff/msr_top.power.toml"]
+name = "msr_top-c1"
+design = "designs/msr_top_c1.json"
+patience = 4
+
+[files]
+synth = "build/msr_top/results/asap7/msr_top/c1/1_2_yosys.v"
+odb = "build/msr_top/results/asap7/msr_top/c1/6_final.odb"
+gds = "build/msr_top/results/asap7/msr_top/c1/6_final.gds"
+
+# Not set yet, [frozen]: the ECO's start (revision c's 6_final.odb), what it keeps and the cells it may change,
+# with the ECO's count goal, are set by the layout work of revision c1.
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/msr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/msr_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "msr_slice"
+lef = "build/views/msr_slice-c1/msr_slice.lef"
+gds = "build/views/msr_slice-c1/msr_slice.gds"
+lib = { slow = "build/views/msr_slice-c1/msr_slice_slow.lib", fast = "build/views/msr_slice-c1/msr_slice_fast.lib", typical = "build/views/msr_slice-c1/msr_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the flow's own scripts"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the register block starts an access on apb_psel and ends it with apb_pready, so the access phase needs no look at apb_penable (interface, APB register block)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "command-word bits that no opcode defines; the distributor keeps only the opcode and bits 4 to 0 (plan, Commands)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets of the two clock domains, released through msr_rst_sync"
+
+# APB crossing: four-phase request and acknowledge, each through msr_sync2
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.req"]
+reason = "four-phase handshake between pclk and clk"
+
+# The core reset state reaches the pclk side through msr_sync2, both edges synchronized
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst"]
+to = ["u_apb.u_core_rst_sync*"]
+reason = "core reset state, ends an open APB access with PSLVERR"
+
+# Held access and response: stable from before the request (acknowledge) is raised until it falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "APB address, data and direction held without reset while the request is high; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.resp_data", "u_apb.resp_err"]
+reason = "core response held without reset while the acknowledge is high; captured on the synchronized acknowledge"
+
+# Scan data in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data is used only in shift mode; in functional mode the slices' scan inputs load nothing"
+
+# Not set yet, [[rebuilt]]: the hand-off views of revision c1 (handoff/c1/msr_top) against the level's build,
+# once the layout and its views exist.
