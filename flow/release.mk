@@ -36,11 +36,18 @@ release-stages: $(addprefix $(STAGES)/,signoff-slice-a signoff-top-a signoff-sli
   signoff-slice-b signoff-top-b flat-a flat-b1 flat-b scan-a scan-b1 scan-b figures port-arrivals \
   signoff-slice-c signoff-top-c flat-c scan-c spares-c figures-c port-arrivals-c)
 
-# Revision a
-$(STAGES)/slice-a:
+# Revision a, in two steps a level: the slice's outline and the top's pins come first, since
+# revision c's layouts need only those of revision a
+$(STAGES)/slice-a-outline:
+	$(call run_stage,$(STAGE_MAKE) slice-outline)
+
+$(STAGES)/slice-a: $(STAGES)/slice-a-outline
 	$(call run_stage,$(STAGE_MAKE) views)
 
-$(STAGES)/top-a: $(STAGES)/slice-a
+$(STAGES)/top-a-pins: $(STAGES)/slice-a
+	$(call run_stage,$(STAGE_MAKE) top-pins)
+
+$(STAGES)/top-a: $(STAGES)/top-a-pins
 	$(call run_stage,$(TOP_FLOW) -j1 --no-keep-going finish)
 
 # The ECO stages run on their own pinned thread count (ECO_THREADS and ECO_TOP_THREADS, 4), not on
@@ -61,13 +68,18 @@ $(STAGES)/top-b: $(STAGES)/top-b1 $(STAGES)/slice-b
 	$(call run_stage,$(STAGE_MAKE) eco-top-b ECO_TOP_START=b1 \
 	  ECO_TOP_VIEWS=$(BUILD)/views/msr_slice-b)
 
-# Revision c: revision b's RTL laid out afresh on revision b's outline (flow/rev_c.mk), after
-# revision b, whose final layouts give the outline and the frozen start
-$(STAGES)/slice-c: $(STAGES)/slice-b
-	$(call run_stage,$(STAGE_MAKE) slice-c)
+# Revision c: revision b's RTL laid out afresh on revision b's outline and pins (flow/rev_c.mk).
+# Revision b's ECOs keep revision a's outline, pins and pin order (sign-off's frozen check of
+# revision b), so the layouts of c take them from revision a's first steps and need not wait for
+# revision b; the sign-off runs of c, whose frozen start is revision b's final layout, still do.
+$(STAGES)/slice-c: $(STAGES)/slice-a-outline
+	$(call run_stage,$(STAGE_MAKE) slice-c SLICE_C_OUTLINE=$(SLICE_ROOT)/base/2_1_floorplan.odb)
 
-$(STAGES)/top-c: $(STAGES)/top-b $(STAGES)/slice-c
-	$(call run_stage,$(STAGE_MAKE) top-c)
+$(STAGES)/top-c: $(STAGES)/top-a-pins $(STAGES)/slice-c
+	$(call run_stage,$(STAGE_MAKE) top-c TOP_C_OUTLINE=$(TOP_ROOT)/base/3_2_place_iop.odb)
+
+$(STAGES)/signoff-slice-c: $(STAGES)/slice-b
+$(STAGES)/signoff-top-c: $(STAGES)/top-b
 
 # Hand-off views of each level and revision, then its sign-off; a top's sign-off reads its slice's
 $(STAGES)/handoff-slice-%: $(STAGES)/slice-%

@@ -11,10 +11,14 @@ C_VARIANT = $(if $(C_BASELINE),c_base,c)
 SLICE_C_RESULTS = $(SLICE_WORK)/results/asap7/msr_slice/$(C_VARIANT)
 TOP_C_RESULTS = $(TOP_WORK)/results/asap7/msr_top/$(C_VARIANT)
 SLICE_C_VIEWS = $(BUILD)/views/msr_slice-$(C_VARIANT)
+# The layouts whose outline (slice) and outline and pins (top) revision c takes: revision b's final
+# layouts unless these name others
+SLICE_C_OUTLINE ?= $(SLICE_WORK)/results/asap7/msr_slice/b/6_final.odb
+TOP_C_OUTLINE ?= $(TOP_WORK)/results/asap7/msr_top/b/6_final.odb
 SLICE_C_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/msr_slice/config_c.mk WORK_HOME=$(SLICE_WORK) \
-  C_BASELINE=$(C_BASELINE)
+  C_BASELINE=$(C_BASELINE) OUTLINE_REFERENCE=$(SLICE_C_OUTLINE)
 TOP_C_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/msr_top/config_c.mk WORK_HOME=$(TOP_WORK) \
-  C_BASELINE=$(C_BASELINE) SLICE_VIEWS=$(SLICE_C_VIEWS)
+  C_BASELINE=$(C_BASELINE) SLICE_VIEWS=$(SLICE_C_VIEWS) OUTLINE_REFERENCE=$(TOP_C_OUTLINE)
 
 .PHONY: slice-c views-c top-c
 
