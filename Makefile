@@ -251,5 +251,6 @@ include flow/release.mk
 # Revision c (flow/rev_c.mk)
 include flow/rev_c.mk
 
-# Revision c1 (flow/rev_c1.mk)
+# Revision c1 (flow/rev_c1.mk, flow/eco/eco_c1.mk)
 include flow/rev_c1.mk
+include flow/eco/eco_c1.mk
