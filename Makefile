@@ -1,7 +1,8 @@
 # Bilberry-MSR: build, check and hand-off targets
 #
-#   make test      the landing checks (CI): model, benches, mutants, coverage, both levels'
-#                  constraints, the slice through placement and its floorplan and scan targets
+#   make test      the landing checks (CI): model, benches of revisions a to c1, mutants, coverage,
+#                  both levels' constraints, the slice through placement and its floorplan and scan
+#                  targets
 #   make slice     the slice to GDS;  make top   the top to GDS (after the slice's views)
 #   make views     the slice's hand-off views used by the top
 #   make signoff   every level from a clean build, then the sign-off runs
@@ -32,7 +33,8 @@ TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEW
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test xprop bench bench-b1 bench-b slice-check scan-flush-slice top-early
+test: model-test xprop bench bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b slice-check \
+  scan-flush-slice top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
