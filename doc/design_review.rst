@@ -187,3 +187,38 @@ SC-5      further      The slice's area goal of 6,500 um2 rested on revision  Sl
                        plus the ECO cells; the fresh netlist of ``b`` adds    against it.
                        15 to 40 um2 and the spares about 25.
 ========  ===========  =====================================================  ======================================================
+
+Revision c1
+===========
+
+The plan's section on revision ``c1`` (a metal-only change on stepping ``c``) was reviewed in the
+same way after release 1.1. Each case has a run or a check named in *Review coverage*; the runs
+made so far are in ``runs/eco_c1.rst``.
+
+========  ===========  =====================================================  ======================================================
+ID        severity     failing case                                           fix
+========  ===========  =====================================================  ======================================================
+MC-1      serious      ``stage_select`` is two binary bits a channel only     The patch keeps ``b``'s term and adds the non-finite
+                       because ``b``'s flag reads it through                  term beside it, so every register keeps its readers
+                       ``&stage_select``; a term written as ``stage_force |   and encoding; ``make synth-c1`` compares the register
+                       round_past`` lets synthesis recode it into three       names and count of ``c1``'s synthesis with ``c``'s
+                       one-hot bits, which spare flops cannot follow.         and stops on a difference.
+MC-2      serious      Spares placed before routing can have pins under       A report, spare by spare, of the wiring over each pin
+                       other nets' wiring, and the ECO routing of ``b``       and the distance to the change, counting reachable
+                       rerouted every edited net in full and every net        spares by type; routing that keeps the edited nets'
+                       named in a violation, changing most routing layers.    wires and adds branches in a fixed layer range,
+                                                                              stopping on any other net's change.
+MC-3      serious      A term ORed at a register's D pin skips the flag's     The slice's new term joins ``b``'s per-channel terms
+                       synchronous reset and the read path's write gating,    inside the flag's AND tree, ahead of ``out_load``,
+                       which the mapped netlist merges into the last gates.   ``stage_keep`` and the reset; the ID bit joins bit 1's
+                                                                              read term ahead of the write gating.
+MC-4      serious      A new branch on a stage register's QN output or on     The new logic taps the channels' existing inverter
+                       ``out_load`` slows paths that the layout has closed;   outputs, never a register output or a control net;
+                       without resizing, a miss found at sign-off needs a     every path through an edited net is timed in both
+                       new mapping.                                           modes at both corners, with estimated wires after
+                                                                              assignment and after extraction, against a floor.
+MC-5      serious      A one-pixel beat at an odd quad position puts the      The bench puts the infinity or NaN only in the pixel
+                       next beat's pixel in the second converter; without     after such a beat, holds ``px_ready`` low between the
+                       the ``stage_keep`` term the flag sets a beat early,    beats with a clear in the gap, and checks ``sts_sat``
+                       which a sticky flag hides.                             at every edge; the model gives per-pixel flag bits.
+========  ===========  =====================================================  ======================================================

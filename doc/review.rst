@@ -67,6 +67,22 @@ SC-4      spare flops on the chains, an even number each             scan flush 
                                                                      levels; ``tests/spares/broken_spare_fails.tcl``
 SC-5      slice goal 6,550 um2, baseline by class                    ``goals`` of ``msr_slice-c``; the baseline ``c_base``
                                                                      in ``runs/stepping_c.rst``
+MC-1      registers and encoding kept, compared after synthesis      ``make synth-c1`` and ``registers-c1`` (pass; a
+                                                                     ``stage_force | round_past`` variant fails);
+                                                                     ``tests/eco/c1_registers_fails.py``; ``equiv`` of
+                                                                     ``msr_slice-c1`` not run yet (no layout)
+MC-2      spare report, routing that keeps wires                     ``make spare-reach`` on ``c``'s databases; the
+                                                                     routing step is not written, ``frozen``, ``routing``
+                                                                     and ``lvs`` of ``c1`` not run (open)
+MC-3      new terms ahead of the reset and the write gating          slice bench ``nonfinite`` (reset at the flag's edge)
+                                                                     and top bench (write to ID reads 0), both pass on
+                                                                     ``c1``'s RTL; ``equiv`` not run yet (open)
+MC-4      paths through edited nets timed against a floor            ``make eco-c1-timing`` with estimated wires (pass,
+                                                                     ``runs/eco_c1.rst``); after extraction and ``timing``
+                                                                     of ``c1`` not run yet (open)
+MC-5      flag checked at every edge around a one-pixel beat         slice bench ``nonfinite`` at 4x and 8x (pass);
+                                                                     ``make bench-c1-mutants``: the ``stage_keep`` mutant
+                                                                     fails it; a netlist mutant not run (open)
 ========  =========================================================  =======================================================
 
 Results

@@ -330,3 +330,38 @@ Liberty and SDC committed in ``handoff/`` and ``handoff/c`` equal this run's vie
 The critical path, the whole 4 hours 10 minutes, ran slice ``a``, the slice ECOs ``b1`` and
 ``b``, slice ``c``, top ``c``, the sign-off of top ``c`` and its flat timing. With four stages side
 by side, the top's ECO of ``b``, off that path, started when top ``b1`` was done.
+
+Top c repeatability (after release 1.1)
+=======================================
+
+A build of release 1.1's commit on another machine (15 cores at 2.0 GHz) gave seven of the eight
+``6_final.odb`` files equal to release 1.1's, and top ``c`` 91415e423e82050c29a27f28cff9b471bd1652b4
+against 9e8609192d7375ecb8bcb5c36afe14987bffd399, with its views, cell accounting, spare sites and
+chain table equal to the committed files. That build's flow log gave each stage's sum (the first
+20 hex digits of the SHA-1 of the stage's database).
+
+Top ``c`` was built twice on the developers' machine (15 cores, Intel Xeon at 2.0 GHz, now the same
+kind) at the same time, from the same inputs: slice ``c``'s views from the development build
+(whose ``6_final.odb`` equals release 1.1's, 8ade2862), revision ``b``'s sources, and revision
+``a``'s pins and outline from its pin placement (``3_2_place_iop.odb``), which the release stages
+now use in place of revision ``b``'s final layout (commit c9f4dfb; revision ``b``'s ECOs keep
+``a``'s pins and outline). Both builds' stage sums equal the other machine's from the floorplan
+(547fbd98426f4dd72086, the same floorplan as with ``b``'s layout as the reference) through the
+clock tree (4_1_cts 8fc485c6f50cb5c9f0df). At global route they part: the first build wrote
+0e8ca9eed2e68ac3429d, the other machine's sum, and the second 500670c52ce130af33e4.
+
+The two ``5_1_grt.odb`` files have the same size and differ in 752 bytes. Their DEF (every
+instance, its place and every connection), their route guides and their logs (the counts of every
+repair, the slacks) are equal. What differs is the numbering of pin access points: the access
+points of the hold buffers that the stage's own repair inserts (``hold5796`` on) sit at the same
+places but carry other ids (``hold5796/A``: 15971 in one build, 15975 in the other). The stage
+ends its repairs with the incremental global route, whose pin access for new instances runs on the
+stage's threads and creates the access points in the order in which the threads finish. Top ``c``
+repairs hold there by endpoint class (``grt_pre_c.tcl``, 17 and 53 buffers). Slice ``c``'s
+global-route stage also inserts hold buffers (142) and its database repeated, here and on the
+other machine; why one repeats and the other does not was not found. The other seven databases
+repeated on the other machine, and slice ``a`` and slice ``c`` here too (their SHA-1 sums equal
+release 1.1's); that shows no such difference of their own but does not prove them free of it.
+
+The fix, in revision ``c``'s own files: ``grt_pre_c.tcl`` sets one thread for the rest of the
+stage. Two builds from the same ``4_1_cts.odb`` with that change are recorded below.

@@ -15,6 +15,26 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ## Status
 
+Main is ahead of release 1.1 with work toward revision `c1` and release 1.2, neither of which is
+done; the last release is still release 1.1 (commit 548b38f), and every figure below is from it
+unless a paragraph says otherwise. What the later work has run (figures from the commits named):
+
+- Revision `c1` (the slice's flag also set by infinity and NaN codes, ID 0x4D535202): RTL and
+  bench patches in `eco/c1/` (`make rev-c1`); both levels' benches pass on `c1`'s RTL with
+  coverage and mutants (slice 100% of lines and branches, 30 of 30 mutants caught; top 99.7% and
+  98.7%, 29 of 30), and revision `b`'s benches fail on it only where `c1` differs (`make test`).
+  `make synth-c1` keeps all 6,636 of `c`'s registers and their encoding. The slice's change is
+  mapped onto seven spare gates of `c`'s routed layout, and the paths through every edited net
+  meet a 5 ps floor with placement estimates (`make eco-c1-timing`); the routing of the change,
+  the top's edit and both sign-off runs are not done ([runs/eco_c1.rst](runs/eco_c1.rst)).
+- Revision `c`'s layouts now start from revision `a`'s outline and pins instead of waiting for
+  revision `b` (`flow/release.mk`); slice `c` built that way at commit c9f4dfb gives release 1.1's
+  database (SHA-1 8ade2862).
+- Top `c` did not build to one database: two builds from the same inputs on this machine wrote
+  different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
+  repeatability*). The global-route stage of top `c` now runs on one thread
+  (`flow/scripts/grt_pre_c.tcl`); top `c` has not been built and signed off with that change.
+
 Release 1.1 is commit 548b38f. One `make signoff SIGNOFF_ARGS=--release` from an empty build
 folder at that commit built revisions `a`, `b1`, `b` and `c` of both levels and gave SIGNOFF PASS
 for all eight configurations, each with its record check against `runs/signoff.csv`,
@@ -100,6 +120,11 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
+- Revision `c1`: the routing of the slice's change, the top's edit, extraction and timing after
+  routing, both sign-off runs, flat timing, scan flush, spare check, figures and hand-off views
+  ([runs/eco_c1.rst](runs/eco_c1.rst)). Release 1.2 has not been run.
+- Top `c` with the one-thread global-route stage: not built to the end and not signed off; its
+  database will differ from release 1.1's, and its hand-off views must then be compared again.
 - Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
   after the class repair's 1,162); the top's runs the repair by class there too.
 - The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column or
