@@ -256,3 +256,4 @@ include flow/rev_c.mk
 # Revision c1 (flow/rev_c1.mk, flow/eco/eco_c1.mk)
 include flow/rev_c1.mk
 include flow/eco/eco_c1.mk
+include flow/spare_reach.mk

@@ -71,9 +71,10 @@ MC-1      registers and encoding kept, compared after synthesis      ``make synt
                                                                      ``stage_force | round_past`` variant fails);
                                                                      ``tests/eco/c1_registers_fails.py``; ``equiv`` of
                                                                      ``msr_slice-c1`` not run yet (no layout)
-MC-2      spare report, routing that keeps wires                     ``make spare-reach`` on ``c``'s databases; the
-                                                                     routing step is not written, ``frozen``, ``routing``
-                                                                     and ``lvs`` of ``c1`` not run (open)
+MC-2      spare report, routing that keeps wires                     ``make spare-reach`` on slice ``c``'s database
+                                                                     (``runs/msr_slice_c/spare_reach.txt``), the top's not
+                                                                     run yet; the routing step is not written, ``frozen``,
+                                                                     ``routing`` and ``lvs`` of ``c1`` not run (open)
 MC-3      new terms ahead of the reset and the write gating          slice bench ``nonfinite`` (reset at the flag's edge)
                                                                      and top bench (write to ID reads 0), both pass on
                                                                      ``c1``'s RTL; ``equiv`` not run yet (open)

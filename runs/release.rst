@@ -364,4 +364,6 @@ repeated on the other machine, and slice ``a`` and slice ``c`` here too (their S
 release 1.1's); that shows no such difference of their own but does not prove them free of it.
 
 The fix, in revision ``c``'s own files: ``grt_pre_c.tcl`` sets one thread for the rest of the
-stage. Two builds from the same ``4_1_cts.odb`` with that change are recorded below.
+stage. Two builds from the same ``4_1_cts.odb`` with that change (commit 0920c58), run side by side
+in work areas of their own, wrote the same ``5_1_grt.odb``, 500670c52ce130af33e4, which is also the
+second eight-thread build's; the stage took 29 minutes on one thread against 6 on eight.
