@@ -366,4 +366,11 @@ release 1.1's); that shows no such difference of their own but does not prove th
 The fix, in revision ``c``'s own files: ``grt_pre_c.tcl`` sets one thread for the rest of the
 stage. Two builds from the same ``4_1_cts.odb`` with that change (commit 0920c58), run side by side
 in work areas of their own, wrote the same ``5_1_grt.odb``, 500670c52ce130af33e4, which is also the
-second eight-thread build's; the stage took 29 minutes on one thread against 6 on eight.
+second eight-thread build's; the stage took 29 minutes on one thread against 6 on eight. The
+later stages of these builds (detailed route, fill, final report) were stopped in the first
+passes of the detailed router, on a machine shared with a CI run and other layout jobs, so
+neither the final database of top ``c`` with this change nor its sign-off exists yet, and whether
+the two eight-thread databases also part after detailed routing was not measured: the first
+build was stopped in its detailed route, the second after its second router pass. The
+development build folder now holds the one-thread global-route database, for the build to go on
+from there.

@@ -32,8 +32,10 @@ unless a paragraph says otherwise. What the later work has run (figures from the
   database (SHA-1 8ade2862).
 - Top `c` did not build to one database: two builds from the same inputs on this machine wrote
   different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
-  repeatability*). The global-route stage of top `c` now runs on one thread
-  (`flow/scripts/grt_pre_c.tcl`); top `c` has not been built and signed off with that change.
+  repeatability*): they part at global route, where the incremental pin access numbers the new
+  hold buffers' access points in thread order. The global-route stage of top `c` now runs on one
+  thread (`flow/scripts/grt_pre_c.tcl`), and two builds with it wrote one global-route database;
+  top `c` has not been built to the end and signed off with that change.
 
 Release 1.1 is commit 548b38f. One `make signoff SIGNOFF_ARGS=--release` from an empty build
 folder at that commit built revisions `a`, `b1`, `b` and `c` of both levels and gave SIGNOFF PASS
