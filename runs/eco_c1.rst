@@ -92,11 +92,23 @@ Not done
 ========
 
 - Routing of the edits. The project's earlier ECO routing (revision ``b``) destroyed the edited
-  nets' wires and routed them again, with every net named in a violation. A trial that routes each
-  new branch as a temporary net with the detailed router, keeping every existing wire, took the
-  router's full passes over the whole slice (31 minutes for the first pass on this machine, 67 in
-  all with 448 violations, most of them the clock nets' spacing rule that ``eco_route.tcl`` lifts):
-  too slow to repeat, and not a result. No routing step is written.
+  nets' wires and routed them again, with every net named in a violation. The scripts in
+  ``flow/eco/route/`` (``run_eco.sh``) route each new branch instead as a temporary net from the
+  moved pin to a terminal made of the target net's metal, in a copy of the block cropped to windows
+  around the edits, with the detailed router's first two passes only; they then trim the old
+  net's wire back to its branch point and append the branch to the target net's wire in the real
+  database with odb alone, compare every other net's DEF entry and run the router's DRC checker
+  over the edited region before and after. Tried on revision ``a``'s slice with two test edits (an
+  AND5 input of ``u_pack`` moved to a register's QN net 2.7 um and 19 um away; layers M1 to M3):
+  every existing wire of the edited nets kept, no other net changed (0 of 45,128 DEF entries),
+  the branches on M1, V1, M2, V2 and M3 only, no new DRC violation in the region (177 before and
+  after, all on nets that the edits do not touch; the flow's router had ended at 0, and why the
+  checker finds them was not looked into), three runs giving one database, 24 minutes for the
+  routing on 4 threads. Each of these checks was seen to fail on a damaged input
+  (``selftest.sh``). Other ways were tried and failed: the incremental global route destroys the
+  edited nets' wires, and without it the router keeps them but leaves the new pin open without a
+  violation. The scripts are not yet a stage for ``c1``'s edits, which also create new nets and
+  move spare inputs off their tie nets; their connectivity check is geometric and not ``lvs``.
 - The top's edit (ID bit 1 takes ``sel_id`` and bit 0 loses it, in ``u_apb``'s read data ahead of
   the write gating): in ``c``'s synthesized netlist bit 0's ``sel_id`` enters ``u_apb/_1410_``
   (AO21, B), which then takes a tie net, and bit 1 needs ``_0752_ | sel_id`` on ``u_apb/_1407_``
