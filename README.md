@@ -25,8 +25,10 @@ unless a paragraph says otherwise. What the later work has run (figures from the
   98.7%, 29 of 30), and revision `b`'s benches fail on it only where `c1` differs (`make test`).
   `make synth-c1` keeps all 6,636 of `c`'s registers and their encoding. The slice's change is
   mapped onto seven spare gates of `c`'s routed layout, and the paths through every edited net
-  meet a 5 ps floor with placement estimates (`make eco-c1-timing`); the routing of the change,
-  the top's edit and both sign-off runs are not done ([runs/eco_c1.rst](runs/eco_c1.rst)).
+  meet a 5 ps floor with placement estimates (`make eco-c1-timing`). Routing scripts that keep
+  every existing wire and change no other net (`flow/eco/route/`) were tried on test edits of
+  revision `a`'s slice; the routing of `c1`'s change, the top's edit and both sign-off runs are
+  not done ([runs/eco_c1.rst](runs/eco_c1.rst)).
 - Revision `c`'s layouts now start from revision `a`'s outline and pins instead of waiting for
   revision `b` (`flow/release.mk`); slice `c` built that way at commit c9f4dfb gives release 1.1's
   database (SHA-1 8ade2862).
