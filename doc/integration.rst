@@ -102,10 +102,11 @@ The revisions differ at the ports and in timing as follows.
   the slice's Liberty has no arc on either port (``handoff/a/msr_slice/msr_slice_slow.lib``).
   In revision ``b`` both have the arcs of registered ports (``handoff/b/msr_slice``). At the top,
   SAT reads the flags and a write of ones pulses the named slices' ``cfg_sat_clr``.
-- The rate changes only under bank conflicts. Standard patterns have none, and all three
-  revisions resolve 12 cycles a pixel at 4x and 24 at 8x in each slice. In the slice bench's
-  ``conflicts`` run, revision ``a`` takes 18.000 cycles a pixel and revision ``b1`` 15.167
-  (*Bilberry-MSR: the plan*, section *Conflict replay (revision b1)*).
+- The rate changes under bank conflicts and under visit orders that hold up a bank's refill.
+  Standard patterns have neither, and all three revisions resolve 12 cycles a pixel at 4x and 24
+  at 8x in each slice. In the slice bench's ``conflicts`` run, revision ``a`` takes 18.000 cycles
+  a pixel and revision ``b1`` 15.167 (*Bilberry-MSR: the plan*, section *Conflict replay
+  (revision b1)*).
 
 Revision ``c`` is a drop-in for ``b``: the same function, ports, pins and pin order, die and
 core, macro placement, power grid and clock plan (sign-off's ``frozen`` check holds its outline,

@@ -6,9 +6,10 @@ This document gives every port and register of ``msr_top`` and ``msr_slice``, an
 wherever two requests can meet on one address or resource. Formats of commands, samples, patterns
 and schedule entries are in *Bilberry-MSR: the plan*, section *Data formats*.
 
-All valid/ready ports transfer in a cycle in which both valid and ready are high. Every input port
-goes straight into a flop and every output port comes straight from a flop, with the exceptions
-named below (clocks, resets and scan).
+All valid/ready ports transfer in a cycle in which both valid and ready are high. A source may lower
+valid, or change its data, in any cycle without a transfer. Every input port goes straight into a
+flop and every output port comes straight from a flop, with the exceptions named below (clocks,
+resets and scan).
 
 Top level (msr_top)
 ===================
@@ -68,11 +69,16 @@ address    name         access  fields
 =========  ===========  ======  ============================================================
 0x000      ID           RO      0x4D535201 in revisions ``a`` to ``c``, 0x4D535202 in
                                 revision ``c1`` (`Saturation flag`_)
-0x004      STATUS       RO/W1C  [0] busy: a SELECT is being processed (RO)
+0x004      STATUS       RO/W1C  [0] busy (RO): the weight generator is processing a SELECT,
+                                from when the distributor passes it on (after every
+                                earlier tile's beats are forwarded) until its schedules
+                                are written or it is rejected; 0 while the SELECT waits
+                                in the distributor
                                 [1] rejected: a SELECT was rejected (sticky, write 1 to clear)
                                 [2] badcmd: an unknown opcode was consumed (sticky, W1C)
                                 [3] mode of the current pattern, 0 = 4x, 1 = 8x (RO)
-                                [7:4] current pattern (RO)
+                                [7:4] current pattern (RO), 0 after a core reset until a
+                                SELECT is accepted
 0x008      SAT          W1C     [3:0] saturation flag of slice j in bit j (sticky, write 1 to
                                 clear); reads 0 and ignores writes in revision ``a``
 0x010      PATD0        RW      pattern staging word, bits [31:0]
@@ -87,11 +93,12 @@ reads 0. The decode uses all twelve address bits. Writes to ID and the read-only
 ignored without an error, and so are writes to SAT in revision ``a``. PATD0..7 are cleared by a core
 reset.
 
-Every access goes through the crossing to the core domain: a single access takes five ``pclk``
-cycles from its setup phase to its completion (three wait states), and back-to-back accesses take
-six. A PATW also waits until the weight generator is idle. ``apb_prdata`` is 0 for writes and on
-every PSLVERR, and ``apb_pslverr`` is only high together with ``apb_pready``. The slave starts an
-access when ``apb_psel`` is high and it is idle, so ``apb_penable`` is not used.
+Every access goes through the crossing to the core domain: a single access, one that follows at
+least one idle ``pclk`` cycle, takes five ``pclk`` cycles from its setup phase to its completion
+(three wait states), and back-to-back accesses take six. A PATW also waits until the weight
+generator is idle. ``apb_prdata`` is 0 for writes and on every PSLVERR, and ``apb_pslverr`` is only
+high together with ``apb_pready``. The slave starts an access when ``apb_psel`` is high and it is
+idle, so ``apb_penable`` is not used.
 
 Meeting requests
 ----------------
@@ -116,12 +123,17 @@ rejected SELECT                            STATUS.rejected; the old pattern and 
 W1C of STATUS in the cycle a bit sets      the bit stays set (set wins)
 W1C of SAT in the cycle a slice            the slice's bit stays set (set wins, see
 saturates                                  `Saturation flag`_)
-APB access during a core reset             ends with PSLVERR and has no effect
+APB access during a core reset             ends with PSLVERR and has no effect; an access
+                                           that starts once the APB side sees the core reset
+                                           (by the third ``pclk`` edge after ``rst_n``
+                                           falls) ends with PSLVERR after two ``pclk`` cycles
 SAT bits and resets                        a core reset clears all four bits, since it resets
                                            the slices; an APB reset alone leaves them
 core reset during an APB access            the access ends with PSLVERR, or completes if the
                                            core had already performed it; it is never
-                                           performed twice and never at another address
+                                           performed twice and never at another address; an
+                                           access open when ``rst_n`` falls ends by the fifth
+                                           ``pclk`` edge after the fall
 PATW overlapping a core reset              the pattern word may or may not be written;
                                            software rewrites patterns after a core reset
 APB reset during an access                 the access is dropped on the APB side; if its

@@ -41,8 +41,10 @@ Throughput
 A pixel takes 9 neighbours x S samples taps (S = 4 or 8): 36 taps at 4x and 72 at 8x. Each lane
 takes one tap a cycle, so a slice resolves one pixel every 36 / ``LANES`` cycles at 4x and
 72 / ``LANES`` at 8x. With four lanes and four slices the engine delivers four pixels every nine
-cycles at 4x and every 18 at 8x, as long as no bank conflict occurs. The standard visit orders
-below are free of conflicts.
+cycles at 4x and every 18 at 8x, as long as no bank conflict occurs and every bank's refill finds
+free cycles, which the standard visit orders ensure for any positions and kernels. An order that
+reads one bank in most steps holds up that bank's refill and the sample port, and the slice runs
+slower without any conflict between lanes. The standard visit orders below are free of conflicts.
 
 The color-cache stream carries 66 x (H + 2) pixels per tile (the tile with its apron), one 256-bit
 beat per pixel at 4x and two at 8x. At the engine's rate this uses 46% to 57% of the sample
@@ -101,9 +103,9 @@ opcode      name            fields
 other       (none)          consumed with no effect; sets STATUS.badcmd
 ==========  ==============  ========================================================
 
-The opcode is in bits [63:60]. A TILE uses the pattern and mode of the last accepted SELECT. The
-mode after reset is 4x; the schedules after reset are undefined, so software must issue a SELECT
-before the first TILE.
+The opcode is in bits [63:60]. Bits that no field uses are ignored. A TILE uses the pattern and mode
+of the last accepted SELECT. The mode after reset is 4x; the schedules after reset are undefined, so
+software must issue a SELECT before the first TILE.
 
 Pattern format
 --------------
@@ -147,7 +149,9 @@ A raw weight lies between -4032 and 4096, so it needs 14 bits.
 The pattern is rejected if, for any q, S_q <= 0, or any step has 2048 raw > 2047 S_q or
 raw < -S_q. These bounds are exactly the ones that keep every rounded weight inside the 12-bit
 weight format. A rejected SELECT sets STATUS.rejected and changes nothing else: the schedules, the
-current pattern and the mode stay as they were, and the following tiles use them.
+current pattern and the mode stay as they were, and the following tiles use them. The color cache
+sends each tile in the mode of the last accepted SELECT, so software selects only patterns that
+pass these rules in the requested mode.
 
 An accepted pattern is normalized with cumulative rounding:
 
@@ -160,7 +164,8 @@ An accepted pattern is normalized with cumulative rounding:
 F(q, T-1) is exactly 2048, so the weights of each output pixel sum to exactly one in the weight
 format, and each weight lies within one LSB of the exact 2048 raw / S_q. We use cumulative
 rounding in place of largest-remainder rounding because it needs no sort and gives the same two
-guarantees. A flat tile therefore comes out unchanged (see `Lane arithmetic`_).
+guarantees. A flat tile of finite values therefore comes out unchanged, except that -0 gives
+0x0000, as every total of zero does (see `Lane arithmetic`_).
 
 The generator computes S_q and the rejection test in a first pass, which may run while the
 slices finish earlier tiles. It writes the schedules in a second pass, one entry per step, and
@@ -169,7 +174,8 @@ distributor holds the next command until the SELECT has finished, so a pattern c
 slices. The divider works on the remainder of the cumulative rounding and takes 16 cycles a
 weight, so a SELECT of a standard pattern takes 2,514 cycles at 4x and 4,962 at 8x once the
 slices are drained (199 and 343 when rejected). In the ``select`` run of the top bench a 4x
-SELECT costs 2,752 cycles between the last write beat before it and the first after it.
+SELECT (4x tiles of two rows on either side) costs 2,752 cycles between the last write beat before
+it and the first after it.
 
 Schedule entry
 --------------
@@ -209,12 +215,12 @@ lane then selects the schedule fields of its pixel's position, and a group can s
 The last group of a tile is partial when 16 H is not a multiple of three, and its missing lanes
 stay idle. The slice rate is then 36 cycles per three pixels at 4x, except for that one group, which
 costs a full group time: a tile takes ceil(16 H / 3) groups. For H a multiple of three
-(H = 6, 12, ...) the rate is exactly 12 cycles per pixel at 4x and 24 at 8x; for H = 4 it is
-12.375 and 24.75, and for H = 8 it is 12.094 and 24.188. The customer's rate targets are measured
-on tiles of six rows; at other heights that are not a multiple of three the engine misses them by
-the partial group, at most 3.1% (H = 4). The workload runs of both benches measure H = 6, and also
-print the figures at H = 4 and H = 8 (``FIGURE cycles_per_px_4x_h4`` and so on, checked against
-ceil(16 H / 3) groups a tile).
+(H = 6, 12, ...) the rate with the standard orders is exactly 12 cycles per pixel at 4x and 24 at
+8x; for H = 4 it is 12.375 and 24.75, and for H = 8 it is 12.094 and 24.188. The customer's rate
+targets are measured on tiles of six rows; at other heights that are not a multiple of three the
+engine misses them by the partial group, at most 3.1% (H = 4). The workload runs of both benches
+measure H = 6, and also print the figures at H = 4 and H = 8 (``FIGURE cycles_per_px_4x_h4`` and so
+on, checked against ceil(16 H / 3) groups a tile).
 
 Line buffer
 -----------
@@ -245,7 +251,9 @@ written before the first group of that tile needs it.
 
 Lane reads have priority over refill writes. The line-buffer writer keeps a small staging queue
 for each bank and writes a bank in a cycle in which no lane reads it. In the standard orders every
-bank is idle on every other step, so refill never slows the lanes. ``lb_ready`` falls when a
+bank is idle on every other step, so refill never slows the lanes. In an order that reads one
+bank in most steps, the refill waits and the slice runs slower (8x, H = 6, orders 73222226,
+66666626, 44444444 and 00000000: 2,916 cycles a tile against 2,304). ``lb_ready`` falls when a
 staging queue is close to full or no slot is free for the arriving row. The queues are three
 entries deep; four measured the same, and two lose cycles at 8x tile boundaries.
 
@@ -311,8 +319,10 @@ in which the lane pops.
 
 A conflict costs revision ``a`` one cycle. In revision ``b1`` it costs nothing while the lagging
 lane wins its banks, one cycle when the lagging lane loses again and one cycle when a lane lags at
-the end of a group. In the slice bench the rate under conflicts is measured over three 4x tiles of
-six rows that run back to back.
+the end of a group. These costs hold while the refill keeps up. Refill waits add to them, so on a
+short tile replay can take longer than revision ``a`` (4x, H = 2, orders 3130, 1230, 3033 and 3323:
+491 cycles a tile against 486). In the slice bench the rate under conflicts is measured over three
+4x tiles of six rows that run back to back.
 
 =========================  ==========  ===========  ====================
 bench run, 4x, six rows    revision a  revision b1  model, a and b1
@@ -370,13 +380,13 @@ scale is E' = max(e, 1). The product in units of 2^-35 is
 
     P = (-1)^sg * M * w * 2^(E' - 1)
 
-which is an exact 53-bit two's-complement value. The accumulator of a channel is a 53-bit total
-with an LSB of 2^-35 and a range of +/-2^17. It is kept as a 44-bit part (bits [52:9]) and a 9-bit
-residue (bits [8:0]). The residue's carry enters the 44-bit part one cycle later, so the 44-bit add
-remains a single adder in a one-cycle loop, and no product bit is ever dropped. An add that leaves
-the range sets a sticky overflow flag. The first overflow also fixes the flag's sign, and the
-flag stays set even if later taps bring the total back into range. Special samples add nothing to
-the total; their flags decide the result.
+which is an exact 53-bit two's-complement value. The accumulator of a channel is a 53-bit total with
+an LSB of 2^-35 and a range of -2^17 to 2^17 - 2^-35 (53-bit two's complement). It is kept as a
+44-bit part (bits [52:9]) and a 9-bit residue (bits [8:0]). The residue's carry enters the 44-bit
+part one cycle later, so the 44-bit add remains a single adder in a one-cycle loop, and no product
+bit is ever dropped. An add that leaves the range sets a sticky overflow flag. The first overflow
+also fixes the flag's sign, and the flag stays set even if later taps bring the total back into
+range. Special samples add nothing to the total; their flags decide the result.
 
 The 9-bit residue matters for dark surfaces. A 44-bit accumulator alone holds 26 fraction bits
 here, so the product of a denormal and a weight of about 1/36 loses its low bits: a flat tile of
@@ -531,8 +541,9 @@ and turn a write into a write to another register. For the same reason the cross
 data hold registers have no reset at all.
 
 The core's reset state reaches the ``pclk`` side only through ``msr_sync2``, in both directions of
-change. While the synchronized value is high, an open APB access, or one that starts, ends at once
-with PSLVERR. Because the core-side response register has no reset, a response that has already
+change. While the synchronized value is high, an open APB access, or one that starts, ends with
+PSLVERR (cycle counts in *Bilberry-MSR: interface*, section *Meeting requests* of the top level).
+Because the core-side response register has no reset, a response that has already
 been acknowledged stays stable while the APB side captures it.
 
 ===================  ======================================================================

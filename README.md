@@ -80,9 +80,9 @@ development build that the revision records describe ([runs/eco_b1.rst](runs/eco
 | `a` slice | - | +6.7 ps | +1.5 ps | 44,859 | passes, 13,296 bits | SIGNOFF PASS |
 | `a` top | - | +39.4 ps | +9.4 ps | 18,899 | passes, 8,984 bits | SIGNOFF PASS |
 | `b1` slice | 260 of 448: 232 added, 17 removed, 11 resized | +6.7 ps | +1.6 ps | 45,074 | passes, chains as in `a` | SIGNOFF PASS |
-| `b1` top | 0 of 189 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
+| `b1` top | 0 of 188 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
 | `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
-| `b` top | 26 of 189: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
+| `b` top | 26 of 188: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
 | `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS |
 | `c` top | new layout of `b` | +34.1 ps | +6.4 ps | 15,892 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS |
 
@@ -155,7 +155,7 @@ configuration, which the release run's record checks matched.
 | core clock, setup | 893 ps at SS 0.63 V 100 C, 25 ps uncertainty, 5% OCV | slice +6.7 ps, top +39.4 ps; flat +35.7 ps | sign-off runs; runs/flat_timing.rst |
 | hold, every corner | 8 ps uncertainty, checked at FF as well | slice +1.5 ps (FF); top +9.4 ps (FF); flat +5.6 ps (FF) | same |
 | APB clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in the top's timing (pclk group), crossings check passes | top sign-off |
-| scan shift | 100 MHz, full scan | shift setup met by over 6.2 ns at both levels; chains flush on both final netlists (13,296 and 8,984 bits) | runs/msr_*/scan_flush.txt |
+| scan shift | 100 MHz, full scan | shift setup met by 4.71 ns (slice) and 6.30 ns (top) at SS; chains flush on both final netlists (13,296 and 8,984 bits) | runs/msr_*/scan_flush.txt |
 | slice rate | 36/LANES cycles per pixel at 4x, 72/LANES at 8x | 12.000 and 24.000 (LANES = 3, H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | slice bench `workload` |
 | engine rate | four pixels every 36/LANES cycles at 4x, 72/LANES at 8x | 12.000 and 24.000 (H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | top bench `workload` |
 | conflict replay (`b1`, `b`) | fewer cycles than revision `a` on a workload with bank conflicts | 15.167 cycles a pixel against revision `a`'s 18.000 (4x, three tiles of six rows with conflicts), 15.7% fewer; 14.000 on the `replay` run | slice benches of `msr_slice-a`, `-b1` and `-b` (`conflicts`, `replay`) |
