@@ -28,13 +28,13 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test cases bench bench-slice bench-top bench-b1 bench-b slice-place slice-check slice-views \
+.PHONY: test model-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test xprop bench bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b slice-check \
-  scan-flush-slice top-early
+test: model-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
+  slice-check scan-flush-slice top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -49,9 +49,15 @@ bench-slice:
 	$(SIGNOFF) run signoff/msr_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/msr_slice-bench
 
-bench-top:
+# The top bench of every revision is its patched copy, with eco/reset_ports (eco/revisions.mk)
+bench-top: rev-a
 	$(SIGNOFF) run signoff/msr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/msr_top-bench
+
+# The top bench's checks of the port registers in a reset, seen to fail on the RTL without each term of the
+# mend (tests/eco/reset_ports_mutants.py)
+bench-reset-mutants: rev-a
+	$(PYTHON) tests/eco/reset_ports_mutants.py
 
 # Revision b1: the slice's bench, coverage and mutants, and the top's bench, on the patched copy
 bench-b1: rev-b1

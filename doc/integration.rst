@@ -256,7 +256,9 @@ Resets
 asynchronously and released through a synchronizer in their own domain. ``rst_n`` must stay low
 for at least 3 ``pclk`` periods plus 6 ``clk`` cycles, and ``presetn`` for at least 6 ``pclk``
 cycles (*Bilberry-MSR: the plan*, section *Resets*). During a core reset ``cmd_ready``,
-``smp_ready`` and ``wr_valid`` are low and APB accesses end with PSLVERR. The pattern memory keeps
+``smp_ready`` and ``wr_valid`` are low and APB accesses end with PSLVERR. ``cmd_ready``,
+``smp_ready`` and ``wr_valid`` are low from the second ``clk`` edge after ``rst_n`` falls, the edge
+at which the core enters reset. Transfers before that edge are lost with the rest in flight. The pattern memory keeps
 its contents through a reset, but the schedules are undefined after reset, so software issues a
 SELECT before the first TILE and rewrites a pattern whose write met a core reset
 (*Bilberry-MSR: interface*, section *Meeting requests* of the top level).

@@ -3,8 +3,14 @@
 # A revision is a copy of revision a's sources in build/rev/NAME with the patches of its ECOs applied in
 # order, each folder's patches in name order (unified diffs for patch -p1 from the repository root):
 #
-#   make rev-b1    build/rev/b1 from eco/b1
-#   make rev-c1    build/rev/c1 from eco/b1, eco/b and eco/c1 (revision c's RTL is revision b's)
+#   make rev-a     build/rev/a from eco/reset_ports
+#   make rev-b1    build/rev/b1 from eco/b1 and eco/reset_ports
+#   make rev-b     build/rev/b from eco/b1, eco/b and eco/reset_ports
+#   make rev-c1    build/rev/c1 from eco/b1, eco/b, eco/c1 and eco/reset_ports (revision c's RTL is
+#                  revision b's)
+#
+# eco/reset_ports holds the top bench's reset_ports run and its check of the port registers in a reset,
+# which every revision's top bench carries; the RTL of that mend is in rtl/ itself, so every revision has it.
 #
 # A later revision lists the folders it builds on, for example
 #   rev-b: ; $(call rev_build,b,b1 b)
@@ -33,14 +39,18 @@ define rev_build
 	mv $(REV_BUILD)/$(1).new $(REV_BUILD)/$(1)
 endef
 
+.PHONY: rev-a
+rev-a:
+	$(call rev_build,a,reset_ports)
+
 .PHONY: rev-b1
 rev-b1:
-	$(call rev_build,b1,b1)
+	$(call rev_build,b1,b1 reset_ports)
 
 .PHONY: rev-b
 rev-b:
-	$(call rev_build,b,b1 b)
+	$(call rev_build,b,b1 b reset_ports)
 
 .PHONY: rev-c1
 rev-c1:
-	$(call rev_build,c1,b1 b c1)
+	$(call rev_build,c1,b1 b c1 reset_ports)

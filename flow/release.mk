@@ -93,8 +93,11 @@ config_of = signoff/$(1)$(if $(filter a,$(2)),,_$(2)).toml
 $(STAGES)/signoff-slice-%: $(STAGES)/handoff-slice-%
 	$(call run_stage,$(SIGNOFF) run $(call config_of,msr_slice,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 
+# A top's bench is its revision's patched copy (eco/revisions.mk; revision c's is revision b's)
+rev_copy = $(if $(filter c,$(1)),b,$(1))
+
 $(STAGES)/signoff-top-%: $(STAGES)/handoff-top-% $(STAGES)/signoff-slice-%
-	$(call run_stage,$(SIGNOFF) run $(call config_of,msr_top,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
+	$(call run_stage,(test -d $(BUILD)/rev/$(call rev_copy,$*) || $(STAGE_MAKE) rev-$(call rev_copy,$*)) && $(SIGNOFF) run $(call config_of,msr_top,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS))
 
 # The project's own checks on the final layouts of each revision
 $(STAGES)/flat-%: $(STAGES)/signoff-slice-% $(STAGES)/signoff-top-%

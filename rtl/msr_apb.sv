@@ -5,6 +5,7 @@
 module msr_apb (
   input  logic pclk,
   input  logic prst,
+  input  logic prst_stage,
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
@@ -89,7 +90,8 @@ module msr_apb (
     end else begin
       req <= issue | req & !done;
       waiting <= (start | waiting) & !core_rst_sync & ack_sync;
-      apb_pready <= done;
+      // Low from the edge at which prst rises (prst_stage is prst one cycle early)
+      apb_pready <= done & !prst_stage;
       apb_pslverr <= done_err | done_ok & resp_err;
     end
   end

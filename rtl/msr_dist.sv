@@ -6,6 +6,7 @@
 module msr_dist (
   input  logic clk,
   input  logic rst,
+  input  logic rst_stage,
   input  logic scan_en,
   input  logic cmd_valid,
   input  logic [63:0] cmd_data,
@@ -76,7 +77,8 @@ module msr_dist (
       cmd_entry_valid <= cmd_entry_valid_next;
       cmd_write_ptr <= cmd_write_ptr ^ cmd_push;
       cmd_read_ptr <= cmd_read_ptr ^ cmd_pop;
-      cmd_ready <= ~&cmd_entry_valid_next;
+      // Low from the edge at which rst rises (rst_stage is rst one cycle early)
+      cmd_ready <= ~&cmd_entry_valid_next & ~rst_stage;
     end
   end
 
@@ -136,7 +138,8 @@ module msr_dist (
       smp_entry_valid <= smp_entry_valid_next;
       smp_write_ptr <= smp_write_ptr ^ smp_push;
       smp_read_ptr <= smp_read_ptr ^ smp_pop;
-      smp_ready <= ~&smp_entry_valid_next;
+      // Low from the edge at which rst rises, as cmd_ready
+      smp_ready <= ~&smp_entry_valid_next & ~rst_stage;
     end
   end
 

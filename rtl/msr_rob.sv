@@ -6,6 +6,7 @@
 module msr_rob (
   input  logic clk,
   input  logic rst,
+  input  logic rst_stage,
   input  logic scan_en,
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -333,7 +334,9 @@ module msr_rob (
     if (rst) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= port_load | (wr_valid & ~wr_ready);
+      // Low from the edge at which rst rises (rst_stage is rst one cycle early); a beat on the port
+      // then is lost with the rest in flight
+      wr_valid <= (port_load | (wr_valid & ~wr_ready)) & ~rst_stage;
     end
   end
 

@@ -32,6 +32,8 @@ module msr_top
   // Core reset
   // Asynchronous assertion, synchronous release, then two flops for distribution. Every flop of the core
   // resets synchronously from rst, so request, address and data registers always reset at the same edge.
+  // The port registers cmd_ready, smp_ready and wr_valid also load 0 while core_rst_stage is high, so they
+  // are low from the edge at which rst rises: no port takes a transfer while the core is in reset.
   logic core_rst_n_sync;
   logic core_rst_stage;
   logic rst;
@@ -47,7 +49,7 @@ module msr_top
     rst <= core_rst_stage;
   end
 
-  // APB reset
+  // APB reset, built alike; apb_pready also loads 0 while apb_rst_stage is high
   logic apb_rst_n_sync;
   logic apb_rst_stage;
   logic prst;
@@ -85,6 +87,7 @@ module msr_top
   msr_dist u_dist (
     .clk           (clk),
     .rst           (rst),
+    .rst_stage     (core_rst_stage),
     .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_data      (cmd_data),
@@ -158,6 +161,7 @@ module msr_top
   msr_rob u_rob (
     .clk       (clk),
     .rst       (rst),
+    .rst_stage (core_rst_stage),
     .scan_en   (scan_en),
     .cmd_valid (rob_cmd_valid),
     .cmd_ready (rob_cmd_ready),
@@ -176,6 +180,7 @@ module msr_top
   msr_apb u_apb (
     .pclk        (pclk),
     .prst        (prst),
+    .prst_stage  (apb_rst_stage),
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),

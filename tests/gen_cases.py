@@ -926,6 +926,26 @@ def top_reset_core():
     return run
 
 
+def top_reset_ports():
+    """Eight segments of a SELECT and two tiles, a core reset during the first tile of each, then one segment
+    without a reset; the bench's reset_ports run resets with the sample or the write port busy in the
+    segments and with the command port busy between them."""
+    run = TopRun("reset_ports")
+    rng = random.Random(209)
+    load_standard(run, (P_STD4, P_STD8))
+    data4 = [random_tile(rng, 4, 0) for _ in range(2)]
+    data8 = [random_tile(rng, 2, 1) for _ in range(2)]
+    for segment in range(9):
+        if segment:
+            run.core_reset()
+        mode = segment % 2
+        run.select((P_STD4, P_STD8)[mode], mode)
+        data, height = (data8, 2) if mode else (data4, 4)
+        run.tile("a", data[0], height, reset=segment < 8)
+        run.tile("b", data[1], height)
+    return run
+
+
 def top_reset_apb():
     run = TopRun("reset_apb")
     rng = random.Random(207)
@@ -1405,7 +1425,7 @@ def main():
         run.write()
         write_slice_saturation(run)
     for build in (top_workload, top_select, top_reject, top_backpressure, top_flat, top_reset_core,
-                  top_reset_apb, top_reset_both):
+                  top_reset_ports, top_reset_apb, top_reset_both):
         build().write()
     top_saturation().write()
     script = top_apb()
