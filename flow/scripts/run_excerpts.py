@@ -1,8 +1,8 @@
 """Short excerpts of a sign-off run for runs/: python3 flow/scripts/run_excerpts.py SIGNOFF_OUT DIR
 
 Writes DIR/signoff.txt (verdict, every check with its failing items, the figures) and
-DIR/timing.txt (the three worst setup and hold paths of every mode and corner, and the worst
-setup path at SS and hold path at FF of the first mode in full).
+DIR/timing.txt (the three worst setup and hold paths of every mode and corner over all path groups,
+and the worst setup path at SS and hold path at FF of mode func in full).
 
 With --flat FLAT_DIR FILE it writes the summary of each flat timing report (make flat) and the
 worst setup and hold path of each in full."""
@@ -14,7 +14,10 @@ import sys
 
 
 def paths(report):
-    """Split an OpenSTA report into paths: (startpoint, endpoint, slack, text)."""
+    """Split an OpenSTA report into paths: (startpoint, endpoint, slack, text, group), lowest slack first.
+
+    A report lists its paths group by group (clk, path delay, ...), each group from its own worst
+    path, so the report's first path need not be the worst of all groups."""
     with open(report) as handle:
         text = handle.read()
     found = []
@@ -22,8 +25,11 @@ def paths(report):
         start = re.search(r"Startpoint: (\S+)", block)
         end = re.search(r"Endpoint: (\S+)", block)
         slack = re.search(r"(-?[\d.]+)\s+slack", block)
+        group = re.search(r"Path Group: (.+)", block)
         if start and end and slack:
-            found.append((start.group(1), end.group(1), float(slack.group(1)), block.strip()))
+            found.append((start.group(1), end.group(1), float(slack.group(1)), block.strip(),
+                          group.group(1).strip() if group else "no group"))
+    found.sort(key=lambda path: path[2])
     return found
 
 
@@ -85,12 +91,14 @@ def main():
                     timing.append(f"{mode} {corner} {check}: no report")
                     continue
                 found = paths(name)
-                timing.append(f"{mode} {corner} {check}:")
-                for start, end, slack, _ in found[:3]:
-                    timing.append(f"  {slack:+.4f}  {start} -> {end}")
+                timing.append(f"{mode} {corner} {check} (worst over all path groups):")
+                if not found:
+                    timing.append("  no path could be read from the report")
+                for start, end, slack, _, group in found[:3]:
+                    timing.append(f"  {slack:+.4f}  {start} -> {end}  (group {group})")
                 if found and ((check == "setup" and corner == "SS") or (check == "hold" and corner == "FF")) \
                         and mode == "func":
-                    full.append(f"worst {check} path, {mode} {corner}:\n\n{found[0][3]}\n")
+                    full.append(f"worst {check} path over all path groups, {mode} {corner}:\n\n{found[0][3]}\n")
     with open(os.path.join(target, "timing.txt"), "w") as handle:
         handle.write("\n".join(timing) + "\n\n" + "\n".join(full))
 
