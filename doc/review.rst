@@ -186,6 +186,10 @@ Both levels pass the mutant bars (commit d8547fa: slice 30 of 30 and 17 of 20, t
 - ``msr_pack`` ``|lane_done_next`` dropped from ``pack_empty``: only the sequencer's last-step
   gate reads ``pack_empty``, and the term is nonzero for at most two cycles after a group's first
   result, while the next last step comes at least 35 steps later. It cannot change an output.
+- ``msr_dist`` ``tile_issue`` inverted as the condition that clears ``beat_half`` (top, in the draw
+  of the RTL with the port registers' reset terms): ``beat_half`` is 0 in every idle cycle, since
+  reset clears it and every tile ends with it cleared, so clearing it in the other idle cycles
+  instead of at the issue leaves it unchanged. It cannot change an output.
 - ``msr_wgen`` ``ST_P1_CHECK`` condition inverted and ``item_q`` bit 1 in the idle state: the
   first loads an unchanged value one edge earlier, the second holds a value that is always 0 in
   that state. Neither can change an output.
