@@ -19,6 +19,17 @@ Main is ahead of release 1.1 with work toward revision `c1` and release 1.2, nei
 done; the last release is still release 1.1 (commit 548b38f), and every figure below is from it
 unless a paragraph says otherwise. What the later work has run (figures from the commits named):
 
+- Port registers in a reset, every revision: `cmd_ready`, `smp_ready` and `wr_valid` also clear
+  from the first of the core's two reset flops, and `apb_pready` from the first of the APB
+  domain's, so that no port offers a transfer from the edge at which its domain enters reset
+  (plan, section *Resets*); before, each busy port took one more transfer at the next edge, which
+  the reset discarded. The top bench of every revision checks those registers in every reset and
+  has a run `reset_ports` with each port busy through four resets (`eco/reset_ports/`); the RTL
+  without the mend fails it, and so does each of its four terms taken out alone (`make
+  bench-reset-mutants`, commit 3fe77d6). **The layouts, sign-off runs, views and figures of
+  release 1.1 are of the RTL without this mend**: every top layout (`a`, `b1`, `b`, `c`) has to be
+  built again and signed off; the slices' RTL did not change.
+
 - Revision `c1` (the slice's flag also set by infinity and NaN codes, ID 0x4D535202): RTL and
   bench patches in `eco/c1/` (`make rev-c1`); both levels' benches pass on `c1`'s RTL with
   coverage and mutants (slice 100% of lines and branches, 30 of 30 mutants caught; top 99.7% and
@@ -124,6 +135,10 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
+- The port-register mend in the layouts: top `a`, `b1`, `b` and `c` built again from the mended
+  RTL, their sign-off, flat timing, scan flush, hand-off views and the figures of this README.
+  The top ECO cell goals of `b1` and `b` (188) are 1% of release 1.1's top `a`; they follow the
+  new top `a`'s placed cells once it exists.
 - Revision `c1`: the routing of the slice's change, the top's edit, extraction and timing after
   routing, both sign-off runs, flat timing, scan flush, spare check, figures and hand-off views
   ([runs/eco_c1.rst](runs/eco_c1.rst)). Release 1.2 has not been run.
