@@ -1,7 +1,7 @@
 # msr_slice partition, revision c1 (draft): revision c's RTL with the saturation flag also set by an
 # infinity or NaN code, to be made as a metal-only ECO with spare gates on revision c's routed layout.
-# Settings as in revision c's configuration, without revision c's area and power goals. The synthesized
-# netlist comes from make synth-c1 (revision c's flow settings); the final layout does not exist yet.
+# Settings and goals as in revision c's configuration. The synthesized netlist comes from make synth-c1
+# (revision c's flow settings); the final layout does not exist yet.
 include = "signoff/msr_slice.limits.toml"
 name = "msr_slice-c1"
 design = "designs/msr_slice_c1.json"
@@ -11,8 +11,23 @@ synth = "build/msr_slice/results/asap7/msr_slice/c1/1_2_yosys.v"
 odb = "build/msr_slice/results/asap7/msr_slice/c1/6_final.odb"
 gds = "build/msr_slice/results/asap7/msr_slice/c1/6_final.gds"
 
-# Not set yet, [frozen]: the ECO's start (revision c's 6_final.odb), what it keeps and the cells it may change,
-# with the ECO's count goal, are set by the layout work of revision c1.
+# Not set yet, [frozen]: the ECO's start (revision c's 6_final.odb), what it keeps and the cells it may change
+# are set by the layout work of revision c1.
+
+# At most 1% of revision c's 42,925 placed cells change (its final layout; runs/msr_slice_c/cells.txt)
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 429
+
+# Revision c's area and power goals hold for c1, whose change uses revision c's spare cells
+[[goal]]
+figure = "cell_area_um2"
+max = 6550
+
+[[goal]]
+figure = "power_mw"
+max = 78.9
 
 [[mode]]
 name = "func"

@@ -2,8 +2,8 @@
 # 0x4D535202 and the slices' saturation flag also set by an infinity or NaN code, with the slices'
 # revision c1 views. Revision c1 is to be made as a metal-only ECO with spare gates on revision c's
 # routed top, so its synthesized netlist keeps revision c's registers. Settings as in revision c's
-# configuration, without revision c's area, power and port-skew goals. The synthesized netlist, the
-# final layout and the slice's c1 views do not exist yet.
+# configuration, with its goals. The synthesized netlist, the final layout and the slice's c1 views do
+# not exist yet.
 # The power sources are the chip grid's landing points on the top's M7 straps (a generated file)
 include = ["signoff/msr_top.limits.toml", "signoff/msr_top.power.toml"]
 name = "msr_top-c1"
@@ -16,7 +16,22 @@ odb = "build/msr_top/results/asap7/msr_top/c1/6_final.odb"
 gds = "build/msr_top/results/asap7/msr_top/c1/6_final.gds"
 
 # Not set yet, [frozen]: the ECO's start (revision c's 6_final.odb), what it keeps and the cells it may change,
-# with the ECO's count goal, are set by the layout work of revision c1.
+# with the ECO's count goal (1% of revision c's final placed cells), are set by the layout work of revision c1.
+
+# Revision c's area, power and port-skew goals hold for c1, whose change uses revision c's spare cells
+[[goal]]
+figure = "cell_area_um2"
+max = 2650
+
+[[goal]]
+figure = "power_mw"
+max = 345.4
+
+# Port budgets count from the mean clock arrival, and the plan holds the top's port registers
+# within 30 ps of it at every corner
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
 
 [[mode]]
 name = "func"
