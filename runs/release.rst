@@ -374,3 +374,45 @@ the two eight-thread databases also part after detailed routing was not measured
 build was stopped in its detailed route, the second after its second router pass. The
 development build folder now holds the one-thread global-route database, for the build to go on
 from there.
+
+Layouts with the port-register reset terms (not a release)
+==========================================================
+
+After the reset terms of the port registers went into the RTL (commit 3fe77d6,
+``runs/reset_ports.rst``), the release stages were run again from an empty build folder on a new
+machine of the same kind (15 cores, Intel Xeon at 2.0 GHz), at commits 3fe77d6 to 1cb9203, whose
+differences from each other do not reach the layouts. The stages ran by ``make`` on their stage
+files in three invocations, so that the top's stages were not held behind the slices' sign-off
+runs; the top's sign-off runs used ``--record`` since their figures move. Times are UTC.
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+slice, revision a      20:40           22:41           flow to GDS and views, beside slice ``c`` and
+                                                       a CI run; ``6_final.odb`` equal to release
+                                                       1.1's (275ae552)
+slice, revision c      20:40           22:41           ``6_final.odb`` equal to release 1.1's
+                                                       (8ade2862)
+slice ECO, b1          22:41           23:31           equal to release 1.1's (278609fe)
+slice ECO, b           23:31           00:17           equal to release 1.1's (ff269e37)
+sign-off msr_slice-a   22:48           23:16           SIGNOFF PASS
+sign-off msr_slice-c   00:26           01:02           SIGNOFF PASS
+sign-off msr_slice-b1  00:43           01:27           SIGNOFF PASS
+sign-off msr_slice-b   01:02           01:49           SIGNOFF PASS
+top, revision a        22:41           00:43           pins 15 minutes, then the flow to GDS
+top, revision c        23:16           (see below)     from revision ``a``'s new pins
+top, b1                01:07           01:13           revision ``a``'s new top with ``b1``'s slice
+top ECO, b             01:13           (see below)
+=====================  ==============  ==============  ==============================================
+
+The slices' RTL did not change, and all four slice databases equal release 1.1's. Every top
+layout is new. The top's pins are placed by the flow's pin placer from the placed netlist, so the
+new top of revision ``a`` has its pins on the same edges as release 1.1's but at other places:
+564 of its 583 pins moved along their edge, and the order along the south, west and east edges
+changed (comparison of the committed hand-off LEF with the new one). Revisions ``b1``, ``b`` and
+``c`` keep the new top ``a``'s pins, as before. Whether the chip can take new top pins, or the top
+must be built again with release 1.1's pins held, is open.
+
+The new top ``a`` has 18,621 placed cells less taps and end caps (counted from ``6_final.odb``),
+against 18,899 in release 1.1, so the ECO cell goal of revisions ``b1`` and ``b`` is now 186.
+The top's global route reported setup +20.1 ps and hold +20.0 ps.

@@ -26,9 +26,12 @@ unless a paragraph says otherwise. What the later work has run (figures from the
   the reset discarded. The top bench of every revision checks those registers in every reset and
   has a run `reset_ports` with each port busy through four resets (`eco/reset_ports/`); the RTL
   without the mend fails it, and so does each of its four terms taken out alone (`make
-  bench-reset-mutants`, commit 3fe77d6). **The layouts, sign-off runs, views and figures of
-  release 1.1 are of the RTL without this mend**: every top layout (`a`, `b1`, `b`, `c`) has to be
-  built again and signed off; the slices' RTL did not change.
+  bench-reset-mutants`, commit 3fe77d6). **The figures and committed top views below are of
+  release 1.1, whose RTL lacks this mend.** The stages were run again from an empty build folder
+  ([runs/release.rst](runs/release.rst), section *Layouts with the port-register reset terms*):
+  all four slice databases equal release 1.1's and their sign-off runs pass; the new top layouts
+  were built, and their sign-off runs and the views of `b`, `c` and `c1` did not all finish in
+  that run. The new tops' pins moved along their edges.
 
 - Revision `c1` (the slice's flag also set by infinity and NaN codes, ID 0x4D535202): RTL and
   bench patches in `eco/c1/` (`make rev-c1`); both levels' benches pass on `c1`'s RTL with
@@ -135,10 +138,11 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- The port-register mend in the layouts: top `a`, `b1`, `b` and `c` built again from the mended
-  RTL, their sign-off, flat timing, scan flush, hand-off views and the figures of this README.
-  The top ECO cell goals of `b1` and `b` (188) are 1% of release 1.1's top `a`; they follow the
-  new top `a`'s placed cells once it exists.
+- The port-register mend in the layouts: the sign-off of every new top layout, flat timing, scan
+  flush, hand-off views and the figures of this README. The new top `a` has 18,621 placed cells,
+  so the top ECO cell goal of `b1` and `b` is 186. The new tops' pins lie on release 1.1's edges
+  but at other places (564 of 583 moved); if the chip needs release 1.1's pins, the tops must be
+  built again with them held.
 - Revision `c1`: the routing of the slice's change, the top's edit, extraction and timing after
   routing, both sign-off runs, flat timing, scan flush, spare check, figures and hand-off views
   ([runs/eco_c1.rst](runs/eco_c1.rst)). Release 1.2 has not been run.
