@@ -400,9 +400,15 @@ sign-off msr_slice-c   00:26           01:02           SIGNOFF PASS
 sign-off msr_slice-b1  00:43           01:27           SIGNOFF PASS
 sign-off msr_slice-b   01:02           01:49           SIGNOFF PASS
 top, revision a        22:41           00:43           pins 15 minutes, then the flow to GDS
-top, revision c        23:16           (see below)     from revision ``a``'s new pins
+top, revision c        23:16           01:59           from revision ``a``'s new pins, global route
+                                                       on one thread
 top, b1                01:07           01:13           revision ``a``'s new top with ``b1``'s slice
-top ECO, b             01:13           (see below)
+top ECO, b             01:13           02:15           4 threads
+sign-off msr_top-a     01:11           stopped         every check run passed (bench, equiv, rtl,
+                                                       gatesim, slack, routing, lvs, ir, clocks and
+                                                       more); mutants, power, drc, goals and record
+                                                       had not ended at 02:25
+sign-off msr_top-b1    01:27           stopped         not ended at 02:25
 =====================  ==============  ==============  ==============================================
 
 The slices' RTL did not change, and all four slice databases equal release 1.1's. Every top
@@ -416,3 +422,8 @@ must be built again with release 1.1's pins held, is open.
 The new top ``a`` has 18,621 placed cells less taps and end caps (counted from ``6_final.odb``),
 against 18,899 in release 1.1, so the ECO cell goal of revisions ``b1`` and ``b`` is now 186.
 The top's global route reported setup +20.1 ps and hold +20.0 ps.
+
+The work was stopped at 02:25 to land: the sign-off runs of the new tops had not ended, and those
+of top ``b`` and ``c``, flat timing and the scan flush of ``b1``, ``b`` and ``c`` were not started.
+The scan flush of the new top ``a`` passed (8,984 bits, chains as in release 1.1). The committed
+hand-off views of the tops stay release 1.1's until the new tops are signed off.

@@ -30,8 +30,9 @@ unless a paragraph says otherwise. What the later work has run (figures from the
   release 1.1, whose RTL lacks this mend.** The stages were run again from an empty build folder
   ([runs/release.rst](runs/release.rst), section *Layouts with the port-register reset terms*):
   all four slice databases equal release 1.1's and their sign-off runs pass; the new top layouts
-  were built, and their sign-off runs and the views of `b`, `c` and `c1` did not all finish in
-  that run. The new tops' pins moved along their edges.
+  of `a`, `b1`, `b` and `c` were built, but none of their sign-off runs had ended when the work
+  stopped (every check of `msr_top-a` that had ended passed), so no new top is signed off. The
+  new tops' pins moved along their edges.
 
 - Revision `c1` (the slice's flag also set by infinity and NaN codes, ID 0x4D535202): RTL and
   bench patches in `eco/c1/` (`make rev-c1`); both levels' benches pass on `c1`'s RTL with
