@@ -28,16 +28,20 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
+.PHONY: test model-test pin-table-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
+test: model-test pin-table-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
   slice-check scan-flush-slice top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# The top's pin table script on a good LEF and on two bad ones (tests/cases/lef_pins_*.lef)
+pin-table-test:
+	$(PYTHON) -m pytest -q tests/pins
 
 # Reference vectors (generated files, committed)
 cases:
@@ -142,13 +146,20 @@ slice:
 	$(SLICE_FLOW) finish
 
 # The first steps alone: the slice's outline (die and core, which no later step changes) and the
-# top's pins (placed by the flow's pin placer after the first global placement, and not moved after
-# it), which revision c takes from revision a
+# top's pins (release 1.1's, from flow/msr_top/pins_release_1_1.txt, in place after the pin
+# placement step), which revision c takes from revision a
 slice-outline:
 	$(SLICE_FLOW) $(SLICE_RESULTS)/2_1_floorplan.odb
 
 top-pins:
 	$(TOP_FLOW) $(TOP_RESULTS)/3_2_place_iop.odb
+
+# The top's pin table, written again from release 1.1's hand-off LEF in the repository's history
+.PHONY: pin-table
+pin-table:
+	git show 548b38f:handoff/a/msr_top/msr_top.lef | $(PYTHON) flow/scripts/lef_pins.py \
+	  "the hand-off LEF of msr_top in release 1.1 (commit 548b38f, handoff/a/msr_top/msr_top.lef)" \
+	  > flow/msr_top/pins_release_1_1.txt
 
 $(SLICE_RESULTS)/6_final.gds:
 	$(SLICE_FLOW) finish

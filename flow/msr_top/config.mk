@@ -79,6 +79,14 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_sources.tcl
 # Placement and scan
 # Pin layers and regions are set in PRE_IO_PLACEMENT_TCL.
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+# The pins themselves are release 1.1's, shape for shape, from a table written from its hand-off LEF
+# (pins_release_1_1.txt, make pin-table), so that a new layout keeps the pins that the chip has
+# been built to. The flow's pin placer follows the cells' placement: with the reset terms of the port
+# registers in the RTL it moved 564 of the 583 pins along their edges and changed their order.
+export PIN_TABLE ?= $(TOP_FLOW_DIR)/pins_release_1_1.txt
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/table_pins.tcl
+# The place stage does not see FOOTPRINT_TCL and runs the pin placer: place the pins back after it.
+export POST_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/table_pins_place.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 PACKAGE_INT = $(shell sed -nE 's/.*localparam +int +$(1) *= *([0-9]+).*/\1/p' $(PROJECT_ROOT)/rtl/msr_pkg.sv)
