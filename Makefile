@@ -58,8 +58,8 @@ bench-top: rev-a
 	$(SIGNOFF) run signoff/msr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/msr_top-bench
 
-# The top bench's checks of the port registers in a reset, seen to fail on the RTL without each term of the
-# mend (tests/eco/reset_ports_mutants.py)
+# The top bench's checks of the port registers in a reset, apb_pslverr included, seen to fail on the RTL
+# without each term of the mend (tests/eco/reset_ports_mutants.py)
 bench-reset-mutants: rev-a
 	$(PYTHON) tests/eco/reset_ports_mutants.py
 

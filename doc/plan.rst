@@ -563,8 +563,9 @@ No port accepts a transfer while the logic behind it is in reset: ``cmd_ready``,
 and ``wr_valid`` are low, and APB accesses end with PSLVERR during a core reset.
 ``cmd_ready``, ``smp_ready`` and ``wr_valid`` are low from the second ``clk`` edge after ``rst_n``
 falls, the edge at which the core enters reset. Transfers before that edge are lost with the rest
-in flight. These three port registers, and ``apb_pready`` in the ``pclk`` domain, also clear from
-the first of the two reset flops, so that they are low from the edge at which the second one asserts.
+in flight. These three port registers, and ``apb_pready`` and ``apb_pslverr`` in the ``pclk``
+domain, also clear from the first of the two reset flops, so that they are low from the edge at
+which the second one asserts.
 
 The minimum lengths cover the synchronizer, the two reset flops and every handshake that the
 reset must clear: ``rst_n`` must stay low for at least 3 ``pclk`` periods plus 6 ``clk`` cycles

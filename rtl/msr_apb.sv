@@ -90,9 +90,10 @@ module msr_apb (
     end else begin
       req <= issue | req & !done;
       waiting <= (start | waiting) & !core_rst_sync & ack_sync;
-      // Low from the edge at which prst rises (prst_stage is prst one cycle early)
+      // Low from the edge at which prst rises (prst_stage is prst one cycle early); apb_pslverr with
+      // apb_pready, since it is only high together with it
       apb_pready <= done & !prst_stage;
-      apb_pslverr <= done_err | done_ok & resp_err;
+      apb_pslverr <= (done_err | done_ok & resp_err) & !prst_stage;
     end
   end
 

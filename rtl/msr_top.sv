@@ -49,7 +49,7 @@ module msr_top
     rst <= core_rst_stage;
   end
 
-  // APB reset, built alike; apb_pready also loads 0 while apb_rst_stage is high
+  // APB reset, built alike; apb_pready and apb_pslverr also load 0 while apb_rst_stage is high
   logic apb_rst_n_sync;
   logic apb_rst_stage;
   logic prst;

@@ -53,6 +53,11 @@ export SCAN_END_WINDOW_PS = 15
 export HOLD_MARGIN_SI = 14
 export HOLD_MARGIN_D = 7
 export HOLD_MARGIN_MACRO = 20
+# Register data pins with a hold path from an input port (591 of them, in u_apb and u_dist) keep
+# revision a's 20 ps as well: their input delays count from the mean clock arrival at the registers
+# (flow/sdc/msr_top_func.sdc), not from their own leaf, and a layout built with 7 ps on them missed
+# hold at FF on one, apb_pwdata[7] to u_apb/hold_wdata[7], by 0.1 ps in sign-off
+export HOLD_MARGIN_PORT = 20
 
 # The repair at global route with the same margins by class (grt_pre_c.tcl): with the flow's one
 # margin of 20 ps it put 2,275 hold buffers on the endpoints that the classes had left between 7 and

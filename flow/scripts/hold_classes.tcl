@@ -1,9 +1,24 @@
 # Hold repair with a margin for each endpoint class, for revision c's repairs after the clock
-# tree (post_cts_c.tcl) and at global route (grt_pre_c.tcl). HOLD_MARGIN_SI, HOLD_MARGIN_MACRO and
-# HOLD_MARGIN_D give the margins (ps); without them the flow's one margin applies.
+# tree (post_cts_c.tcl) and at global route (grt_pre_c.tcl). HOLD_MARGIN_SI, HOLD_MARGIN_MACRO,
+# HOLD_MARGIN_PORT and HOLD_MARGIN_D give the margins (ps); without them the flow's one margin applies.
 
-# Hold endpoint classes: scan inputs of the registers, data inputs of the macros, and every other
-# endpoint (data pins of registers, outputs)
+# Register data pins with a hold path from an input port other than a clock: the endpoints of the
+# worst hold path from each such port and to each endpoint, found by the timer
+proc hold_port_endpoints {} {
+  set names [dict create]
+  set inputs [all_inputs -no_clocks]
+  if {![llength $inputs]} {
+    return $names
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set names [get_full_name [get_property $path endpoint]] 1
+  }
+  return $names
+}
+
+# Hold endpoint classes: scan inputs of the registers, data inputs of the macros, register data pins
+# reached from an input port, and every other endpoint (data pins of registers, outputs)
 proc hold_endpoint_classes {} {
   set scan {}
   set scan_names [dict create]
@@ -25,14 +40,24 @@ proc hold_endpoint_classes {} {
       dict set macro_names [get_full_name $pin] 1
     }
   }
+  set port_names [hold_port_endpoints]
+  set port {}
   set data {}
   foreach pin [all_registers -data_pins] {
     set name [get_full_name $pin]
-    if {![dict exists $scan_names $name] && ![dict exists $macro_names $name]} {
+    if {[dict exists $scan_names $name] || [dict exists $macro_names $name]} {
+      continue
+    }
+    if {[dict exists $port_names $name]} {
+      lappend port $pin
+    } else {
       lappend data $pin
     }
   }
-  return [dict create SI $scan macro $macro D [concat $data [all_outputs]]]
+  if {![llength $port]} {
+    utl::error FLW 954 "No register data pin has a hold path from an input port"
+  }
+  return [dict create SI $scan macro $macro port $port D [concat $data [all_outputs]]]
 }
 
 # Classes in falling order of margin: each pass repairs its class with its own margin while the
@@ -43,7 +68,8 @@ proc repair_hold_by_class {repair_args} {
   if {[info exists ::env(HOLD_MARGIN_SI)]} {
     set classes [hold_endpoint_classes]
     set order [lsort -real -decreasing -index 1 [list \
-      [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)] [list D $::env(HOLD_MARGIN_D)]]]
+      [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)] \
+      [list port $::env(HOLD_MARGIN_PORT)] [list D $::env(HOLD_MARGIN_D)]]]
     foreach entry $order {
       lassign $entry name margin
       utl::info FLW 951 [format "Hold margin %s ps on %d %s endpoints" $margin [llength [dict get $classes $name]] $name]

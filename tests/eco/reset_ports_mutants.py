@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Seen-to-fail runs of the top bench's port checks in a reset: the RTL of a revision's patched copy (make
 # rev-a) with one of the terms that hold a port register low in a reset taken out. Each such mutant must fail
-# the runs listed with it; the copy as it is must pass them. The RTL before these terms (all four out) must
-# fail the reset_ports run too.
+# the runs listed with it; the copy as it is must pass them. The RTL before these terms (all five out) must
+# fail the reset_ports and reset_pslverr runs too.
 #   python3 tests/eco/reset_ports_mutants.py [--rev build/rev/a] [--out build/rev/a/reset_mutants] [MUTANT ...]
 # The benches are built with Verilator as sign-off builds them (--binary --timing) and run from the
 # repository root with a fixed seed. Exit 0 when every run ends as expected.
@@ -29,6 +29,8 @@ TERMS = {
     'wr_valid': ('msr_rob.sv', 'wr_valid <= (port_load | (wr_valid & ~wr_ready)) & ~rst_stage;',
                  'wr_valid <= port_load | (wr_valid & ~wr_ready);'),
     'apb_pready': ('msr_apb.sv', 'apb_pready <= done & !prst_stage;', 'apb_pready <= done;'),
+    'apb_pslverr': ('msr_apb.sv', 'apb_pslverr <= (done_err | done_ok & resp_err) & !prst_stage;',
+                    'apb_pslverr <= done_err | done_ok & resp_err;'),
 }
 # mutant: (terms taken out, runs that must fail)
 MUTANTS = {
@@ -36,9 +38,10 @@ MUTANTS = {
     'smp_ready': (['smp_ready'], ['reset_ports']),
     'wr_valid': (['wr_valid'], ['reset_ports']),
     'apb_pready': (['apb_pready'], ['reset_apb']),
-    'none': (sorted(TERMS), ['reset_ports']),
+    'apb_pslverr': (['apb_pslverr'], ['reset_pslverr']),
+    'none': (sorted(TERMS), ['reset_ports', 'reset_pslverr']),
 }
-CONTROL_RUNS = ['reset_ports', 'reset_apb']
+CONTROL_RUNS = ['reset_ports', 'reset_apb', 'reset_pslverr']
 SEED = 1
 
 
