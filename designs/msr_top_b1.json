@@ -15,7 +15,7 @@
   "bench": {"top": "msr_top_tb", "files": ["build/rev/b1/tb/msr_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=select", "+test=reject", "+test=backpressure", "+test=flat",
-                         "+test=reset_core", "+test=reset_ports", "+test=reset_pslverr", "+test=reset_apb", "+test=reset_both", "+test=reset_xfer", "+test=apb"]},
+                         "+test=reset_core", "+test=reset_ports", "+test=reset_apb", "+test=reset_both", "+test=reset_xfer", "+test=apb"]},
   "spec": "doc/plan.rst",
   "model": "model/msr_model.py",
   "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram_256x64", "msr_slice"],

@@ -12,7 +12,7 @@
 +    end
 +  end
 +
-+  // reset_pslverr run: presetn falls so that its second rising pclk edge is the completion edge of an access that
++  // reset_apb run, at its end: presetn falls so that its second rising pclk edge is the completion edge of an access that
 +  // ends with PSLVERR, the edge at which the second reset flop asserts; the checker above judges apb_pslverr
 +  // there. The accesses are reads and writes of an unmapped address and accesses during a core reset. For each,
 +  // an access without a reset first gives the completion edge, and a control access after the reset has presetn
@@ -74,7 +74,7 @@
 +      @(posedge pclk);
 +    end
 +    if (open_access) begin
-+      fail($sformatf("reset_pslverr: access to %03h still open after 14 pclk edges", address));
++      fail($sformatf("pslverr case: access to %03h still open after 14 pclk edges", address));
 +      apb_psel = 1'b0;
 +      apb_penable = 1'b0;
 +    end
@@ -103,22 +103,22 @@
 +    else name = {name, " during a core reset"};
 +    pslverr_access(write, address, -1, reference_edge, reference_error);
 +    if (reference_edge < 2 || !reference_error) begin
-+      fail($sformatf("reset_pslverr: %s without a reset: completion at edge %0d, PSLVERR %0d", name, reference_edge,
++      fail($sformatf("pslverr case: %s without a reset: completion at edge %0d, PSLVERR %0d", name, reference_edge,
 +                     reference_error));
 +      return;
 +    end
 +    pslverr_access(write, address, reference_edge - 2, target_edge, target_error);
 +    pslverr_access(write, address, reference_edge - 1, control_edge, control_error);
 +    if (control_edge != reference_edge || !control_error) begin
-+      fail($sformatf("reset_pslverr: %s, control: completion at edge %0d, PSLVERR %0d, expected edge %0d with PSLVERR",
++      fail($sformatf("pslverr case: %s, control: completion at edge %0d, PSLVERR %0d, expected edge %0d with PSLVERR",
 +                     name, control_edge, control_error, reference_edge));
 +    end else if (target_edge != 0) begin
-+      fail($sformatf("reset_pslverr: %s completed at edge %0d with presetn falling after edge %0d", name, target_edge,
++      fail($sformatf("pslverr case: %s completed at edge %0d with presetn falling after edge %0d", name, target_edge,
 +                     reference_edge - 2));
 +    end else begin
 +      targets++;
 +    end
-+    $display("INFO reset_pslverr: %s completes at pclk edge %0d; presetn fell after edge %0d and after edge %0d",
++    $display("INFO pslverr case: %s completes at pclk edge %0d; presetn fell after edge %0d and after edge %0d",
 +             name, reference_edge, reference_edge - 2, reference_edge - 1);
 +  endtask
 +
@@ -143,31 +143,22 @@
 +    begin
 +      logic [31:0] data;
 +      apb_read_retry(ADDR_ID, data);
-+      if (data !== ID_VALUE) fail($sformatf("reset_pslverr: ID %08h after the resets", data));
++      if (data !== ID_VALUE) fail($sformatf("pslverr case: ID %08h after the resets", data));
 +    end
 +    apb_expect(ADDR_ID, ID_VALUE);
-+    $display("INFO reset_pslverr: %0d of 8 accesses met the reset at their completion edge", targets);
-+    if (targets != 8) fail($sformatf("reset_pslverr: %0d of 8 accesses met the reset at their completion edge", targets));
++    $display("INFO pslverr case: %0d of 8 accesses met the reset at their completion edge", targets);
++    if (targets != 8) fail($sformatf("pslverr case: %0d of 8 accesses met the reset at their completion edge", targets));
 +  endtask
 +
    // Tiles of the command list, in segments separated by core resets
    task automatic run_traffic();
      int first;
-@@ -1175,7 +1321,7 @@
-     // reference vectors
-     if (test_name == "apb") begin
-       $readmemh("tests/cases/top_apb_script.hex", script_memory);
--    end else if (test_name != "reset_xfer") begin
-+    end else if (test_name != "reset_xfer" && test_name != "reset_pslverr") begin
-       $readmemh({"tests/cases/top_", test_name, "_pat.hex"}, pattern_memory);
-       $readmemh({"tests/cases/top_", test_name, "_cmd.hex"}, command_memory);
-       $readmemh({"tests/cases/top_", test_name, "_smp.hex"}, sample_memory);
-@@ -1216,6 +1362,8 @@
-       run_script();
-     end else if (test_name == "reset_xfer") begin
-       run_transfer_resets();
-+    end else if (test_name == "reset_pslverr") begin
-+      run_pslverr_resets();
-     end else if (test_name == "reset_ports") begin
-       load_patterns(0);
-       $display("INFO patterns loaded at cycle %0d, APB write %0.1f ns", cycle, access_ns);
+@@ -1245,6 +1391,8 @@
+       repeat (300) @(negedge clk);
+       @(negedge pclk);
+       apb_expect(ADDR_STATUS, {24'd0, command_memory[0][39:32]});
++      // the reset_apb run ends with the accesses that meet presetn at their completion edge
++      if (test_name == "reset_apb") run_pslverr_resets();
+       if (status_checks > 0) $display("INFO %0d STATUS checks after selects", status_checks);
+       $display("INFO %0d cycles with a sample beat waiting for smp_ready", smp_waits);
+     end

@@ -2,7 +2,7 @@
 # Seen-to-fail runs of the top bench's port checks in a reset: the RTL of a revision's patched copy (make
 # rev-a) with one of the terms that hold a port register low in a reset taken out. Each such mutant must fail
 # the runs listed with it; the copy as it is must pass them. The RTL before these terms (all five out) must
-# fail the reset_ports and reset_pslverr runs too.
+# fail the reset_ports and reset_apb runs too.
 #   python3 tests/eco/reset_ports_mutants.py [--rev build/rev/a] [--out build/rev/a/reset_mutants] [MUTANT ...]
 # The benches are built with Verilator as sign-off builds them (--binary --timing) and run from the
 # repository root with a fixed seed. Exit 0 when every run ends as expected.
@@ -38,10 +38,10 @@ MUTANTS = {
     'smp_ready': (['smp_ready'], ['reset_ports']),
     'wr_valid': (['wr_valid'], ['reset_ports']),
     'apb_pready': (['apb_pready'], ['reset_apb']),
-    'apb_pslverr': (['apb_pslverr'], ['reset_pslverr']),
-    'none': (sorted(TERMS), ['reset_ports', 'reset_pslverr']),
+    'apb_pslverr': (['apb_pslverr'], ['reset_apb']),
+    'none': (sorted(TERMS), ['reset_ports', 'reset_apb']),
 }
-CONTROL_RUNS = ['reset_ports', 'reset_apb', 'reset_pslverr']
+CONTROL_RUNS = ['reset_ports', 'reset_apb']
 SEED = 1
 
 
