@@ -99,21 +99,21 @@ msr_top-a,bench_cycles_per_4px_8x,24
 msr_top-a,bench_cycles_per_4px_8x_h4,24.75
 msr_top-a,bench_cycles_per_4px_8x_h8,24.188
 msr_top-a,bench_lanes,3
-msr_top-a,cell_area_um2,2832.81
+msr_top-a,cell_area_um2,2822.8
 msr_top-a,core_area_um2,94965.7
 msr_top-a,die_area_um2,95408.5
 msr_top-a,engine_rate_4x,1
 msr_top-a,engine_rate_8x,1
 msr_top-a,excepted_endpoints,1348
 msr_top-a,exceptions,22
-msr_top-a,hold_slack_ns,0.00941
+msr_top-a,hold_slack_ns,0.007339
 msr_top-a,max_delays_ns,10.893
 msr_top-a,period_ns,0.893
-msr_top-a,power_mw,345.276
-msr_top-a,setup_slack_ns,0.03941
-msr_top-a,synth_cells,12422
+msr_top-a,power_mw,345.079
+msr_top-a,setup_slack_ns,0.019871
+msr_top-a,synth_cells,12115
 msr_top-a,timed_endpoints,17820
-msr_top-a,wire_length_um,246715
+msr_top-a,wire_length_um,245970
 msr_top-b,bench_cycles_per_4px_4x,12
 msr_top-b,bench_cycles_per_4px_4x_h4,12.375
 msr_top-b,bench_cycles_per_4px_4x_h8,12.094
@@ -144,7 +144,7 @@ msr_top-b1,bench_cycles_per_4px_8x,24
 msr_top-b1,bench_cycles_per_4px_8x_h4,24.75
 msr_top-b1,bench_cycles_per_4px_8x_h8,24.188
 msr_top-b1,bench_lanes,3
-msr_top-b1,cell_area_um2,2832.81
+msr_top-b1,cell_area_um2,2822.8
 msr_top-b1,core_area_um2,94965.7
 msr_top-b1,die_area_um2,95408.5
 msr_top-b1,eco_cells,0
@@ -152,14 +152,14 @@ msr_top-b1,engine_rate_4x,1
 msr_top-b1,engine_rate_8x,1
 msr_top-b1,excepted_endpoints,1348
 msr_top-b1,exceptions,22
-msr_top-b1,hold_slack_ns,0.00941
+msr_top-b1,hold_slack_ns,0.007339
 msr_top-b1,max_delays_ns,10.893
 msr_top-b1,period_ns,0.893
-msr_top-b1,power_mw,345.349
-msr_top-b1,setup_slack_ns,0.03941
-msr_top-b1,synth_cells,12422
+msr_top-b1,power_mw,345.152
+msr_top-b1,setup_slack_ns,0.019871
+msr_top-b1,synth_cells,12115
 msr_top-b1,timed_endpoints,17820
-msr_top-b1,wire_length_um,246715
+msr_top-b1,wire_length_um,245970
 msr_top-c,bench_cycles_per_4px_4x,12
 msr_top-c,bench_cycles_per_4px_4x_h4,12.375
 msr_top-c,bench_cycles_per_4px_4x_h8,12.094

@@ -21,11 +21,11 @@ except = ["u_apb.sat_clear[0]$_DFF_P_", "u_apb.sat_clear[1]$_DFF_P_", "u_apb.sat
           "u_slice0_5", "u_slice1_6", "u_slice2_7", "u_slice3_8"]
 reason = "revision b is an ECO of revision b1's routed top; the four SAT clear registers join the register block's clock leaf, and the four tie cells that held the slices' cfg_sat_clr low drive nothing in revision b and are removed"
 
-# At most 1% of revision a's 18,518 placed cells change (its final layout with the port-register reset terms and release 1.1's pins)
+# At most 1% of revision a's 18,648 placed cells change (placed_cells of its final top in sign-off)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 185
+max = 186
 
 [[mode]]
 name = "func"

@@ -19,11 +19,11 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision b1 is an ECO of revision a's routed top"
 # except entries (the cells that the ECO adds, removes or moves) follow from the ECO run
 
-# At most 1% of revision a's 18,518 placed cells change (its final layout with the port-register reset terms and release 1.1's pins)
+# At most 1% of revision a's 18,648 placed cells change (placed_cells of its final top in sign-off)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 185
+max = 186
 
 [[mode]]
 name = "func"

@@ -15,16 +15,16 @@ while {[gets $table line] >= 0} {
     continue
   }
   if {[llength $line] != 6} {
-    utl::error FLW 911 "$::env(PIN_TABLE) line $lines: not 'pin layer x_min y_min x_max y_max'"
+    utl::error FLW 971 "$::env(PIN_TABLE) line $lines: not 'pin layer x_min y_min x_max y_max'"
   }
   lassign $line name layer_name x1 y1 x2 y2
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
-    utl::error FLW 912 "Pin $name of $::env(PIN_TABLE) is not a port of the design"
+    utl::error FLW 972 "Pin $name of $::env(PIN_TABLE) is not a port of the design"
   }
   set layer [$tech findLayer $layer_name]
   if {$layer eq "NULL"} {
-    utl::error FLW 913 "$::env(PIN_TABLE) line $lines: no layer $layer_name"
+    utl::error FLW 973 "$::env(PIN_TABLE) line $lines: no layer $layer_name"
   }
   foreach pin [$term getBPins] {
     odb::dbBPin_destroy $pin
@@ -43,10 +43,10 @@ foreach term [$block getBTerms] {
   }
   incr ports
   if {[llength [$term getBPins]] == 0} {
-    utl::error FLW 914 "Port [$term getName] is not in $::env(PIN_TABLE)"
+    utl::error FLW 974 "Port [$term getName] is not in $::env(PIN_TABLE)"
   }
 }
 if {$placed != $ports} {
-  utl::error FLW 915 "$::env(PIN_TABLE) places $placed pins, the design has $ports signal ports"
+  utl::error FLW 975 "$::env(PIN_TABLE) places $placed pins, the design has $ports signal ports"
 }
-utl::info FLW 916 "Pins of $::env(PIN_TABLE): $placed ports placed as there"
+utl::info FLW 976 "Pins of $::env(PIN_TABLE): $placed ports placed as there"
