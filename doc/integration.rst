@@ -72,6 +72,10 @@ west edge, ``wr_*`` on the east edge, and APB, clocks, resets and scan on the so
 (``handoff/a/msr_top/msr_top.lef``). The abstract blocks M1 to M7 over the whole outline, so the
 chip routes across the macro on M8 and M9 only. The cell name and the ports are the same in every
 revision, so the chip's netlist does not change with the revision, only the views that it reads.
+The pins too are release 1.1's in every layout of the top: its flow places them from a table written
+from release 1.1's abstract (``flow/msr_top/pins_release_1_1.txt``), so a new layout of the top,
+such as the one that took in the reset terms of the port registers (section `Resets`_), keeps
+every pin's layer, place and order, and its abstract's pins equal release 1.1's.
 
 All three revisions build from one checkout, and the later ones are ECOs on the routed
 databases (*Bilberry-MSR: the plan*, sections *Levels and revisions* and *Provisions for the
@@ -258,10 +262,12 @@ for at least 3 ``pclk`` periods plus 6 ``clk`` cycles, and ``presetn`` for at le
 cycles (*Bilberry-MSR: the plan*, section *Resets*). During a core reset ``cmd_ready``,
 ``smp_ready`` and ``wr_valid`` are low and APB accesses end with PSLVERR. ``cmd_ready``,
 ``smp_ready`` and ``wr_valid`` are low from the second ``clk`` edge after ``rst_n`` falls, the edge
-at which the core enters reset. Transfers before that edge are lost with the rest in flight. The pattern memory keeps
-its contents through a reset, but the schedules are undefined after reset, so software issues a
-SELECT before the first TILE and rewrites a pattern whose write met a core reset
-(*Bilberry-MSR: interface*, section *Meeting requests* of the top level).
+at which the core enters reset. Transfers before that edge are lost with the rest in flight.
+Likewise ``apb_pready`` and ``apb_pslverr`` are low from the second ``pclk`` edge after
+``presetn`` falls, so an access that would have completed at that edge does not complete. The
+pattern memory keeps its contents through a reset, but the schedules are undefined after reset,
+so software issues a SELECT before the first TILE and rewrites a pattern whose write met a core
+reset (*Bilberry-MSR: interface*, section *Meeting requests* of the top level).
 
 SAT register
 ============

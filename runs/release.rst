@@ -427,3 +427,96 @@ The work was stopped at 02:25 to land: the sign-off runs of the new tops had not
 of top ``b`` and ``c``, flat timing and the scan flush of ``b1``, ``b`` and ``c`` were not started.
 The scan flush of the new top ``a`` passed (8,984 bits, chains as in release 1.1). The committed
 hand-off views of the tops stay release 1.1's until the new tops are signed off.
+
+These layouts were not kept: their pins had moved. The next section has the top layouts built
+with release 1.1's pins held.
+
+Top layouts with release 1.1's pins (not a release)
+===================================================
+
+From commit b0702f5 the top's flow places every signal pin from a table written from release
+1.1's hand-off LEF (``flow/msr_top/pins_release_1_1.txt``, ``make pin-table``), at the floorplan
+and again after the flow's pin placement step, and stops on a port missing from the table or a
+table pin that is no port. The slice databases and their sign-off runs are those of the section
+above. Two sets of top layouts were built this way. Times are UTC, 29 December 2026.
+
+The first set, at commits b0702f5 to 7dfa831, from the RTL with the port-register reset terms:
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+top pins               03:57           04:07           synthesis to pin placement, 581 pins from the
+                                                       table
+top, revision a        04:07           05:59           global route setup +7.6 ps
+top, revision c        04:07           06:14           global route on one thread, setup +3.0 ps
+top, b1                05:59           06:02           revision ``a``'s new top with ``b1``'s slice
+top ECO, b             06:02           06:44           4 threads
+sign-off msr_top-a     06:01           07:34           SIGNOFF PASS: setup +31.0 ps (SS), hold +18.0 ps
+                                                       (FF), 18,518 placed cells
+sign-off msr_top-b1    06:04           07:36           SIGNOFF PASS
+sign-off msr_top-b     06:46           08:21           SIGNOFF PASS, 26 ECO cells (goal 185)
+sign-off msr_top-c     06:46           08:21           SIGNOFF FAIL on ``slack``: hold at FF -0.098 ps
+                                                       from ``apb_pwdata[7]`` to
+                                                       ``u_apb/hold_wdata[7]$_DFF_P_/D``, 1 of 8,727
+                                                       endpoints, in both modes
+=====================  ==============  ==============  ==============================================
+
+The scan flush passed on all four tops (8,984 bits for ``a`` and ``b1``). The hand-off LEF of the
+new top ``a`` equals release 1.1's byte for byte. The set was not kept: the ``apb_pslverr`` term
+(``reset_pslverr.rst``) changed the top's RTL again, and top ``c`` had missed hold. Top ``c``'s
+miss was on a path from an input port, whose input delay counts from the mean clock arrival at
+the registers rather than from the endpoint's own leaf, repaired with the 7 ps margin of its
+class. Revision ``c``'s hold repair now gives the 591 register data pins with a hold path from an
+input port a class of their own with revision ``a``'s 20 ps (``HOLD_MARGIN_PORT``,
+``flow/scripts/hold_classes.tcl``).
+
+The second set, laid out from the RTL and flow of commit 6874dcf (the ``apb_pslverr`` term as
+well) and signed off with the benches of commit 9a666c9:
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+top pins               16:00           16:17           synthesis to pin placement, 581 pins from the
+                                                       table
+top, revision a        16:17           18:23           global route setup +1.2 ps
+top, revision c        16:17           18:41           global route on one thread, setup +6.1 ps;
+                                                       hold margin 20 ps on the 591 port endpoints
+top, b1                18:23           18:26           revision ``a``'s new top with ``b1``'s slice
+top ECO, b             18:26           19:18           4 threads; 22 cells added, 4 removed, 53 nets
+                                                       rerouted, the same changed cells as the first
+                                                       set's
+sign-off msr_top-a     18:26           20:08           SIGNOFF PASS: setup +19.9 ps (SS), hold +7.3 ps
+                                                       (FF), 18,648 placed cells
+sign-off msr_top-b1    18:29           20:13           SIGNOFF PASS, 0 ECO cells (goal 186)
+sign-off msr_top-b     19:20           21:08           SIGNOFF PASS, 26 ECO cells (goal 186)
+sign-off msr_top-c     19:20           21:02           SIGNOFF PASS with its goals: setup +24.0 ps
+                                                       (SS), hold +7.9 ps (FF), 2,557.1 um2, 342.4
+                                                       mW, port skew 22.3 ps
+=====================  ==============  ==============  ==============================================
+
+Before the sign-off runs of ``b1`` and ``b`` began, a run of sign-off's ``placement`` check alone
+on top ``a`` gave its ``placed_cells`` figure, 18,648, and the ECO cell goal of ``b1`` and ``b``
+was set to 1% of it, 186 (``signoff/msr_top_b1.toml``, ``signoff/msr_top_b.toml``); the full
+sign-off run of ``a`` reports the same figure. The hand-off LEF of every new top equals release
+1.1's byte for byte. The scan flush passed on all four tops: 8,984 bits for ``a`` and ``b1``,
+9,016 for ``b`` and 9,040 for ``c``; the spare check passed on the new top ``c``. A CI run (``.ci/run``, ``make test``) in a clean clone of commit 9a666c9 with an empty
+HOME passed in 99 minutes beside these runs; a clone of the commit before, with the PSLVERR case
+as a run of its own, had failed ``msr_top-b``'s design check (13 bench runs, at most 12).
+
+Flat timing of the top with its four slices (``make flat REV=...``):
+
+=========  ================  ================  ================  ================
+revision   func SS setup     func FF hold      shift SS hold     shift FF hold
+=========  ================  ================  ================  ================
+a          +35.7 ps          +5.6 ps           +18.1 ps          +5.6 ps
+b1         +25.1 ps          +3.8 ps           +18.1 ps          +3.8 ps
+b          +25.1 ps          +3.8 ps           +18.2 ps          +3.8 ps
+c          +11.3 ps          +0.1 ps           +20.6 ps          +0.1 ps
+=========  ================  ================  ================  ================
+
+The excerpts in ``runs/msr_top*/`` (``signoff.txt``, ``timing.txt``, ``scan_flush.txt``),
+``runs/flat/timing.txt``, ``b1_timing.txt``, ``b_timing.txt`` and ``c_timing.txt``, the top's
+``figures.txt``, ``cells.txt`` and ``port_arrivals.txt``, ``runs/msr_top_c/cells.txt`` and
+``spare_sites.txt`` and both route pictures were written again from these runs, and the
+Liberty and SDC views in ``handoff/*/msr_top`` are theirs.
+

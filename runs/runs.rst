@@ -70,6 +70,18 @@ rel. 1.1 top b1         548b38f    sign-off      +39.4         0             +9.
 rel. 1.1 top b          548b38f    sign-off      +39.0         0             +9.3 (FF)     -           0      284.74 x 335.07
 rel. 1.1 top c          548b38f    sign-off      +34.1         0             +6.4 (FF)     0           0      284.74 x 335.07
 rel. 1.1 flat c         548b38f    sta           +11.3         -             +5.8 (FF)     -           -      -
+top a, 1.1 pins [17]_   b0702f5    sign-off      +31.0         0             +18.0 (FF)    0           0      284.74 x 335.07
+top b1, 1.1 pins        b0702f5    sign-off      +31.0         0             +18.0 (FF)    -           0      284.74 x 335.07
+top b, 1.1 pins         b0702f5    sign-off      +31.0         0             +18.0 (FF)    -           0      284.74 x 335.07
+top c, 1.1 pins         b0702f5    sign-off      +31.7         0             -0.1 (FF)     0           0      284.74 x 335.07
+top a, mends [18]_      6874dcf    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+top b1, mends           6874dcf    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
+top b, mends            6874dcf    sign-off      +19.8         0             +7.3 (FF)     -           0      284.74 x 335.07
+top c, mends            6874dcf    sign-off      +24.0         0             +7.9 (FF)     0           0      284.74 x 335.07
+flat a, mends           6874dcf    sta           +35.7         -             +5.6 (FF)     -           -      -
+flat b1, mends          6874dcf    sta           +25.1         -             +3.8 (FF)     -           -      -
+flat b, mends           6874dcf    sta           +25.1         -             +3.8 (FF)     -           -      -
+flat c, mends           6874dcf    sta           +11.3         -             +0.1 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -110,6 +122,12 @@ rel. 1.1 flat c         548b38f    sta           +11.3         -             +5.
    of 4 hours 10 minutes, ``c`` with its goals (``release.rst``); the databases of ``a``, ``b1``
    and ``b`` equal release 1.0's, those of ``c`` the development build's. Flat timing of ``a``,
    ``b1`` and ``b`` as in release 1.0's rows in mode ``func``.
+.. [17] Top layouts with release 1.1's pins held, from the RTL with the port-register reset terms;
+   slice databases equal release 1.1's. Top ``c`` failed ``slack`` on one input-port hold path.
+   Not kept: the ``apb_pslverr`` term followed (``release.rst``, section *Top layouts with
+   release 1.1's pins*).
+.. [18] The same with the ``apb_pslverr`` term and top ``c``'s hold class for input-port
+   endpoints; sign-off with the benches of 9a666c9. The top views in ``handoff/`` are these.
 
 Records
 =======
@@ -129,6 +147,8 @@ Records
 - ``release.rst``: the release runs of ``make signoff``.
 - ``flat_shift.rst``: flat timing in shift mode with every register clocked.
 - ``stepping_c.rst``: revision ``c``, its baseline and each recovery step.
+- ``reset_ports.rst``: the port registers in a reset, the fix and its bench runs.
+- ``reset_pslverr.rst``: ``apb_pslverr`` in an APB reset, the fix and its bench case.
 
 Excerpts of the routed levels: ``msr_slice/signoff.txt`` and ``msr_top/signoff.txt`` (every
 check and figure), ``*/timing.txt`` (worst paths by mode and corner), ``*/figures.txt`` (outline,

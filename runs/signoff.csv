@@ -121,7 +121,7 @@ msr_top-b,bench_cycles_per_4px_8x,24
 msr_top-b,bench_cycles_per_4px_8x_h4,24.75
 msr_top-b,bench_cycles_per_4px_8x_h8,24.188
 msr_top-b,bench_lanes,3
-msr_top-b,cell_area_um2,2836.09
+msr_top-b,cell_area_um2,2826.22
 msr_top-b,core_area_um2,94965.7
 msr_top-b,die_area_um2,95408.5
 msr_top-b,eco_cells,26
@@ -129,14 +129,14 @@ msr_top-b,engine_rate_4x,1
 msr_top-b,engine_rate_8x,1
 msr_top-b,excepted_endpoints,1364
 msr_top-b,exceptions,22
-msr_top-b,hold_slack_ns,0.00934
+msr_top-b,hold_slack_ns,0.007323
 msr_top-b,max_delays_ns,10.893
 msr_top-b,period_ns,0.893
-msr_top-b,power_mw,345.394
-msr_top-b,setup_slack_ns,0.038958
-msr_top-b,synth_cells,12444
+msr_top-b,power_mw,345.196
+msr_top-b,setup_slack_ns,0.019849
+msr_top-b,synth_cells,12133
 msr_top-b,timed_endpoints,17844
-msr_top-b,wire_length_um,247811
+msr_top-b,wire_length_um,247048
 msr_top-b1,bench_cycles_per_4px_4x,12
 msr_top-b1,bench_cycles_per_4px_4x_h4,12.375
 msr_top-b1,bench_cycles_per_4px_4x_h8,12.094
@@ -167,18 +167,18 @@ msr_top-c,bench_cycles_per_4px_8x,24
 msr_top-c,bench_cycles_per_4px_8x_h4,24.75
 msr_top-c,bench_cycles_per_4px_8x_h8,24.188
 msr_top-c,bench_lanes,3
-msr_top-c,cell_area_um2,2536.83
+msr_top-c,cell_area_um2,2557.1
 msr_top-c,core_area_um2,94965.7
 msr_top-c,die_area_um2,95408.5
 msr_top-c,engine_rate_4x,1
 msr_top-c,engine_rate_8x,1
 msr_top-c,excepted_endpoints,1364
 msr_top-c,exceptions,22
-msr_top-c,hold_slack_ns,0.006375
+msr_top-c,hold_slack_ns,0.007917
 msr_top-c,max_delays_ns,10.893
 msr_top-c,period_ns,0.893
-msr_top-c,power_mw,342.5
-msr_top-c,setup_slack_ns,0.034118
-msr_top-c,synth_cells,12444
+msr_top-c,power_mw,342.365
+msr_top-c,setup_slack_ns,0.024038
+msr_top-c,synth_cells,12133
 msr_top-c,timed_endpoints,17880
-msr_top-c,wire_length_um,244622
+msr_top-c,wire_length_um,245797

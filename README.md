@@ -9,30 +9,39 @@ identical slice partitions, `msr_slice`, around a spine, and 39 SRAM macros. The
 
 ![msr_top routed: four slices at the corners, the spine between them, M7 supply straps over all](runs/msr_top/route.png)
 
-*The top of revision `a` after routing, metal layers M2 to M7 (drawn from the clean rebuild of commit
-126c7e6, whose layout equals release 1.0's); the slice alone is in
+*The top of revision `a` after routing, metal layers M2 to M7 (drawn from the top layout built from
+the RTL and flow of commit 6874dcf, with release 1.1's pins); the slice alone is in
 [runs/msr_slice/route.png](runs/msr_slice/route.png).*
 
 ## Status
 
-Main is ahead of release 1.1 with work toward revision `c1` and release 1.2, neither of which is
-done; the last release is still release 1.1 (commit 548b38f), and every figure below is from it
-unless a paragraph says otherwise. What the later work has run (figures from the commits named):
+Main is ahead of release 1.1 with the reset mends below, laid out in new top layouts, and with
+work toward revision `c1` and release 1.2, neither of which is done; the last release is still
+release 1.1 (commit 548b38f). The slice figures below are release 1.1's, whose four slice
+databases a rebuild from an empty build folder gave again byte for byte; the top figures are
+from the sign-off runs of the new top layouts, built from the RTL and flow of commit 6874dcf
+([runs/release.rst](runs/release.rst), section *Top layouts with release 1.1's pins*). What the
+later work has run:
 
-- Port registers in a reset, every revision: `cmd_ready`, `smp_ready` and `wr_valid` also clear
-  from the first of the core's two reset flops, and `apb_pready` from the first of the APB
-  domain's, so that no port offers a transfer from the edge at which its domain enters reset
-  (plan, section *Resets*); before, each busy port took one more transfer at the next edge, which
-  the reset discarded. The top bench of every revision checks those registers in every reset and
-  has a run `reset_ports` with each port busy through four resets (`eco/reset_ports/`); the RTL
-  without the mend fails it, and so does each of its four terms taken out alone (`make
-  bench-reset-mutants`, commit 3fe77d6). **The figures and committed top views below are of
-  release 1.1, whose RTL lacks this mend.** The stages were run again from an empty build folder
-  ([runs/release.rst](runs/release.rst), section *Layouts with the port-register reset terms*):
-  all four slice databases equal release 1.1's and their sign-off runs pass; the new top layouts
-  of `a`, `b1`, `b` and `c` were built, but none of their sign-off runs had ended when the work
-  stopped (every check of `msr_top-a` that had ended passed), so no new top is signed off. The
-  new tops' pins moved along their edges.
+- Port registers in a reset, every revision (plan, section *Resets*): `cmd_ready`, `smp_ready`
+  and `wr_valid` also clear from the first of the core's two reset flops, and `apb_pready` and
+  `apb_pslverr` from the first of the APB domain's, so that no port offers a transfer from the
+  edge at which its domain enters reset and `apb_pslverr` is never high without `apb_pready`.
+  The top bench of every revision checks those registers in every reset and `apb_pslverr`
+  against `apb_pready` at every `pclk` edge; its run `reset_ports` holds each port busy through
+  four resets, and its run `reset_apb` ends with eight accesses that meet `presetn` at their
+  completion edge (`eco/reset_ports/`). Each of the five terms taken out alone fails one of them
+  (`make bench-reset-mutants`; [runs/reset_ports.rst](runs/reset_ports.rst),
+  [runs/reset_pslverr.rst](runs/reset_pslverr.rst)).
+- New top layouts of all four revisions from that RTL, with every pin placed from a table of
+  release 1.1's (`flow/msr_top/pins_release_1_1.txt`, `make pin-table`), so that the hand-off LEF
+  of each top equals release 1.1's byte for byte. `msr_top-a`, `-b1`, `-b` and `-c` give SIGNOFF
+  PASS (`c` with its area, power and port-skew goals), and flat timing and the scan flush pass
+  for every revision (table and flat figures below). The committed top views in `handoff/` are
+  these layouts'. Revision `b1`'s and `b`'s tops are again ECOs on the new top
+  `a`, whose 18,648 placed cells (sign-off's `placed_cells`) set their ECO cell goal at 186.
+  Revision `c`'s top was built with its global-route stage on one thread, and its hold repair
+  gives the register data pins reached from an input port revision `a`'s 20 ps margin.
 
 - Revision `c1` (the slice's flag also set by infinity and NaN codes, ID 0x4D535202): RTL and
   bench patches in `eco/c1/` (`make rev-c1`); both levels' benches pass on `c1`'s RTL with
@@ -52,7 +61,7 @@ unless a paragraph says otherwise. What the later work has run (figures from the
   repeatability*): they part at global route, where the incremental pin access numbers the new
   hold buffers' access points in thread order. The global-route stage of top `c` now runs on one
   thread (`flow/scripts/grt_pre_c.tcl`), and two builds with it wrote one global-route database;
-  top `c` has not been built to the end and signed off with that change.
+  the new top `c` above was built with it.
 
 Release 1.1 is commit 548b38f. One `make signoff SIGNOFF_ARGS=--release` from an empty build
 folder at that commit built revisions `a`, `b1`, `b` and `c` of both levels and gave SIGNOFF PASS
@@ -77,36 +86,35 @@ Revision `c` (stepping c) is revision `b`'s RTL laid out afresh as a drop-in for
 same die, pins, macro placement, power grid and clock plan, with the chains stitched again on the
 built clock tree, hold repaired with a margin for each endpoint class, no dummy loads in the
 trees and 0.5% spare cells ([runs/stepping_c.rst](runs/stepping_c.rst)). The slice was laid out
-at commit 6a28f81 and the top at a2639de; release 1.1 rebuilt both to the same databases, and
-both give SIGNOFF PASS with their goals (rows recorded in `runs/signoff.csv`): `msr_slice-c`
-6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW (goal 78.9); `msr_top-c` 2,536.8 um2 (goal
-2,650, `b` 2,836.1), 342.5 mW (goal 345.4) and its port registers, the chains' ends among them,
-within 24.7 ps of the mean arrival (goal 30).
+at commit 6a28f81 and the top at a2639de, and release 1.1 rebuilt both to the same databases; the
+top is now the new layout from commit 6874dcf. Both give SIGNOFF PASS with their goals (rows
+recorded in `runs/signoff.csv`): `msr_slice-c` 6,434.0 um2 (goal 6,550, `b` 6,687.5) and 78.2 mW
+(goal 78.9); `msr_top-c` 2,557.1 um2 (goal 2,650, the new `b` 2,826.2), 342.4 mW (goal 345.4)
+and its port registers, the chains' ends among them, within 22.3 ps of the mean arrival (goal
+30).
 
-Every figure below comes from the release 1.1 run. Its sign-off excerpts equal those committed
-in `runs/` line for line but for the bench's run time and the lock and record checks, and the
-final databases of `a`, `b1` and `b` equal release 1.0's and, byte for byte, those of the
-development build that the revision records describe ([runs/eco_b1.rst](runs/eco_b1.rst),
-[runs/eco_b.rst](runs/eco_b.rst)), and revision `a`'s equal those of the clean rebuilds at
-126c7e6 and cfb9856.
+The slice rows below come from the release 1.1 run, whose slice databases equal release 1.0's
+(`a`, `b1`, `b`) and those of the development build of `c`, and which the rebuild gave again. The
+top rows come from the sign-off runs `msr_top-a`, `-b1`, `-b` and `-c` of the new top layouts
+(layouts from commit 6874dcf; sign-off excerpts in `runs/msr_top*/`).
 
 | revision, level | ECO cells (limit) | setup SS | hold FF | placed cells | scan flush | sign-off |
 |---|---|---|---|---|---|---|
 | `a` slice | - | +6.7 ps | +1.5 ps | 44,859 | passes, 13,296 bits | SIGNOFF PASS |
-| `a` top | - | +39.4 ps | +9.4 ps | 18,899 | passes, 8,984 bits | SIGNOFF PASS |
+| `a` top | - | +19.9 ps | +7.3 ps | 18,648 | passes, 8,984 bits | SIGNOFF PASS |
 | `b1` slice | 260 of 448: 232 added, 17 removed, 11 resized | +6.7 ps | +1.6 ps | 45,074 | passes, chains as in `a` | SIGNOFF PASS |
-| `b1` top | 0 of 188 (revision `a`'s layout with the `b1` slice's abstract) | +39.4 ps | +9.4 ps | 18,899 | passes | SIGNOFF PASS |
+| `b1` top | 0 of 186 (revision `a`'s layout with the `b1` slice's abstract) | +19.9 ps | +7.3 ps | 18,648 | passes, 8,984 bits | SIGNOFF PASS |
 | `b` slice | 161 of 448: 136 added, 25 removed | +4.3 ps | +1.6 ps | 45,185 | passes, chains 1,662, 1,660, 1,661, 1,657 | SIGNOFF PASS |
-| `b` top | 26 of 188: 22 added, 4 removed | +39.0 ps | +9.3 ps | 18,917 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
+| `b` top | 26 of 186: 22 added, 4 removed | +19.8 ps | +7.3 ps | 18,666 | passes, 9,016 bits (chain 17 1,127) | SIGNOFF PASS |
 | `c` slice | new layout of `b` | +11.2 ps | +5.8 ps | 42,925 (240 spare) | passes, 13,368 bits, chains 1,671 each | SIGNOFF PASS |
-| `c` top | new layout of `b` | +34.1 ps | +6.4 ps | 15,892 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS |
+| `c` top | new layout of `b` | +24.0 ps | +7.9 ps | 15,882 (90 spare) | passes, 9,040 bits, chains 1,130 and 87 | SIGNOFF PASS |
 
-Flat timing of the top with its slices, setup at SS and hold at FF in mode `func`: revision `a`
-+35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b` +25.1 ps and +3.8 ps
-([runs/flat_timing.rst](runs/flat_timing.rst)); revision `c` +11.3 ps and +5.8 ps. In mode
-`shift`, with every register clocked, hold at SS and FF: `a` +18.1 and +5.6 ps, `b1` +18.1 and
-+3.8 ps, `b` +18.2 and +3.8 ps, `c` +19.8 and +5.8 ps ([runs/flat_shift.rst](runs/flat_shift.rst),
-[runs/flat/c_timing.txt](runs/flat/c_timing.txt), release 1.1 run).
+Flat timing of the top with its slices (`make flat REV=...`, on the new top layouts), setup at SS
+and hold at FF in mode `func`: revision `a` +35.7 ps and +5.6 ps, `b1` +25.1 ps and +3.8 ps, `b`
++25.1 ps and +3.8 ps, `c` +11.3 ps and +0.1 ps. In mode `shift`, with every register clocked,
+hold at SS and FF: `a` +18.1 and +5.6 ps, `b1` +18.1 and +3.8 ps, `b` +18.2 and +3.8 ps, `c`
++20.6 and +0.1 ps ([runs/flat/timing.txt](runs/flat/timing.txt), `b1_timing.txt`,
+`b_timing.txt`, `c_timing.txt`).
 
 Closed:
 - RTL of both levels with `LANES` = 3, chosen from the trial synthesis counts
@@ -119,7 +127,8 @@ Closed:
   modes at SS and FF and the scan flush of every final netlist.
 - Revision `a`: floorplan, scan, clock tree, routing and GDS, every sign-off check in both modes at
   every corner, the outline goals of the netlist freeze, and the top's port registers within 30 ps
-  of the mean clock arrival at every corner (18.4 ps at SS).
+  of the mean clock arrival at every corner (11.1 ps at SS in the new top `a`,
+  [runs/msr_top/port_arrivals.txt](runs/msr_top/port_arrivals.txt)).
 - Revisions `b1` and `b`: the ECOs within 1% of each level's cells, with the clock tree, SRAM
   placement, pins and outline kept (sign-off's frozen check), new flops on existing clock leaves
   and in existing scan chains, and equivalence with each revision's RTL proved by sign-off.
@@ -139,21 +148,19 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- The port-register mend in the layouts: the sign-off of every new top layout, flat timing, scan
-  flush, hand-off views and the figures of this README. The new top `a` has 18,621 placed cells,
-  so the top ECO cell goal of `b1` and `b` is 186. The new tops' pins lie on release 1.1's edges
-  but at other places (564 of 583 moved); if the chip needs release 1.1's pins, the tops must be
-  built again with them held.
+- Flat timing of revision `c` holds at FF by +0.1 ps, from `u_slice0/u_pack/px_data[70]` to
+  `u_rob/g_input[0].data[70]` (release 1.1's layout of `c` had +5.8 ps): the top's hold repair
+  sees the slice through its Liberty view, and the flat check, which sees the slice's own clock
+  tree and wires, is the only one that finds this margin
+  ([runs/flat/c_timing.txt](runs/flat/c_timing.txt)).
 - Revision `c1`: the routing of the slice's change, the top's edit, extraction and timing after
   routing, both sign-off runs, flat timing, scan flush, spare check, figures and hand-off views
   ([runs/eco_c1.rst](runs/eco_c1.rst)). Release 1.2 has not been run.
-- Top `c` with the one-thread global-route stage: not built to the end and not signed off; its
-  database will differ from release 1.1's, and its hand-off views must then be compared again.
 - Revision `c`'s slice repairs hold at global route with the flow's one 10 ps margin (142 buffers
   after the class repair's 1,162); the top's runs the repair by class there too.
 - The re-stitched chains have hops beyond the 25 um cap where a strip crosses a macro column or
-  a chain-end rule moves a flop (39 of the slice's 6,680 hops, up to 124.8 um; 13 at the top, up
-  to 167.2 um on the `pclk` chain), and each step's effect was measured one by one at the slice
+  a chain-end rule moves a flop (39 of the slice's 6,680 hops, up to 124.8 um; 16 at the new top
+  `c`, up to 111.6 um, [runs/msr_top_c/chains.txt](runs/msr_top_c/chains.txt)), and each step's effect was measured one by one at the slice
   only; the top's steps were measured together.
 - The rate at tile heights that are not a multiple of three misses the targets by the partial last
   group: 12.375 cycles a pixel at H = 4 (3.1%) and 12.094 at H = 8 at 4x (see Targets).
@@ -165,33 +172,34 @@ Open:
 
 ## Targets
 
-Figures come from the release 1.1 run at commit 548b38f ([runs/release.rst](runs/release.rst)),
-equal to release 1.0's for these revisions, and are those of revision `a`; revisions `b1`, `b` and
-`c` are in the table under Status, and `runs/signoff.csv` holds the recorded figures of every
-configuration, which the release run's record checks matched.
+Figures are those of revision `a`: the slice's from the release 1.1 run at commit 548b38f
+([runs/release.rst](runs/release.rst)), equal to release 1.0's, the top's and the flat figures
+from the sign-off run `msr_top-a` and flat timing of the new top layout (built from commit
+6874dcf). Revisions `b1`, `b` and `c` are in the table under Status, and `runs/signoff.csv` holds
+the recorded figures of every configuration.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, setup | 893 ps at SS 0.63 V 100 C, 25 ps uncertainty, 5% OCV | slice +6.7 ps, top +39.4 ps; flat +35.7 ps | sign-off runs; runs/flat_timing.rst |
-| hold, every corner | 8 ps uncertainty, checked at FF as well | slice +1.5 ps (FF); top +9.4 ps (FF); flat +5.6 ps (FF) | same |
+| core clock, setup | 893 ps at SS 0.63 V 100 C, 25 ps uncertainty, 5% OCV | slice +6.7 ps, top +19.9 ps; flat +35.7 ps | sign-off runs; runs/flat/timing.txt |
+| hold, every corner | 8 ps uncertainty, checked at FF as well | slice +1.5 ps (FF); top +7.3 ps (FF); flat +5.6 ps (FF) | same |
 | APB clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in the top's timing (pclk group), crossings check passes | top sign-off |
-| scan shift | 100 MHz, full scan | shift setup met by 4.71 ns (slice) and 6.30 ns (top) at SS; chains flush on both final netlists (13,296 and 8,984 bits) | runs/msr_*/scan_flush.txt |
+| scan shift | 100 MHz, full scan | shift setup met by 4.71 ns (slice) and 6.23 ns (top) at SS; chains flush on both final netlists (13,296 and 8,984 bits) | runs/msr_*/scan_flush.txt |
 | slice rate | 36/LANES cycles per pixel at 4x, 72/LANES at 8x | 12.000 and 24.000 (LANES = 3, H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | slice bench `workload` |
 | engine rate | four pixels every 36/LANES cycles at 4x, 72/LANES at 8x | 12.000 and 24.000 (H = 6); H = 4: 12.375 and 24.750; H = 8: 12.094 and 24.188 | top bench `workload` |
 | conflict replay (`b1`, `b`) | fewer cycles than revision `a` on a workload with bank conflicts | 15.167 cycles a pixel against revision `a`'s 18.000 (4x, three tiles of six rows with conflicts), 15.7% fewer; 14.000 on the `replay` run | slice benches of `msr_slice-a`, `-b1` and `-b` (`conflicts`, `replay`) |
 | saturation flag (`b`) | a sticky bit a slice, set when packing saturates a channel, read and cleared over APB | set only by its own slice's saturating tiles in each mode, read and cleared through the SAT register, a clear in the cycle of a saturation and each reset alone with the bit set as the interface states; ECO 161 cells (slice) and 26 (top) | benches of `msr_slice-b` (`saturation`, `flag`) and `msr_top-b` (`sat`) |
 | slice cells | about 26,000, at most 52,000 | 40,996 synthesized, 44,859 placed | slice sign-off; runs/msr_slice/cells.txt |
-| top cells | about 12,000, at most 24,000 | 12,422 synthesized, 18,899 placed (4,581 of them hold buffers) | top sign-off; runs/msr_top/cells.txt |
-| SLVT share | at most 32% of cells | 8.5% (slice), 10.6% (top) | runs/msr_*/figures.txt |
+| top cells | about 12,000, at most 24,000 | 12,115 synthesized, 18,648 placed (4,658 of them hold buffers) | top sign-off; runs/msr_top/cells.txt |
+| SLVT share | at most 32% of cells | 8.5% (slice), 9.0% (top) | runs/msr_*/figures.txt |
 | slice outline | near square, 48% starting utilization; at most 18,900 um2 | 137.43 x 137.43 um (18,887 um2); 48.0% at floorplan, 54.2% routed | runs/msr_slice/figures.txt |
 | top outline and channels | rectangle, plain channels at most 10 um; at most 95,500 um2 | 284.742 x 335.070 um (95,409 um2); 9.018 um between the slices of a row | runs/msr_top/figures.txt |
 | routing layers | slice M1 to M6, top to M7 | routing check passes at both levels | sign-off |
 | port budgets | 360 ps color cache, 450 ps write path, 5 ns APB | sdc and clocks checks pass at both levels | sign-off |
-| clock tree | insertion and skew per level | slice 313 ps at SS, 79 ps skew; top 577 ps at SS, 62 ps skew | sign-off figures |
-| top port registers | within 30 ps of the mean arrival (plan) | 18.4 ps at SS, 13.1 at TT, 11.0 at FF | top sign-off goal; runs/msr_top/port_arrivals.txt |
+| clock tree | insertion and skew per level | slice 313 ps at SS, 79 ps skew; top 594 ps at SS, 49 ps skew | sign-off figures |
+| top port registers | within 30 ps of the mean arrival (plan) | 11.1 ps at SS, 9.0 at TT, 7.8 at FF | top sign-off goal; runs/msr_top/port_arrivals.txt |
 | IR drop | 3% per rail: 1.0% slice, 2.0% top | 0.77% (slice); top 1.57% (11.0 mV) with the slices' power drawn through their pins | sign-off ir |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS clean at both levels | sign-off drc, lvs |
-| power (TT, workload) | not specified | 78.9 mW a slice; 345.3 mW for the engine | sign-off power |
+| power (TT, workload) | not specified | 78.9 mW a slice; 345.1 mW for the engine | sign-off power |
 
 The rate targets hold for tile heights that are a multiple of three. With three lanes the last
 group of a tile is partial when 16 H is not a multiple of three, and its idle lanes cost a full
@@ -200,14 +208,14 @@ group time, so other heights miss the target by up to 3.1% (H = 4).
 ### Cell counts
 
 The plan estimated 26,000 cells a slice and about 116,000 for the engine. The final layouts hold
-44,859 placed cells a slice and 18,899 at the top, 198,335 in all. Of a slice's cells, 37,923 are
+44,859 placed cells a slice and 18,648 at the top, 198,084 in all. Of a slice's cells, 37,923 are
 the units' own logic: three lanes of 7,103 cells each (four FP16-by-weight multipliers and four
 exact 53-bit channel sums, a 44-bit accumulator with its 9-bit residue for each channel), the
 pack's four FP16 rounders and output registers (5,898), the line-buffer writer with its staging
 queues (5,318), the sequencer (3,047) and the crossbar (2,191). The rest are the flow's clock tree
-(1,577), hold buffers (3,239) and other repair buffers (2,115). At the top, 11,638 are the units'
-logic, and the clock tree (880), hold buffers (4,581) and repair buffers (1,786) make up the rest;
-2,739 of the hold buffers sit on scan shift paths. `make figures` writes these counts
+(1,577), hold buffers (3,239) and other repair buffers (2,115). At the top (the new layout of
+revision `a`), 11,347 are the units' logic, and the clock tree (852), hold buffers (4,658) and
+repair buffers (1,777) make up the rest. `make figures` writes these counts
 (`runs/msr_*/cells.txt`).
 
 ### Revision c against revision b
@@ -243,8 +251,9 @@ It runs the model's unit tests and the four-state reset simulation, then
 revision `b` and on the slice of revision `b1` (with the bench of the top of `b1`), each on a
 copy of the sources with the revision's patches applied (`make rev-b1`, `make rev-b`), the slice
 through placement with its early sign-off, its floorplan, scan and Vt checks and its scan flush,
-the slice's views, and the top's synthesis with its early sign-off. It took 35 minutes in a clean
-clone with an empty HOME, on a machine that was also running a layout flow.
+the slice's views, and the top's synthesis with its early sign-off. At commit 9a666c9 it took
+99 minutes in a clean clone with an empty HOME, at low priority on a machine that was also
+running the top layout flows and sign-off runs of this work.
 
 `make slice`, `make views` and `make top` are the flows to GDS (about 40 and 55 minutes on 8
 threads). `make eco-b1`, `make eco-b` and `make eco-top-b` are the ECO stages of revisions `b1` and
