@@ -1,6 +1,8 @@
 # Hold repair with a margin for each endpoint class, for revision c's repairs after the clock
-# tree (post_cts_c.tcl) and at global route (grt_pre_c.tcl). HOLD_MARGIN_SI, HOLD_MARGIN_MACRO,
-# HOLD_MARGIN_PORT and HOLD_MARGIN_D give the margins (ps); without them the flow's one margin applies.
+# tree (post_cts_c.tcl) and at global route (grt_pre_c.tcl). HOLD_MARGIN_SI, HOLD_MARGIN_MACRO and
+# HOLD_MARGIN_D give the margins (ps); without them the flow's one margin applies. HOLD_MARGIN_PORT,
+# where a level's configuration sets it (the top's), gives the register data pins with a hold path
+# from an input port a class of their own; where it is unset (the slice's), those pins stay in D.
 
 # Register data pins with a hold path from an input port other than a clock: the endpoints of the
 # worst hold path from each such port and to each endpoint, found by the timer
@@ -18,8 +20,9 @@ proc hold_port_endpoints {} {
 }
 
 # Hold endpoint classes: scan inputs of the registers, data inputs of the macros, register data pins
-# reached from an input port, and every other endpoint (data pins of registers, outputs)
-proc hold_endpoint_classes {} {
+# reached from an input port (with_port 1 only), and every other endpoint (data pins of registers,
+# outputs)
+proc hold_endpoint_classes {with_port} {
   set scan {}
   set scan_names [dict create]
   foreach register [all_registers -edge_triggered] {
@@ -40,7 +43,7 @@ proc hold_endpoint_classes {} {
       dict set macro_names [get_full_name $pin] 1
     }
   }
-  set port_names [hold_port_endpoints]
+  set port_names [expr {$with_port ? [hold_port_endpoints] : [dict create]}]
   set port {}
   set data {}
   foreach pin [all_registers -data_pins] {
@@ -54,10 +57,14 @@ proc hold_endpoint_classes {} {
       lappend data $pin
     }
   }
-  if {![llength $port]} {
-    utl::error FLW 954 "No register data pin has a hold path from an input port"
+  set classes [dict create SI $scan macro $macro D [concat $data [all_outputs]]]
+  if {$with_port} {
+    if {![llength $port]} {
+      utl::error FLW 954 "No register data pin has a hold path from an input port"
+    }
+    dict set classes port $port
   }
-  return [dict create SI $scan macro $macro port $port D [concat $data [all_outputs]]]
+  return $classes
 }
 
 # Classes in falling order of margin: each pass repairs its class with its own margin while the
@@ -66,10 +73,14 @@ proc hold_endpoint_classes {} {
 # larger) was tried on the same placement: 1,152 buffers against 1,162, too few to matter.
 proc repair_hold_by_class {repair_args} {
   if {[info exists ::env(HOLD_MARGIN_SI)]} {
-    set classes [hold_endpoint_classes]
-    set order [lsort -real -decreasing -index 1 [list \
-      [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)] \
-      [list port $::env(HOLD_MARGIN_PORT)] [list D $::env(HOLD_MARGIN_D)]]]
+    set with_port [info exists ::env(HOLD_MARGIN_PORT)]
+    set classes [hold_endpoint_classes $with_port]
+    set margins [list [list SI $::env(HOLD_MARGIN_SI)] [list macro $::env(HOLD_MARGIN_MACRO)]]
+    if {$with_port} {
+      lappend margins [list port $::env(HOLD_MARGIN_PORT)]
+    }
+    lappend margins [list D $::env(HOLD_MARGIN_D)]
+    set order [lsort -real -decreasing -index 1 $margins]
     foreach entry $order {
       lassign $entry name margin
       utl::info FLW 951 [format "Hold margin %s ps on %d %s endpoints" $margin [llength [dict get $classes $name]] $name]
