@@ -1,8 +1,8 @@
 # Bilberry-MSR: build, check and hand-off targets
 #
-#   make test      the landing checks (CI): model, benches of revisions a to c1, mutants, coverage,
-#                  both levels' constraints, the slice through placement and its floorplan and scan
-#                  targets
+#   make test      the landing checks (CI): model, pin table and revision c's hold classes, benches of
+#                  revisions a to c1, mutants, coverage, both levels' constraints, the slice through
+#                  placement and its floorplan and scan targets
 #   make slice     the slice to GDS;  make top   the top to GDS (after the slice's views)
 #   make views     the slice's hand-off views used by the top
 #   make signoff   every level from a clean build, then the sign-off runs
@@ -28,12 +28,12 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test pin-table-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
+.PHONY: test model-test pin-table-test hold-classes-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test pin-table-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
+test: model-test pin-table-test hold-classes-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
   slice-check scan-flush-slice top-early
 
 model-test:
@@ -42,6 +42,11 @@ model-test:
 # The top's pin table script on a good LEF and on two bad ones (tests/cases/lef_pins_*.lef)
 pin-table-test:
 	$(PYTHON) -m pytest -q tests/pins
+
+# Revision c's hold repair by endpoint class on a small netlist, with the slice's and the top's
+# margins (tests/flow/hold_classes_test.tcl)
+hold-classes-test:
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 tests/flow/hold_classes_test.tcl
 
 # Reference vectors (generated files, committed)
 cases:

@@ -9,9 +9,9 @@
 #   make rev-c1    build/rev/c1 from eco/b1, eco/b, eco/c1 and eco/reset_ports (revision c's RTL is
 #                  revision b's)
 #
-# eco/reset_ports holds the top bench's reset_ports and reset_pslverr runs, its check of the port registers in
-# a reset and its check that apb_pslverr is only high together with apb_pready, which every revision's top bench
-# carries; the RTL of those mends is in rtl/ itself, so every revision has it.
+# eco/reset_ports holds the top bench's reset_ports run, the APB resets at the end of its reset_apb run, its
+# check of the port registers in a reset and its check that apb_pslverr is only high together with apb_pready,
+# which every revision's top bench carries; the RTL of those mends is in rtl/ itself, so every revision has it.
 #
 # A later revision lists the folders it builds on, for example
 #   rev-b: ; $(call rev_build,b,b1 b)

@@ -246,7 +246,9 @@ The test command, which CI runs from `.ci/run`:
 
     make test
 
-It runs the model's unit tests and the four-state reset simulation, then
+It runs the model's unit tests, the pin table script's test, a test of revision `c`'s hold
+repair by endpoint class on a small netlist with the slice's and the top's margins
+(`tests/flow/hold_classes_test.tcl`) and the four-state reset simulation, then
 `signoff run --only lock,design,bench,coverage,mutants` on both levels of revision `a` and of
 revision `b` and on the slice of revision `b1` (with the bench of the top of `b1`), each on a
 copy of the sources with the revision's patches applied (`make rev-b1`, `make rev-b`), the slice
@@ -288,7 +290,7 @@ and Icarus Verilog.
 | `rtl/` | SystemVerilog, one module per file; `msr_pkg.sv` holds `LANES` |
 | `tb/` | benches `msr_slice_tb`, `msr_top_tb`; `tb/models/` the SRAM models |
 | `model/` | bit-accurate Python model and its unit tests |
-| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/`; `tests/scan/` the scan flush, `tests/xprop/` the four-state reset simulation, `tests/eco/` a run of the top ECO's placement check on a bad placement |
+| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/`; `tests/scan/` the scan flush, `tests/xprop/` the four-state reset simulation, `tests/eco/` a run of the top ECO's placement check on a bad placement, `tests/flow/` the hold class test |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pin, grid, scan and check scripts |
 | `signoff/` | sign-off configurations of each level and revision; `*.limits.toml` are the locked limits |
 | `eco/` | revisions `b1` and `b` as patches of the RTL and benches, applied by `eco/revisions.mk` |
