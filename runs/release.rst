@@ -520,3 +520,61 @@ The excerpts in ``runs/msr_top*/`` (``signoff.txt``, ``timing.txt``, ``scan_flus
 ``spare_sites.txt`` and both route pictures were written again from these runs, and the
 Liberty and SDC views in ``handoff/*/msr_top`` are theirs.
 
+
+Clean build of commit 84afafc (not a release)
+=============================================
+
+``make signoff RELEASE_JOBS=4`` in a fresh clone of commit 84afafc, its build folder a new, empty
+folder and ``HOME`` a new, empty folder, on a new machine of the same kind (15 cores, 47 GB),
+started at 14:21 (UTC, 30 December 2026). Its commit holds the top layouts' RTL and flow (those
+of commit 6874dcf) and revision ``c``'s hold classes with the port class only where a level's
+configuration sets ``HOLD_MARGIN_PORT`` (the top's). Commits after it up to the one that adds
+this section change tests and documents only. The run was stopped at 20:10 to land, before
+its last stages had ended; the table gives every stage that had started by then.
+
+=====================  ==============  ==============  ==============================================
+stage                  start           end             result
+=====================  ==============  ==============  ==============================================
+slice outline          14:21           14:26           synthesis and floorplan of slice ``a``
+slice, revision a      14:26           16:04           flow to GDS, beside slice ``c``; 275ae552
+slice, revision c      14:26           16:16           flow to GDS and views; 8ade2862
+top pins               16:04           16:18           synthesis to pin placement
+slice ECO, b1          16:04           16:55           4 threads; 278609fe
+slice ECO, b           16:55           17:52           4 threads; ff269e37
+sign-off msr_slice-a   16:08           16:34           SIGNOFF PASS, record check passes
+sign-off msr_slice-b1  16:59           17:35           SIGNOFF PASS, record check passes
+sign-off msr_slice-c   17:52           18:24           SIGNOFF PASS with its goals, record check passes
+sign-off msr_slice-b   17:57           18:29           SIGNOFF PASS, record check passes
+top, revision a        16:18           18:23           views equal ``handoff/a/msr_top``
+top, b1                18:24           18:27           views equal ``handoff/b1/msr_top``
+top, revision c        16:19           18:37           views equal ``handoff/c/msr_top``
+top ECO, b             18:29           19:15           4 threads; views equal ``handoff/b/msr_top``
+scan flush a, b1, c    18:25           18:53           passes: 13,296 and 8,984 bits (``a``, ``b1``),
+                                                       13,368 and 9,040 bits (``c``)
+scan flush b           19:15           19:23           passes: 13,296 and 9,016 bits
+spare cells c          18:53           18:53           passes on both final databases
+sign-off msr_top-a     18:27           19:57           SIGNOFF PASS, record check passes; excerpts
+                                                       equal ``runs/msr_top/`` as above
+flat timing a          19:57           20:01           func SS setup +35.7 ps, FF hold +5.6 ps, as
+                                                       committed
+port arrivals a        20:01           20:02           done
+sign-off msr_top-b1    18:37           not ended       27 checks passed, none failed, at the stop
+sign-off msr_top-c     19:16           not ended       26 checks passed, none failed, at the stop
+sign-off msr_top-b     19:23           not ended       26 checks passed, none failed, at the stop
+=====================  ==============  ==============  ==============================================
+
+All four slice databases equal release 1.1's (SHA-1 of ``6_final.odb``: ``base`` 275ae552,
+``b1`` 278609fe, ``b`` ff269e37, ``c`` 8ade2862). The tops of all four revisions give
+hand-off LEF, Liberty (three corners) and SDC (both modes) equal to the committed views in
+``handoff/a``, ``handoff/b1``, ``handoff/b`` and ``handoff/c``, file for file; slice ``c``'s hand-off views equal
+``handoff/c/msr_slice``. The excerpts that ``flow/scripts/run_excerpts.py`` writes from the four
+slice sign-off folders equal the committed ``signoff.txt`` and ``timing.txt`` of
+``runs/msr_slice*/`` apart from the ``lock`` check (not applicable in the clone) and the bench's
+run time; each slice run's ``record`` check passes against ``runs/signoff.csv``. The ``figures``
+and ``figures-c`` stages give ``runs/msr_slice/figures.txt``, ``runs/msr_top/figures.txt``, the
+cell accounting of both levels of ``a`` and ``c``, the slice's ECO room and the spare sites of
+``c`` line for line, apart from each file's first line (the command and build that wrote it).
+The excerpts of the ``msr_top-a`` run equal ``runs/msr_top/signoff.txt`` and ``timing.txt``
+apart from ``lock``, the bench's run time and ``record``, which passes here and is not applicable
+in the committed excerpt. Not run before the stop: the flat timing of ``b1``, ``b`` and ``c`` and
+the port arrivals of ``c``, which wait for the top sign-off runs that had not ended.

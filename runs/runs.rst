@@ -82,6 +82,12 @@ flat a, mends           6874dcf    sta           +35.7         -             +5.
 flat b1, mends          6874dcf    sta           +25.1         -             +3.8 (FF)     -           -      -
 flat b, mends           6874dcf    sta           +25.1         -             +3.8 (FF)     -           -      -
 flat c, mends           6874dcf    sta           +11.3         -             +0.1 (FF)     -           -      -
+clean slice a [19]_     84afafc    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+clean slice b1          84afafc    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice b           84afafc    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice c           84afafc    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
+clean top a             84afafc    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+clean flat a            84afafc    sta           +35.7         -             +5.6 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -128,6 +134,9 @@ flat c, mends           6874dcf    sta           +11.3         -             +0.
    release 1.1's pins*).
 .. [18] The same with the ``apb_pslverr`` term and top ``c``'s hold class for input-port
    endpoints; sign-off with the benches of 9a666c9. The top views in ``handoff/`` are these.
+.. [19] ``make signoff RELEASE_JOBS=4`` from an empty build folder at 84afafc, stopped to land
+   before its last stages had ended (``release.rst``, section *Clean build of commit 84afafc*).
+   The slice databases equal release 1.1's; all four tops' views equal the committed ones.
 
 Records
 =======

@@ -54,8 +54,16 @@ later work has run:
   revision `a`'s slice; the routing of `c1`'s change, the top's edit and both sign-off runs are
   not done ([runs/eco_c1.rst](runs/eco_c1.rst)).
 - Revision `c`'s layouts now start from revision `a`'s outline and pins instead of waiting for
-  revision `b` (`flow/release.mk`); slice `c` built that way at commit c9f4dfb gives release 1.1's
-  database (SHA-1 8ade2862).
+  revision `b` (`flow/release.mk`); slice `c` built that way gives release 1.1's database (SHA-1
+  8ade2862), at commit c9f4dfb and again in the clean build of commit 84afafc below.
+- A `make signoff RELEASE_JOBS=4` from an empty build folder at commit 84afafc
+  ([runs/release.rst](runs/release.rst), section *Clean build of commit 84afafc*) rebuilt
+  every layout of both levels and revisions: the four slice databases equal release 1.1's, and
+  all four tops give hand-off views equal to the committed ones. SIGNOFF PASS for
+  `msr_slice-a`, `-b1`, `-b` and `-c` and `msr_top-a`, each with its record check against
+  `runs/signoff.csv`, and flat timing of `a` gave its committed figures; the scan flush passed on both levels of all four revisions, the spare check on both levels of `c`. The run
+  was stopped to land before the sign-off runs of `msr_top-b1`, `-b` and `-c` (no check of theirs had
+  failed), the flat timing of `b1`, `b` and `c` and the port arrivals of `c` had ended.
 - Top `c` did not build to one database: two builds from the same inputs on this machine wrote
   different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
   repeatability*): they part at global route, where the incremental pin access numbers the new
@@ -148,6 +156,11 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
+- The clean `make signoff` of commit 84afafc was stopped before the sign-off runs of `msr_top-b1`, `-b` and `-c`, the flat timing of
+  `b1`, `b` and `c` and the port arrivals of `c` had ended; those
+  stages last passed when run by `make` on their stage files
+  ([runs/release.rst](runs/release.rst), section *Top layouts with release 1.1's pins*), and
+  `make signoff` has not yet run to its end as one command on the current tops.
 - Flat timing of revision `c` holds at FF by +0.1 ps, from `u_slice0/u_pack/px_data[70]` to
   `u_rob/g_input[0].data[70]` (release 1.1's layout of `c` had +5.8 ps): the top's hold repair
   sees the slice through its Liberty view, and the flat check, which sees the slice's own clock
