@@ -558,9 +558,10 @@ sign-off msr_top-a     18:27           19:57           SIGNOFF PASS, record chec
 flat timing a          19:57           20:01           func SS setup +35.7 ps, FF hold +5.6 ps, as
                                                        committed
 port arrivals a        20:01           20:02           done
-sign-off msr_top-b1    18:37           not ended       27 checks passed, none failed, at the stop
+sign-off msr_top-b1    18:37           20:09           SIGNOFF PASS, record check passes
 sign-off msr_top-c     19:16           not ended       26 checks passed, none failed, at the stop
 sign-off msr_top-b     19:23           not ended       26 checks passed, none failed, at the stop
+flat timing b1         20:09           stopped         stopped with the run
 =====================  ==============  ==============  ==============================================
 
 All four slice databases equal release 1.1's (SHA-1 of ``6_final.odb``: ``base`` 275ae552,
@@ -576,5 +577,6 @@ cell accounting of both levels of ``a`` and ``c``, the slice's ECO room and the 
 ``c`` line for line, apart from each file's first line (the command and build that wrote it).
 The excerpts of the ``msr_top-a`` run equal ``runs/msr_top/signoff.txt`` and ``timing.txt``
 apart from ``lock``, the bench's run time and ``record``, which passes here and is not applicable
-in the committed excerpt. Not run before the stop: the flat timing of ``b1``, ``b`` and ``c`` and
-the port arrivals of ``c``, which wait for the top sign-off runs that had not ended.
+in the committed excerpt. Not ended before the stop: the flat timing of ``b1`` (started at 20:09), and not started: the
+flat timing of ``b`` and ``c`` and the port arrivals of ``c``, which wait for the top sign-off runs
+that had not ended.

@@ -87,6 +87,7 @@ clean slice b1          84afafc    sign-off      +6.7          0             +1.
 clean slice b           84afafc    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
 clean slice c           84afafc    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
 clean top a             84afafc    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+clean top b1            84afafc    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
 clean flat a            84afafc    sta           +35.7         -             +5.6 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 

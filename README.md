@@ -60,9 +60,9 @@ later work has run:
   ([runs/release.rst](runs/release.rst), section *Clean build of commit 84afafc*) rebuilt
   every layout of both levels and revisions: the four slice databases equal release 1.1's, and
   all four tops give hand-off views equal to the committed ones. SIGNOFF PASS for
-  `msr_slice-a`, `-b1`, `-b` and `-c` and `msr_top-a`, each with its record check against
+  `msr_slice-a`, `-b1`, `-b` and `-c` and `msr_top-a` and `-b1`, each with its record check against
   `runs/signoff.csv`, and flat timing of `a` gave its committed figures; the scan flush passed on both levels of all four revisions, the spare check on both levels of `c`. The run
-  was stopped to land before the sign-off runs of `msr_top-b1`, `-b` and `-c` (no check of theirs had
+  was stopped to land before the sign-off runs of `msr_top-b` and `-c` (no check of theirs had
   failed), the flat timing of `b1`, `b` and `c` and the port arrivals of `c` had ended.
 - Top `c` did not build to one database: two builds from the same inputs on this machine wrote
   different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
@@ -156,7 +156,7 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- The clean `make signoff` of commit 84afafc was stopped before the sign-off runs of `msr_top-b1`, `-b` and `-c`, the flat timing of
+- The clean `make signoff` of commit 84afafc was stopped before the sign-off runs of `msr_top-b` and `-c`, the flat timing of
   `b1`, `b` and `c` and the port arrivals of `c` had ended; those
   stages last passed when run by `make` on their stage files
   ([runs/release.rst](runs/release.rst), section *Top layouts with release 1.1's pins*), and
