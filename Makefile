@@ -28,12 +28,12 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test pin-table-test hold-classes-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
+.PHONY: test model-test pin-table-test hold-classes-test stage-memory-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test pin-table-test hold-classes-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
+test: model-test pin-table-test hold-classes-test stage-memory-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
   slice-check scan-flush-slice top-early
 
 model-test:
@@ -47,6 +47,10 @@ pin-table-test:
 # margins (tests/flow/hold_classes_test.tcl)
 hold-classes-test:
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 tests/flow/hold_classes_test.tcl
+
+# The release stages' memory reservations, on flow/release.mk and on short sleeping stages
+stage-memory-test:
+	$(PYTHON) tests/flow/stage_memory_test.py
 
 # Reference vectors (generated files, committed)
 cases:

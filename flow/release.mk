@@ -1,17 +1,24 @@
 # Every level and revision from a clean build, included by the Makefile (make signoff)
 #
 # Revision a's flows, the ECO stages of b1 and b, each level's hand-off views right after its
-# layout (its sign-off compares the committed views with them), the six sign-off runs, and the
+# layout (its sign-off compares the committed views with them), the eight sign-off runs, and the
 # project's own checks on every final layout. Stages are files in build/stages, each with its log
-# in build/logs, and make runs up to RELEASE_JOBS of them side by side (the flows on their
-# configurations' 8 threads, the ECO stages on 4, sign-off runs on SIGNOFF_THREADS, the other tools
-# on THREADS). A stage that fails leaves
+# in build/logs, and make runs up to RELEASE_JOBS of them side by side, as far as their memory
+# allows (the flows on their configurations' 8 threads, the ECO stages on 4, sign-off runs on
+# SIGNOFF_THREADS, the other tools on THREADS). A stage that fails leaves
 # no file, so the stages after it do not run; make goes on with the others (-k) and fails at the end.
 
-RELEASE_JOBS ?= 3
+RELEASE_JOBS ?= 5
 SIGNOFF_THREADS ?= 4
 STAGES := $(BUILD)/stages
 LOGS := $(BUILD)/logs
+
+# Each stage reserves its peak memory (flow/stage_memory.txt, GiB) before it starts, and waits while
+# the stages already running hold more than RELEASE_MEMORY_GIB less its need: the job count alone let
+# three detailed routes and a sign-off run share the 47 GiB machine, and the kernel killed one. A
+# waiting stage holds its job, so five jobs keep the critical path as busy as four did unchecked.
+RELEASE_MEMORY_GIB ?= 42
+STAGE_MEMORY = $(PYTHON) flow/scripts/stage_memory.py
 SLICE_ROOT := $(SLICE_WORK)/results/asap7/msr_slice
 TOP_ROOT := $(TOP_WORK)/results/asap7/msr_top
 
@@ -23,8 +30,11 @@ STAGE_MAKE = $(MAKE) -j1 --no-keep-going
 # $(call run_stage,COMMAND): the command's output goes to the stage's log
 define run_stage
 	@mkdir -p $(STAGES) $(LOGS)
+	@$(STAGE_MEMORY) acquire $(STAGES)/.memory flow/stage_memory.txt $(notdir $@) $(RELEASE_MEMORY_GIB)
 	@echo "$$(date -u +%H:%M:%S) $(notdir $@) started"
-	@( $(1) ) > $(LOGS)/$(notdir $@).log 2>&1 || { echo "$$(date -u +%H:%M:%S) $(notdir $@) FAILED"; exit 1; }
+	@( $(1) ) > $(LOGS)/$(notdir $@).log 2>&1 || { $(STAGE_MEMORY) release $(STAGES)/.memory $(notdir $@); \
+	  echo "$$(date -u +%H:%M:%S) $(notdir $@) FAILED"; exit 1; }
+	@$(STAGE_MEMORY) release $(STAGES)/.memory $(notdir $@)
 	@echo "$$(date -u +%H:%M:%S) $(notdir $@) done"
 	@touch $@
 endef

@@ -55,7 +55,8 @@ later work has run:
   not done ([runs/eco_c1.rst](runs/eco_c1.rst)).
 - Revision `c`'s layouts now start from revision `a`'s outline and pins instead of waiting for
   revision `b` (`flow/release.mk`); slice `c` built that way gives release 1.1's database (SHA-1
-  8ade2862), at commit c9f4dfb and again in the clean build of commit 84afafc below.
+  8ade2862), at commit c9f4dfb and again in the clean builds after it
+  ([runs/release.rst](runs/release.rst)).
 - A `make signoff RELEASE_JOBS=4` from an empty build folder at commit 84afafc
   ([runs/release.rst](runs/release.rst), section *Clean build of commit 84afafc*) rebuilt
   every layout of both levels and revisions: the four slice databases equal release 1.1's, and
@@ -261,7 +262,8 @@ The test command, which CI runs from `.ci/run`:
 
 It runs the model's unit tests, the pin table script's test, a test of revision `c`'s hold
 repair by endpoint class on a small netlist with the slice's and the top's margins
-(`tests/flow/hold_classes_test.tcl`) and the four-state reset simulation, then
+(`tests/flow/hold_classes_test.tcl`), a test of the release stages' memory reservations
+(`tests/flow/stage_memory_test.py`) and the four-state reset simulation, then
 `signoff run --only lock,design,bench,coverage,mutants` on both levels of revision `a` and of
 revision `b` and on the slice of revision `b1` (with the bench of the top of `b1`), each on a
 copy of the sources with the revision's patches applied (`make rev-b1`, `make rev-b`), the slice
@@ -274,7 +276,8 @@ running the top layout flows and sign-off runs of this work.
 threads). `make eco-b1`, `make eco-b` and `make eco-top-b` are the ECO stages of revisions `b1` and
 `b` on the routed databases, `make top-b1` the top of `b1`, and `make views-b1` and `make views-b`
 the slice views of each revision. `make signoff` rebuilds every level and revision from a clean
-work area as a graph of stages (`flow/release.mk`, up to `RELEASE_JOBS` = 3 side by side): revision
+work area as a graph of stages (`flow/release.mk`, up to `RELEASE_JOBS` = 5 side by side, each
+reserving its peak memory from `flow/stage_memory.txt` within `RELEASE_MEMORY_GIB` = 42): revision
 `a`'s flows, the ECO stages, revision `c`'s flows, each level's hand-off views, the eight sign-off
 runs and the project's own checks on every final layout (scan flush, flat timing for each revision with `make flat REV=...`,
 figures, port-register arrivals). The flows run on their configurations' 8 threads and the ECO
@@ -303,7 +306,7 @@ and Icarus Verilog.
 | `rtl/` | SystemVerilog, one module per file; `msr_pkg.sv` holds `LANES` |
 | `tb/` | benches `msr_slice_tb`, `msr_top_tb`; `tb/models/` the SRAM models |
 | `model/` | bit-accurate Python model and its unit tests |
-| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/`; `tests/scan/` the scan flush, `tests/xprop/` the four-state reset simulation, `tests/eco/` a run of the top ECO's placement check on a bad placement, `tests/flow/` the hold class test |
+| `tests/` | `gen_cases.py` and the vectors it generates in `tests/cases/`; `tests/scan/` the scan flush, `tests/xprop/` the four-state reset simulation, `tests/eco/` a run of the top ECO's placement check on a bad placement, `tests/flow/` the hold class and stage memory tests |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pin, grid, scan and check scripts |
 | `signoff/` | sign-off configurations of each level and revision; `*.limits.toml` are the locked limits |
 | `eco/` | revisions `b1` and `b` as patches of the RTL and benches, applied by `eco/revisions.mk` |
