@@ -89,6 +89,13 @@ clean slice c           84afafc    sign-off      +11.2         0             +5.
 clean top a             84afafc    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
 clean top b1            84afafc    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
 clean flat a            84afafc    sta           +35.7         -             +5.6 (FF)     -           -      -
+clean slice a [20]_     6a35109    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+clean slice b1          6a35109    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice b           6a35109    stopped       -             -             -             -           -      137.43 x 137.43
+clean top a             6a35109    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+clean top b1            6a35109    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
+clean flat a            6a35109    sta           +35.7         -             +5.6 (FF)     -           -      -
+clean flat b1           6a35109    sta           +25.1         -             +3.8 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -138,6 +145,9 @@ clean flat a            84afafc    sta           +35.7         -             +5.
 .. [19] ``make signoff RELEASE_JOBS=4`` from an empty build folder at 84afafc, stopped to land
    before its last stages had ended (``release.rst``, section *Clean build of commit 84afafc*).
    The slice databases equal release 1.1's; all four tops' views equal the committed ones.
+.. [20] ``make signoff RELEASE_JOBS=4`` from an empty build folder at 6a35109, exit status 2: the
+   kernel stopped slice ``b``'s ECO router for lack of memory, so the stages that need it did not
+   run (``release.rst``, section *Clean build of commit 6a35109*).
 
 Records
 =======

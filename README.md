@@ -57,14 +57,18 @@ later work has run:
   revision `b` (`flow/release.mk`); slice `c` built that way gives release 1.1's database (SHA-1
   8ade2862), at commit c9f4dfb and again in the clean builds after it
   ([runs/release.rst](runs/release.rst)).
-- A `make signoff RELEASE_JOBS=4` from an empty build folder at commit 84afafc
-  ([runs/release.rst](runs/release.rst), section *Clean build of commit 84afafc*) rebuilt
-  every layout of both levels and revisions: the four slice databases equal release 1.1's, and
-  all four tops give hand-off views equal to the committed ones. SIGNOFF PASS for
-  `msr_slice-a`, `-b1`, `-b` and `-c` and `msr_top-a` and `-b1`, each with its record check against
-  `runs/signoff.csv`, and flat timing of `a` gave its committed figures; the scan flush passed on both levels of all four revisions, the spare check on both levels of `c`. The run
-  was stopped to land before the sign-off runs of `msr_top-b` and `-c` (no check of theirs had
-  failed), the flat timing of `b1`, `b` and `c` and the port arrivals of `c` had ended.
+- The last clean run, `make signoff RELEASE_JOBS=4` from an empty build folder at commit 6a35109,
+  exited with 2 ([runs/release.rst](runs/release.rst), section *Clean build of commit 6a35109*).
+  The machine ran out of memory while revision `b`'s slice ECO routed beside both tops'
+  detailed routing and a slice sign-off run, so stage `slice-b` failed and no stage that needs
+  it ran: the top ECO of `b`, the sign-off runs of `msr_slice-b`, `msr_slice-c`, `msr_top-b` and
+  `msr_top-c`, the scan flush of `b`, flat timing of `b` and `c` and the port arrivals of `c`.
+  Every stage that ran passed: SIGNOFF PASS with the record check for `msr_slice-a`,
+  `msr_slice-b1`, `msr_top-a` and `msr_top-b1`, slice databases of `a`, `b1` and `c` equal to
+  release 1.1's, every hand-off view built equal to the committed one, the scan flush of `a`,
+  `b1` and `c`, the spare check of `c`, and flat timing of `a` and `b1` with the figures below.
+  The stages now reserve their peak memory before they start (`flow/stage_memory.txt`,
+  `make stage-memory-test`); no `make signoff` has run with the reservations yet.
 - Top `c` did not build to one database: two builds from the same inputs on this machine wrote
   different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
   repeatability*): they part at global route, where the incremental pin access numbers the new
@@ -157,11 +161,12 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- The clean `make signoff` of commit 84afafc was stopped before the sign-off runs of `msr_top-b` and `-c`, the flat timing of
-  `b1`, `b` and `c` and the port arrivals of `c` had ended; those
-  stages last passed when run by `make` on their stage files
-  ([runs/release.rst](runs/release.rst), section *Top layouts with release 1.1's pins*), and
-  `make signoff` has not yet run to its end as one command on the current tops.
+- `make signoff` has not yet run to its end from a clean checkout of main, so main is not signed
+  off by one run: the run at commit 6a35109 failed on memory (see Status), and the memory
+  reservations that followed have not been through a whole run. The sign-off runs of
+  `msr_slice-b`, `msr_slice-c`, `msr_top-b` and `msr_top-c` in the tables are from `make` on
+  their stage files ([runs/release.rst](runs/release.rst), section *Top layouts with release
+  1.1's pins*). The needs of the stages that had not run or not ended there are estimated.
 - Flat timing of revision `c` holds at FF by +0.1 ps, from `u_slice0/u_pack/px_data[70]` to
   `u_rob/g_input[0].data[70]` (release 1.1's layout of `c` had +5.8 ps): the top's hold repair
   sees the slice through its Liberty view, and the flat check, which sees the slice's own clock
