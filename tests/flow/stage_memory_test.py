@@ -70,14 +70,30 @@ def static_checks():
     os.unlink(short)
 
 
-def run_stages(ledger, budget, stages, hold=0.4, delays=None):
-    """Start the stages (each after its delay); each reserves, sleeps, releases. Returns name -> (start, end)"""
+def wait_in_ledger(ledger, stage, state):
+    """Wait until the ledger holds STAGE in STATE (run or wait); False after 20 s"""
+    deadline = time.time() + 20
+    while time.time() < deadline:
+        try:
+            with open(ledger) as handle:
+                if any(line.split()[0::3] == [stage, state] for line in handle if len(line.split()) == 4):
+                    return True
+        except OSError:
+            pass
+        time.sleep(0.02)
+    return False
+
+
+def run_stages(ledger, budget, stages, hold=0.4, after=None):
+    """Start the stages in order, each after the ledger shows the (stage, state) that AFTER gives for
+    it, so that the order of arrival does not depend on start-up times; each stage reserves, sleeps,
+    releases. Returns name -> (start, end)"""
     folder = os.path.dirname(ledger)
     processes = []
-    begun = time.time()
     for stage in stages:
-        if delays and stage in delays:
-            time.sleep(max(begun + delays[stage] - time.time(), 0))
+        if after and stage in after:
+            expect(f"{after[stage][0]} was not seen in state {after[stage][1]} before {stage} started",
+                   wait_in_ledger(ledger, *after[stage]))
         mark = os.path.join(folder, stage)
         command = (f"{sys.executable} {SCRIPT} acquire {ledger} {CASE} {stage} {budget} && "
                    f"date +%s.%N > {mark}.start && sleep {hold} && date +%s.%N > {mark}.end && "
@@ -126,17 +142,17 @@ def behaviour_checks():
                            not overlap(spans[first], spans[second]))
         expect("the ledger is not empty after every stage released", ledger_lines(ledger) == [])
 
-        spans = run_stages(ledger, 12, ["small-1", "small-2", "big-4"], hold=1.0)
+        spans = run_stages(ledger, 12, ["small-1", "small-2", "big-4"], hold=2.0)
         if len(spans) == 3:
             expect("stages of 3, 3 and 6 GiB do not all overlap under a 12 GiB budget",
                    overlap(spans["small-1"], spans["small-2"]) and overlap(spans["small-1"], spans["big-4"])
                    and overlap(spans["small-2"], spans["big-4"]))
 
-        spans = run_stages(ledger, 10, ["big-6", "first-1", "small-3"], hold=1.0,
-                           delays={"first-1": 0.3, "small-3": 0.6})
+        spans = run_stages(ledger, 10, ["big-6", "first-1", "small-3"], hold=3.0,
+                           after={"first-1": ("big-6", "run"), "small-3": ("first-1", "wait")})
         if len(spans) == 3:
-            expect("an unmarked stage of 3 GiB starts while a first stage of 6 GiB waits under 10 GiB",
-                   spans["small-3"][0] >= spans["first-1"][0])
+            expect("an unmarked stage of 3 GiB starts beside a 6 GiB stage while a first stage of 6 GiB "
+                   "waits under 10 GiB", spans["small-3"][0] >= spans["big-6"][1])
             expect("a first stage starts beside a 6 GiB stage under a 10 GiB budget",
                    not overlap(spans["first-1"], spans["big-6"]))
 
