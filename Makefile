@@ -1,8 +1,9 @@
 # Bilberry-MSR: build, check and hand-off targets
 #
-#   make test      the landing checks (CI): model, pin table and revision c's hold classes, benches of
-#                  revisions a to c1, mutants, coverage, both levels' constraints, the slice through
-#                  placement and its floorplan and scan targets
+#   make test      the landing checks (CI): model, pin table, revision c's hold classes, stage memory,
+#                  the top ECO's repeatable edits, benches of revisions a to c1, mutants, coverage,
+#                  both levels' constraints, the slice through placement and its floorplan and scan
+#                  targets
 #   make slice     the slice to GDS;  make top   the top to GDS (after the slice's views)
 #   make views     the slice's hand-off views used by the top
 #   make signoff   every level from a clean build, then the sign-off runs
@@ -28,12 +29,12 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/msr_top/base
 SLICE_VIEWS := $(BUILD)/views/msr_slice
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS)
 
-.PHONY: test model-test pin-table-test hold-classes-test stage-memory-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
+.PHONY: test model-test pin-table-test hold-classes-test stage-memory-test eco-top-leaf-test cases bench bench-slice bench-top bench-reset-mutants bench-b1 bench-b slice-place slice-check slice-views \
         top-synth top-place top-early scan-flush scan-flush-slice scan-flush-top xprop slice top views \
         signoff flat figures port-arrivals pictures power-sources clean
 
 # Landing checks
-test: model-test pin-table-test hold-classes-test stage-memory-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
+test: model-test pin-table-test hold-classes-test stage-memory-test eco-top-leaf-test xprop bench bench-reset-mutants bench-b1 bench-b bench-c1 bench-c1-mutants bench-c1-b \
   slice-check scan-flush-slice top-early
 
 model-test:
@@ -51,6 +52,11 @@ hold-classes-test:
 # The release stages' memory reservations, on flow/release.mk and on short sleeping stages
 stage-memory-test:
 	$(PYTHON) tests/flow/stage_memory_test.py
+
+# The top ECO of revision b gives the same edits under eight hash seeds, its new registers on the
+# clock leaf of most of their cone's kept registers, a tie to the lowest name (tests/eco/eco_top_leaf_test.py)
+eco-top-leaf-test:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/eco/eco_top_leaf_test.py
 
 # Reference vectors (generated files, committed)
 cases:

@@ -174,7 +174,9 @@ class Eco:
                     leaves[self.a.cells[self.a_register(kept)][1]['CLK']] += 1
             if not leaves:
                 raise SystemExit('no kept register of the clock of %s in its cone' % name)
-            leaf = leaves.most_common(1)[0][0]
+            # most kept registers, a tie to the lowest name: the cone is a set, whose order changes
+            # from run to run with Python's string hashing
+            leaf = min(leaves, key=lambda net: (-leaves[net], net))
             self.flops.append((SCOPE + name, {'CLK': leaf, 'D': d_net, 'QN': q_net}))
             self.say('register %s: clock %s' % (SCOPE + name, leaf))
 
@@ -257,7 +259,7 @@ class Eco:
 
     def cone_registers(self, b_net):
         found = []
-        for net in self.cone(b_net):
+        for net in sorted(self.cone(b_net)):
             driver = self.b.driver.get(net)
             if driver and is_flop(self.b.cells[driver[0]][0]) and self.a_register(driver[0]):
                 found.append(driver[0])
