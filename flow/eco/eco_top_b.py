@@ -38,7 +38,7 @@ def is_buffer(master):
 
 def platform_liberty(platform_dir):
     # one corner of each of the three Vt that the top uses
-    paths = [path for path in glob.glob(os.path.join(platform_dir, 'lib', 'NLDM', '*_TT_*'))
+    paths = [path for path in sorted(glob.glob(os.path.join(platform_dir, 'lib', 'NLDM', '*_TT_*')))
              if re.search(r'_(LVT|RVT|SLVT)_', path) and 'SRAM' not in path]
     return netlist.read_liberty(paths)
 

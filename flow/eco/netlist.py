@@ -86,7 +86,7 @@ def read_liberty(paths):
 
 def platform_liberty(platform_dir):
     # one corner of each Vt: the functions are the same at every corner
-    paths = [path for path in glob.glob(os.path.join(platform_dir, 'lib', 'NLDM', '*_TT_*'))
+    paths = [path for path in sorted(glob.glob(os.path.join(platform_dir, 'lib', 'NLDM', '*_TT_*')))
              if 'SRAM' not in path and ('_LVT_' in path or '_SLVT_' in path)]
     return read_liberty(paths)
 
