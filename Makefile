@@ -54,7 +54,7 @@ stage-memory-test:
 	$(PYTHON) tests/flow/stage_memory_test.py
 
 # The top ECO of revision b gives the same edits under eight hash seeds, its new registers on the
-# clock leaf of most of their cone's kept registers, a tie to the lowest name (tests/eco/eco_top_leaf_test.py)
+# clock leaf of most of their cone's kept registers, a tie to the highest name (tests/eco/eco_top_leaf_test.py)
 eco-top-leaf-test:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/eco/eco_top_leaf_test.py
 

@@ -174,9 +174,10 @@ class Eco:
                     leaves[self.a.cells[self.a_register(kept)][1]['CLK']] += 1
             if not leaves:
                 raise SystemExit('no kept register of the clock of %s in its cone' % name)
-            # most kept registers, a tie to the lowest name: the cone is a set, whose order changes
-            # from run to run with Python's string hashing
-            leaf = min(leaves, key=lambda net: (-leaves[net], net))
+            # most kept registers, a tie to the highest name (clknet_leaf_43_clk_regs against
+            # clknet_leaf_42_clk_regs for the SAT clear registers, the leaf of the signed-off layout);
+            # the cone is a set, whose order changes from run to run with Python's string hashing
+            leaf = max(leaves, key=lambda net: (leaves[net], net))
             self.flops.append((SCOPE + name, {'CLK': leaf, 'D': d_net, 'QN': q_net}))
             self.say('register %s: clock %s' % (SCOPE + name, leaf))
 

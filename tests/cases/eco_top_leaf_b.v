@@ -1,7 +1,7 @@
 // Case for tests/eco/eco_top_leaf_test.py (written for this project): a b netlist of the register
 // block with two new registers. The input cone of sat_clear[0] reads one kept register on each of
 // two clock leaves of the start netlist (a tie); that of sat_clear[1] reads two kept registers on
-// leaf_b and one on leaf_a.
+// leaf_a and one on leaf_b.
 module \msr_apb$msr_top.u_apb (clk, wdata, sat_n);
   input clk;
   input [1:0] wdata;

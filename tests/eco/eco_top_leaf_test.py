@@ -2,11 +2,11 @@
 """The top ECO of revision b (flow/eco/eco_top_b.py) gives the same edits in every run.
 
 A new register joins the clock leaf that clocks most of the kept registers of its domain in its
-input cone, and a tie goes to the leaf of the lowest name. Python randomizes string hashing in each
+input cone, and a tie goes to the leaf of the highest name. Python randomizes string hashing in each
 process, so an order taken from a set changes from run to run; the script is run here under eight
 hash seeds on tests/cases/eco_top_leaf_b.v and eco_top_leaf_start.v, whose first new register
-reads one kept register on each of two leaves (a tie) and whose second reads two on leaf_b and one
-on leaf_a. The test fails if the edit files differ between seeds or a register is on another leaf.
+reads one kept register on each of two leaves (a tie, leaf_b by name) and whose second reads two on
+leaf_a and one on leaf_b (leaf_a by count). The test fails if the edit files differ between seeds or a register is on another leaf.
 """
 import os
 import re
@@ -17,7 +17,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(ROOT, 'flow/eco/eco_top_b.py')
 CASES = os.path.join(ROOT, 'tests/cases')
-EXPECTED = {'u_apb/sat_clear[0]$_DFF_P_': 'leaf_a', 'u_apb/sat_clear[1]$_DFF_P_': 'leaf_b'}
+EXPECTED = {'u_apb/sat_clear[0]$_DFF_P_': 'leaf_b', 'u_apb/sat_clear[1]$_DFF_P_': 'leaf_a'}
 SEEDS = range(8)
 
 
