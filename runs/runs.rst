@@ -96,6 +96,26 @@ clean top a             6a35109    sign-off      +19.9         0             +7.
 clean top b1            6a35109    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
 clean flat a            6a35109    sta           +35.7         -             +5.6 (FF)     -           -      -
 clean flat b1           6a35109    sta           +25.1         -             +3.8 (FF)     -           -      -
+clean slice a [21]_     24e12b0    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+clean slice b1          24e12b0    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice b           24e12b0    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice c           24e12b0    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
+clean top a             24e12b0    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+clean top b1            24e12b0    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
+clean top b             24e12b0    failed        -             -             -             -           -      284.74 x 335.07
+clean flat a            24e12b0    sta           +35.7         -             +5.6 (FF)     -           -      -
+clean flat b1           24e12b0    sta           +25.1         -             +3.8 (FF)     -           -      -
+clean slice a [22]_     fd508f5    sign-off      +6.7          0             +1.5 (FF)     0           0      137.43 x 137.43
+clean slice b1          fd508f5    sign-off      +6.7          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice b           fd508f5    sign-off      +4.3          0             +1.6 (FF)     -           0      137.43 x 137.43
+clean slice c           fd508f5    sign-off      +11.2         0             +5.8 (FF)     0           0      137.43 x 137.43
+clean top a             fd508f5    sign-off      +19.9         0             +7.3 (FF)     0           0      284.74 x 335.07
+clean top b1            fd508f5    sign-off      +19.9         0             +7.3 (FF)     -           0      284.74 x 335.07
+clean top c             fd508f5    sign-off      +24.0         0             +7.9 (FF)     0           0      284.74 x 335.07
+clean top b             fd508f5    failed        -             -             -             -           -      284.74 x 335.07
+clean flat a            fd508f5    sta           +35.7         -             +5.6 (FF)     -           -      -
+clean flat b1           fd508f5    sta           +25.1         -             +3.8 (FF)     -           -      -
+clean flat c            fd508f5    sta           +11.3         -             +0.1 (FF)     -           -      -
 ======================  =========  ============  ============  ============  ============  ==========  =====  ===================
 
 .. [1] From a probe global route of the same placement before the clock tree
@@ -148,6 +168,13 @@ clean flat b1           6a35109    sta           +25.1         -             +3.
 .. [20] ``make signoff RELEASE_JOBS=4`` from an empty build folder at 6a35109, exit status 2: the
    kernel stopped slice ``b``'s ECO router for lack of memory, so the stages that need it did not
    run (``release.rst``, section *Clean build of commit 6a35109*).
+.. [21] ``make signoff`` with its defaults from an empty build folder at 24e12b0, exit status 2:
+   ``msr_top-b`` failed only ``rebuilt``, since its top ECO had put the SAT clear registers on
+   the other of two tied clock leaves; ``msr_top-c`` passed with its goals (figures not read), and
+   flat timing of ``b`` did not run (``release.rst``, section *Clean build of commit 24e12b0*).
+.. [22] The same command at fd508f5, exit status 2: ``msr_top-b`` failed only ``rebuilt``, since
+   its tie rule chose leaf 42 where the committed layout has leaf 43; flat timing of ``b`` did not
+   run (``release.rst``, section *Clean build of commit fd508f5*).
 
 Records
 =======

@@ -57,18 +57,30 @@ later work has run:
   revision `b` (`flow/release.mk`); slice `c` built that way gives release 1.1's database (SHA-1
   8ade2862), at commit c9f4dfb and again in the clean builds after it
   ([runs/release.rst](runs/release.rst)).
-- The last clean run, `make signoff RELEASE_JOBS=4` from an empty build folder at commit 6a35109,
-  exited with 2 ([runs/release.rst](runs/release.rst), section *Clean build of commit 6a35109*).
-  The machine ran out of memory while revision `b`'s slice ECO routed beside both tops'
-  detailed routing and a slice sign-off run, so stage `slice-b` failed and no stage that needs
-  it ran: the top ECO of `b`, the sign-off runs of `msr_slice-b`, `msr_slice-c`, `msr_top-b` and
-  `msr_top-c`, the scan flush of `b`, flat timing of `b` and `c` and the port arrivals of `c`.
-  Every stage that ran passed: SIGNOFF PASS with the record check for `msr_slice-a`,
-  `msr_slice-b1`, `msr_top-a` and `msr_top-b1`, slice databases of `a`, `b1` and `c` equal to
-  release 1.1's, every hand-off view built equal to the committed one, the scan flush of `a`,
-  `b1` and `c`, the spare check of `c`, and flat timing of `a` and `b1` with the figures below.
-  The stages now reserve their peak memory before they start (`flow/stage_memory.txt`,
-  `make stage-memory-test`); no `make signoff` has run with the reservations yet.
+- The last clean run, `make signoff` with its defaults (`RELEASE_JOBS` 5, `RELEASE_MEMORY_GIB` 42)
+  from an empty build folder and an empty `HOME` at commit fd508f5, exited with 2 after 4 hours 4
+  minutes ([runs/release.rst](runs/release.rst), section *Clean build of commit fd508f5*). The
+  memory reservations held: no stage was stopped, and the machine's use peaked at 35.6 GiB, with
+  a check of the top ECO outside the run beside it. The
+  sign-off run of `msr_top-b` failed only its `rebuilt` check (the hold constraint of
+  `scan_in[8]` in the fast Liberty view, 1.4% from the committed value, beyond 1%), so flat
+  timing of `b` did not run. Every other stage passed: SIGNOFF PASS with the record check for
+  the other seven configurations (`msr_slice-c` and `msr_top-c` with their goals), slice
+  databases equal to release 1.1's, every other hand-off view equal to the committed one, the
+  scan flush of all four revisions, the spare check of `c`, the figures, the port arrivals of `a`
+  and `c`, and flat timing of `a`, `b1` and `c` with the figures below. Two sign-off runs went
+  above their memory needs, which are now their peaks rounded up (`flow/stage_memory.txt`).
+- The top ECO of `b` (`flow/eco/eco_top_b.py`) chose between clock leaves that clock equally many
+  of a new register's cone registers in the order of a Python set, which changes with Python's
+  string hashing from run to run; on the inputs of that run the four SAT clear registers tie
+  between `clknet_leaf_42_clk_regs` and `clknet_leaf_43_clk_regs`. Commit fd508f5 broke the tie
+  by the lowest name (leaf 42), the committed layout has leaf 43, and the top's Liberty views of
+  the two layouts differ by up to 1.4%. The same cause explains the failed `rebuilt` check of
+  `msr_top-b` in the clean run of commit 24e12b0, whose top database of `b` equals that run's of
+  leaf 42. Since commit 261916b a tie goes to the highest name; the ECO with it on the fd508f5
+  run's inputs gave hand-off views of the top of `b` equal byte for byte to `handoff/b/msr_top`,
+  and `make eco-top-leaf-test` checks the choice under eight hash seeds. No `make signoff` has
+  run at 261916b or later, so main is not signed off.
 - Top `c` did not build to one database: two builds from the same inputs on this machine wrote
   different global-route databases ([runs/release.rst](runs/release.rst), section *Top c
   repeatability*): they part at global route, where the incremental pin access numbers the new
@@ -161,12 +173,15 @@ Closed:
   the hand-off views in `handoff/c` ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 Open:
-- `make signoff` has not yet run to its end from a clean checkout of main, so main is not signed
-  off by one run: the run at commit 6a35109 failed on memory (see Status), and the memory
-  reservations that followed have not been through a whole run. The sign-off runs of
-  `msr_slice-b`, `msr_slice-c`, `msr_top-b` and `msr_top-c` in the tables are from `make` on
-  their stage files ([runs/release.rst](runs/release.rst), section *Top layouts with release
-  1.1's pins*). The needs of the stages that had not run or not ended there are estimated.
+- `make signoff` has not yet run to its end with exit 0 from a clean checkout of main, so main is
+  not signed off by one run: the run at commit fd508f5 failed the `rebuilt` check of `msr_top-b`
+  (see Status), and the mend in commit 261916b has not been through a whole run. The sign-off
+  figures of `msr_top-b` in the tables are from `make` on its stage file
+  ([runs/release.rst](runs/release.rst), section *Top layouts with release 1.1's pins*); those
+  of `msr_slice-b`, `msr_slice-c` and `msr_top-c` have since passed in clean runs.
+- The top databases of `a` and `c` are not the same byte for byte from one clean build to the
+  next (two SHA-1 values each over four builds) while their hand-off views, sign-off figures and
+  worst paths are; where the databases differ was not looked into.
 - Flat timing of revision `c` holds at FF by +0.1 ps, from `u_slice0/u_pack/px_data[70]` to
   `u_rob/g_input[0].data[70]` (release 1.1's layout of `c` had +5.8 ps): the top's hold repair
   sees the slice through its Liberty view, and the flat check, which sees the slice's own clock
@@ -268,14 +283,15 @@ The test command, which CI runs from `.ci/run`:
 It runs the model's unit tests, the pin table script's test, a test of revision `c`'s hold
 repair by endpoint class on a small netlist with the slice's and the top's margins
 (`tests/flow/hold_classes_test.tcl`), a test of the release stages' memory reservations
-(`tests/flow/stage_memory_test.py`) and the four-state reset simulation, then
+(`tests/flow/stage_memory_test.py`), a test that the top ECO of `b` gives one edit file under
+eight hash seeds (`tests/eco/eco_top_leaf_test.py`) and the four-state reset simulation, then
 `signoff run --only lock,design,bench,coverage,mutants` on both levels of revision `a` and of
 revision `b` and on the slice of revision `b1` (with the bench of the top of `b1`), each on a
 copy of the sources with the revision's patches applied (`make rev-b1`, `make rev-b`), the slice
 through placement with its early sign-off, its floorplan, scan and Vt checks and its scan flush,
-the slice's views, and the top's synthesis with its early sign-off. At commit 9a666c9 it took
-99 minutes in a clean clone with an empty HOME, at low priority on a machine that was also
-running the top layout flows and sign-off runs of this work.
+the slice's views, and the top's synthesis with its early sign-off. At commit fd508f5 `.ci/run`
+took 109 minutes in a clean clone with an empty HOME, at low priority on a machine that was also
+running a clean `make signoff`.
 
 `make slice`, `make views` and `make top` are the flows to GDS (about 40 and 55 minutes on 8
 threads). `make eco-b1`, `make eco-b` and `make eco-top-b` are the ECO stages of revisions `b1` and
